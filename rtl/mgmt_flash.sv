@@ -59,6 +59,29 @@ module mgmt_flash #(
             loaded = loaded << 8;
     end
 
+    // ---- Prepared command ----------------------------------------------------------
+    // The shift word and the bit counts are registered from the command fields
+    // every cycle, and the start is delayed to match, so the wide load of the
+    // transfer starts from flops.
+    logic [63:0] prepared_word;
+    logic [6:0]  prepared_bits;
+    logic [6:0]  prepared_data_bits;
+    logic        launch;
+
+    always_ff @(posedge mac_clk or posedge mac_reset) begin
+        if (mac_reset) begin
+            prepared_word      <= '0;
+            prepared_bits      <= '0;
+            prepared_data_bits <= '0;
+            launch             <= 1'b0;
+        end else begin
+            prepared_word      <= loaded;
+            prepared_bits      <= total_bits;
+            prepared_data_bits <= 7'({bytes, 3'b000});
+            launch             <= start;
+        end
+    end
+
     // MOSI changes half a period before SCK rises, and MISO is taken at the
     // end of the high half, which leaves the flash most of a period after the
     // falling edge that launched it.
@@ -77,12 +100,12 @@ module mgmt_flash #(
             mosi      <= 1'b0;
         end else if (!busy) begin
             sck <= 1'b0;
-            if (start) begin
-                busy      <= total_bits != '0;
-                cs_n      <= total_bits == '0 && !hold_select;
-                shift_out <= loaded;
-                bits_left <= total_bits;
-                data_bits <= 7'({bytes, 3'b000});
+            if (launch) begin
+                busy      <= prepared_bits != '0;
+                cs_n      <= prepared_bits == '0 && !hold_select;
+                shift_out <= prepared_word;
+                bits_left <= prepared_bits;
+                data_bits <= prepared_data_bits;
                 reading   <= !write;
                 holding   <= hold_select;
                 phase     <= '0;

@@ -92,54 +92,82 @@ module mgmt_regs #(
         REG_FLASH_ADDRESS, REG_FLASH_DATA, REG_SETTING, REG_COUNTER, REG_SPY_CONTROL, REG_SPY_OUTPUT
     } register_t;
 
-    register_t decoded;
-    logic      decoded_writable;
+    // ---- Registered decode -----------------------------------------------------------
+    // The address is decoded in two halves, page and word, which are registered
+    // every cycle and ANDed when the access is taken, so the access register
+    // sits behind two LUTs. The engine holds the address in LK for at least a
+    // cycle before it raises bus_valid, so the registered halves always belong
+    // to the access.
+    localparam int LOCAL_WORDS = 12;
 
+    typedef logic [15:0] word_list_t [LOCAL_WORDS];
+
+    localparam word_list_t LOCAL_OFFSET = '{
+        16'h0000, 16'h0004, 16'h0008, 16'h000C, 16'h0010, 16'h0014,
+        16'h0018, 16'h0020, 16'h0024, 16'h0030, 16'h0034, 16'h0038
+    };
+
+    logic [15:0]            page;
+    logic [15:0]            word;
+    logic                   page_local;
+    logic                   page_setting;
+    logic                   page_counter;
+    logic                   page_spy_control;
+    logic                   page_spy_output;
+    logic [LOCAL_WORDS-1:0] word_local;
+    logic                   word_setting;
+    logic                   word_counter;
+    logic                   word_spy_output;
+
+    assign page = bus_address[31:16];
+    assign word = bus_address[15:0];
+
+    always_ff @(posedge mac_clk or posedge mac_reset) begin
+        if (mac_reset) begin
+            page_local       <= 1'b0;
+            page_setting     <= 1'b0;
+            page_counter     <= 1'b0;
+            page_spy_control <= 1'b0;
+            page_spy_output  <= 1'b0;
+            word_local       <= '0;
+            word_setting     <= 1'b0;
+            word_counter     <= 1'b0;
+            word_spy_output  <= 1'b0;
+        end else begin
+            page_local       <= page == 16'h0000;
+            page_setting     <= page == 16'h0001;
+            page_counter     <= page == 16'h0002;
+            page_spy_control <= page == 16'h0010;
+            page_spy_output  <= page == 16'h0012;
+            for (int i = 0; i < LOCAL_WORDS; i++)
+                word_local[i] <= word == LOCAL_OFFSET[i];
+            word_setting     <= word[15:5] == '0 && word[1:0] == 2'b00;
+            word_counter     <= word[15:7] == '0 && word[1:0] == 2'b00 &&
+                                (word[6:0] == '0 || (word[6:4] != 3'd0 && word[6:0] <= 7'h70));
+            word_spy_output  <= word[15:7] == '0 && word[1:0] == 2'b00 && word[6:0] < 7'd88;
+        end
+    end
+
+    logic [16:0] hit;
+    logic        decoded_writable;
+
+    // Local words in map order, BOARD_ID to FLASH_DATA
     always_comb begin
-        decoded          = REG_NONE;
-        decoded_writable = 1'b1;
-        case (bus_address[31:16])
-            16'h0000:
-                case (bus_address[15:0])
-                    16'h0000: begin decoded = REG_BOARD_ID;      decoded_writable = 1'b0; end
-                    16'h0004: begin decoded = REG_FIRMWARE;      decoded_writable = 1'b0; end
-                    16'h0008: begin decoded = REG_STATUS;        decoded_writable = 1'b0; end
-                    16'h000C: decoded = REG_CORE_LOSSES;
-                    16'h0010: decoded = REG_TOP_LOSSES;
-                    16'h0014: decoded = REG_DOMAIN_RESET;
-                    16'h0018: begin decoded = REG_SESSION;       decoded_writable = 1'b0; end
-                    16'h0020: decoded = REG_MDIO_COMMAND;
-                    16'h0024: decoded = REG_MDIO_DATA;
-                    16'h0030: decoded = REG_FLASH_COMMAND;
-                    16'h0034: decoded = REG_FLASH_ADDRESS;
-                    16'h0038: decoded = REG_FLASH_DATA;
-                    default:  decoded = REG_NONE;
-                endcase
-            16'h0001:
-                if (bus_address[15:0] < 16'h0020 && bus_address[1:0] == 2'b00)
-                    decoded = REG_SETTING;
-            16'h0002:
-                if (bus_address[15:0] == 16'h0000 ||
-                    (bus_address[15:0] >= 16'h0010 && bus_address[15:0] <= 16'h0070 &&
-                     bus_address[1:0] == 2'b00))
-                    decoded = REG_COUNTER;
-            16'h0010:
-                if (bus_address[15:0] == 16'h0000)
-                    decoded = REG_SPY_CONTROL;
-            16'h0012:
-                if (bus_address[15:0] < 16'd88 && bus_address[1:0] == 2'b00) begin
-                    decoded          = REG_SPY_OUTPUT;
-                    decoded_writable = 1'b0;
-                end
-            default:
-                decoded = REG_NONE;
-        endcase
+        hit = '0;
+        for (int i = 0; i < LOCAL_WORDS; i++)
+            hit[int'(REG_BOARD_ID) + i] = page_local && word_local[i];
+        hit[REG_SETTING]     = page_setting && word_setting;
+        hit[REG_COUNTER]     = page_counter && word_counter;
+        hit[REG_SPY_CONTROL] = page_spy_control && word_local[0];
+        hit[REG_SPY_OUTPUT]  = page_spy_output && word_spy_output;
+        hit[REG_NONE]        = hit[16:1] == '0;
+
+        decoded_writable = !(hit[REG_BOARD_ID] || hit[REG_FIRMWARE] || hit[REG_STATUS] ||
+                             hit[REG_SESSION] || hit[REG_SPY_OUTPUT]);
     end
 
     // ---- Request register ------------------------------------------------------------
-    // The access is registered after the decode, so the read multiplexer and
-    // the write merge start from flops rather than from the engine's EX stage.
-    register_t   target;
+    logic [16:0] select;
     logic        writable;
     logic        access_write;
     logic [6:2]  access_address;
@@ -243,7 +271,7 @@ module mgmt_regs #(
         .write                (setting_write),
         .write_index          (setting_index),
         .write_value          (merged),
-        .read_index           (setting_index),
+        .read_index           (bus_address[4:2]),
         .read_value           (setting_value),
         .clk120               (clk120),
         .clk120_reset_request (clk120_reset_request),
@@ -376,52 +404,61 @@ module mgmt_regs #(
     // ========================================================================
     // Bus slave
     // ========================================================================
-    typedef enum logic [2:0] {BUS_IDLE, BUS_ACCESS, BUS_WRITE, BUS_COUNTER, BUS_SPY, BUS_ANSWER} bus_state_t;
+    typedef enum logic [2:0] {
+        BUS_IDLE, BUS_ACCESS, BUS_WRITE, BUS_COUNTER, BUS_SPY, BUS_SPY_ANSWER, BUS_ANSWER
+    } bus_state_t;
 
     bus_state_t  bus_state;
     logic [31:0] current;
     logic [31:0] held;
+    logic [31:0] spy_word;
     logic        refused;
     logic        accept;
     logic        commit;
 
+    // The read multiplexer is an AND-OR on a one-hot copy of the target, and
+    // the setting is read ahead from the engine's address, so every input of
+    // the old-value register comes from a flop.
+    logic [31:0] setting_held;
+
+    always_ff @(posedge mac_clk)
+        setting_held <= setting_value;
+
     always_comb begin
-        case (target)
-            REG_BOARD_ID:      current = BOARD_ID;
-            REG_FIRMWARE:      current = FIRMWARE_VERSION;
-            REG_STATUS:        current = {20'h0, in_reset, locks[1], locks[0]};
-            REG_CORE_LOSSES:   current = 32'(core_losses);
-            REG_TOP_LOSSES:    current = 32'(top_losses);
-            REG_SESSION:       current = 32'(open_session);
-            REG_MDIO_COMMAND:  current = {11'h0, mdio_command[20:1], mdio_busy};
-            REG_MDIO_DATA:     current = 32'(mdio_data);
-            REG_FLASH_COMMAND: current = {flash_busy, 16'h0, flash_command};
-            REG_FLASH_ADDRESS: current = 32'(flash_address);
-            REG_FLASH_DATA:    current = flash_data;
-            REG_SETTING:       current = setting_value;
-            REG_SPY_CONTROL:   current = {19'h0, spy_captured, 7'h0, spy_capturing, 4'h0};
-            default:           current = '0;
-        endcase
+        current = '0;
+        if (select[REG_BOARD_ID])      current |= BOARD_ID;
+        if (select[REG_FIRMWARE])      current |= FIRMWARE_VERSION;
+        if (select[REG_STATUS])        current |= {20'h0, in_reset, locks[1], locks[0]};
+        if (select[REG_CORE_LOSSES])   current |= 32'(core_losses);
+        if (select[REG_TOP_LOSSES])    current |= 32'(top_losses);
+        if (select[REG_SESSION])       current |= 32'(open_session);
+        if (select[REG_MDIO_COMMAND])  current |= {11'h0, mdio_command[20:1], mdio_busy};
+        if (select[REG_MDIO_DATA])     current |= 32'(mdio_data);
+        if (select[REG_FLASH_COMMAND]) current |= {flash_busy, 16'h0, flash_command};
+        if (select[REG_FLASH_ADDRESS]) current |= 32'(flash_address);
+        if (select[REG_FLASH_DATA])    current |= flash_data;
+        if (select[REG_SETTING])       current |= setting_held;
+        if (select[REG_SPY_CONTROL])   current |= {19'h0, spy_captured, 7'h0, spy_capturing, 4'h0};
     end
 
     // The old value is registered before the merge, so the write enables and
     // the start strobes never sit behind the read multiplexer.
     assign merged = (held & ~access_mask) | (access_data & access_mask);
     assign accept = bus_state == BUS_ACCESS;
-    assign commit = bus_state == BUS_WRITE && access_write && writable && target != REG_NONE;
+    assign commit = bus_state == BUS_WRITE && access_write && writable && !select[REG_NONE];
 
-    assign setting_write   = commit && target == REG_SETTING;
-    assign counter_request = accept && target == REG_COUNTER && bridge_up && bridge_idle;
-    assign spy_read        = accept && !access_write && target == REG_SPY_OUTPUT;
-    assign spy_arm         = commit && target == REG_SPY_CONTROL && merged[4];
-    assign mdio_request    = commit && target == REG_MDIO_COMMAND && merged[0] && !mdio_busy;
-    assign flash_request   = commit && target == REG_FLASH_COMMAND && merged[31] && !flash_busy;
+    assign setting_write   = commit && select[REG_SETTING];
+    assign counter_request = accept && select[REG_COUNTER] && bridge_up && bridge_idle;
+    assign spy_read        = accept && !access_write && select[REG_SPY_OUTPUT];
+    assign spy_arm         = commit && select[REG_SPY_CONTROL] && merged[4];
+    assign mdio_request    = commit && select[REG_MDIO_COMMAND] && merged[0] && !mdio_busy;
+    assign flash_request   = commit && select[REG_FLASH_COMMAND] && merged[31] && !flash_busy;
 
     // Lock-loss clears
     always_ff @(posedge mac_clk) begin
-        if (commit && target == REG_CORE_LOSSES)
+        if (commit && select[REG_CORE_LOSSES])
             core_base <= core_total;
-        if (commit && target == REG_TOP_LOSSES)
+        if (commit && select[REG_TOP_LOSSES])
             top_base <= top_total;
     end
 
@@ -430,13 +467,14 @@ module mgmt_regs #(
     always_ff @(posedge mac_clk or posedge mac_reset) begin
         if (mac_reset) begin
             bus_state       <= BUS_IDLE;
-            target          <= REG_NONE;
+            select          <= 17'(1) << REG_NONE;
             writable        <= 1'b0;
             access_write    <= 1'b0;
             access_address  <= '0;
             access_data     <= '0;
             access_mask     <= '0;
             held            <= '0;
+            spy_word        <= '0;
             refused         <= 1'b0;
             bus_ready       <= 1'b0;
             bus_read_data   <= '0;
@@ -458,7 +496,8 @@ module mgmt_regs #(
             reset_now      <= '0;
 
             // The masters start a cycle after the write, once the command
-            // register holds the new fields.
+            // register holds the new fields. The flash master registers its
+            // shift word first and starts a cycle later still.
             mdio_start      <= mdio_request;
             flash_start     <= flash_request;
 
@@ -474,7 +513,7 @@ module mgmt_regs #(
                 BUS_IDLE:
                     if (bus_valid) begin
                         bus_state      <= BUS_ACCESS;
-                        target         <= decoded;
+                        select         <= hit;
                         writable       <= decoded_writable;
                         access_write   <= bus_write;
                         access_address <= bus_address[6:2];
@@ -485,11 +524,11 @@ module mgmt_regs #(
                 BUS_ACCESS: begin
                     bus_state <= BUS_WRITE;
                     held      <= current;
-                    refused   <= target == REG_NONE || (access_write && !writable) ||
-                                 ((target == REG_SPY_CONTROL || target == REG_SPY_OUTPUT) &&
-                                  (!spy_up || (target == REG_SPY_OUTPUT && spy_capturing)));
+                    refused   <= select[REG_NONE] || (access_write && !writable) ||
+                                 ((select[REG_SPY_CONTROL] || select[REG_SPY_OUTPUT]) &&
+                                  (!spy_up || (select[REG_SPY_OUTPUT] && spy_capturing)));
 
-                    if (target == REG_COUNTER) begin
+                    if (select[REG_COUNTER]) begin
                         bus_state <= BUS_ANSWER;
                         bus_ready <= !counter_request;
                         bus_error <= !counter_request;
@@ -508,18 +547,20 @@ module mgmt_regs #(
                     bus_error     <= refused;
 
                     if (commit) begin
-                        case (target)
-                            REG_DOMAIN_RESET: begin
-                                reset_now      <= merged[9:0] & ~10'(1 << MAC_DOMAIN);
-                                bus_self_reset <= merged[MAC_DOMAIN];
-                            end
-                            REG_MDIO_COMMAND:  mdio_command  <= {merged[20:16], 3'b000, merged[12:8], 6'h0, merged[1]};
-                            REG_MDIO_DATA:     mdio_data     <= merged[15:0];
-                            REG_FLASH_COMMAND: flash_command <= merged[14:0];
-                            REG_FLASH_ADDRESS: flash_address <= merged[23:0];
-                            REG_FLASH_DATA:    flash_data    <= merged;
-                            default: ;
-                        endcase
+                        if (select[REG_DOMAIN_RESET]) begin
+                            reset_now      <= merged[9:0] & ~10'(1 << MAC_DOMAIN);
+                            bus_self_reset <= merged[MAC_DOMAIN];
+                        end
+                        if (select[REG_MDIO_COMMAND])
+                            mdio_command  <= {merged[20:16], 3'b000, merged[12:8], 6'h0, merged[1]};
+                        if (select[REG_MDIO_DATA])
+                            mdio_data     <= merged[15:0];
+                        if (select[REG_FLASH_COMMAND])
+                            flash_command <= merged[14:0];
+                        if (select[REG_FLASH_ADDRESS])
+                            flash_address <= merged[23:0];
+                        if (select[REG_FLASH_DATA])
+                            flash_data    <= merged;
                     end
                 end
 
@@ -531,10 +572,17 @@ module mgmt_regs #(
                         bus_error     <= !counter_answer;
                     end
 
+                // The spy EBR has no output register and its clock-to-output
+                // takes most of the period, so its word is registered alone.
                 BUS_SPY: begin
+                    bus_state <= BUS_SPY_ANSWER;
+                    spy_word  <= spy_data;
+                end
+
+                BUS_SPY_ANSWER: begin
                     bus_state     <= BUS_ANSWER;
                     bus_ready     <= 1'b1;
-                    bus_read_data <= spy_data;
+                    bus_read_data <= spy_word;
                     bus_error     <= 1'b0;
                 end
 
@@ -543,6 +591,18 @@ module mgmt_regs #(
             endcase
         end
     end
+
+`ifndef SYNTHESIS
+    // The decode halves are registered a cycle ahead of the access, so the
+    // simulation stops if an access is taken on an address that just changed.
+    logic [31:0] address_before;
+
+    always_ff @(posedge mac_clk) begin
+        address_before <= bus_address;
+        if (!mac_reset && bus_state == BUS_IDLE && bus_valid && bus_address != address_before)
+            $fatal(1, "mgmt_regs: access taken on an address that changed in the cycle before");
+    end
+`endif
 
     // ========================================================================
     // Domain reset pulses into osc_clk

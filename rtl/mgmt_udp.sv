@@ -53,7 +53,7 @@ module mgmt_udp #(
     // ========================================================================
     // Receive parser
     // ========================================================================
-    logic [6:0]   offset;
+    logic [6:0]   next_offset;
     logic [7:0]   previous_byte;
     logic         unicast;
     logic         broadcast;
@@ -87,9 +87,10 @@ module mgmt_udp #(
     // The verdict is registered on the end entry and the slot is loaded one
     // cycle later, so the wide load enable starts from a flop. The slot counts
     // as occupied in that cycle. The field checks are combined a cycle after
-    // they settle, which is always before the length flags are set.
-    assign frame_is_arp = rx_good && arp_fields_ok && long_for_arp;
-    assign frame_is_udp = rx_good && udp_fields_ok && long_for_udp;
+    // they settle, and the length is added in the cycle its byte is taken,
+    // because the end entry of a shortest request can follow that byte at once.
+    assign frame_is_arp = rx_good && arp_fields_ok;
+    assign frame_is_udp = rx_good && udp_fields_ok;
 
     assign end_blocked = rx_end && ((frame_is_arp && (arp_pending || load_arp)) ||
                                     (frame_is_udp && (request_valid || load_request)));
@@ -97,51 +98,116 @@ module mgmt_udp #(
     assign consume     = rx_valid && !rx_end;
 
     // ---- Field checks ----------------------------------------------------------
+    // Every check and capture window is decoded from the offset of the next
+    // byte while the current one is taken, so the byte compares and the wide
+    // capture enables start from flops. A mismatch is registered and clears its flag a cycle
+    // later, still long before the length flags are set.
     function automatic logic [7:0] byte_of(input logic [47:0] value, input int index, input int width);
         return value[8 * (width - 1 - index) +: 8];
     endfunction
 
-    logic       byte_matches;
-    logic [7:0] expected;
+    logic take_end;
 
-    always_comb begin
-        expected     = rx_byte;
-        byte_matches = 1'b1;
-        if (is_arp) begin
-            case (offset)
-                7'd14:   expected = 8'h00;
-                7'd15:   expected = 8'h01;
-                7'd16:   expected = 8'h08;
-                7'd17:   expected = 8'h00;
-                7'd18:   expected = 8'h06;
-                7'd19:   expected = 8'h04;
-                7'd20:   expected = 8'h00;
-                7'd21:   expected = 8'h01;
-                7'd38:   expected = BOARD_IP[31:24];
-                7'd39:   expected = BOARD_IP[23:16];
-                7'd40:   expected = BOARD_IP[15:8];
-                7'd41:   expected = BOARD_IP[7:0];
-                default: expected = rx_byte;
-            endcase
-            byte_matches = rx_byte == expected;
+    assign take_end = rx_take && rx_end;
+
+    typedef struct packed {
+        logic       mac_check;
+        logic [7:0] mac_expected;
+        logic       arp_check;
+        logic [7:0] arp_expected;
+        logic       ip_check;
+        logic [7:0] ip_expected;
+        logic       ip_any_df;
+        logic       source_mac;
+        logic       type_high;
+        logic       type_low;
+        logic       sum_step;
+        logic       header_end;
+        logic       arp_long;
+        logic       udp_long;
+        logic       source_ip;
+        logic       source_port;
+        logic       payload;
+    } window_t;
+
+    function automatic window_t window_at(input logic [6:0] at, input logic arp, input logic ipv4);
+        window_t w;
+        w = '0;
+        if (at < 7'd6) begin
+            w.mac_check    = 1'b1;
+            w.mac_expected = byte_of(BOARD_MAC, int'(at), 6);
+        end
+        case (at)
+            7'd14:   begin w.arp_check = 1'b1; w.arp_expected = 8'h00; end
+            7'd15:   begin w.arp_check = 1'b1; w.arp_expected = 8'h01; end
+            7'd16:   begin w.arp_check = 1'b1; w.arp_expected = 8'h08; end
+            7'd17:   begin w.arp_check = 1'b1; w.arp_expected = 8'h00; end
+            7'd18:   begin w.arp_check = 1'b1; w.arp_expected = 8'h06; end
+            7'd19:   begin w.arp_check = 1'b1; w.arp_expected = 8'h04; end
+            7'd20:   begin w.arp_check = 1'b1; w.arp_expected = 8'h00; end
+            7'd21:   begin w.arp_check = 1'b1; w.arp_expected = 8'h01; end
+            7'd38:   begin w.arp_check = 1'b1; w.arp_expected = BOARD_IP[31:24]; end
+            7'd39:   begin w.arp_check = 1'b1; w.arp_expected = BOARD_IP[23:16]; end
+            7'd40:   begin w.arp_check = 1'b1; w.arp_expected = BOARD_IP[15:8]; end
+            7'd41:   begin w.arp_check = 1'b1; w.arp_expected = BOARD_IP[7:0]; end
+            default: ;
+        endcase
+        case (at)
+            7'd14:   begin w.ip_check = 1'b1; w.ip_expected = 8'h45; end
+            7'd16:   begin w.ip_check = 1'b1; w.ip_expected = 8'h00; end
+            7'd17:   begin w.ip_check = 1'b1; w.ip_expected = 8'd48; end
+            7'd20:   begin w.ip_check = 1'b1; w.ip_expected = 8'h00; w.ip_any_df = 1'b1; end
+            7'd21:   begin w.ip_check = 1'b1; w.ip_expected = 8'h00; end
+            7'd23:   begin w.ip_check = 1'b1; w.ip_expected = 8'd17; end
+            7'd30:   begin w.ip_check = 1'b1; w.ip_expected = BOARD_IP[31:24]; end
+            7'd31:   begin w.ip_check = 1'b1; w.ip_expected = BOARD_IP[23:16]; end
+            7'd32:   begin w.ip_check = 1'b1; w.ip_expected = BOARD_IP[15:8]; end
+            7'd33:   begin w.ip_check = 1'b1; w.ip_expected = BOARD_IP[7:0]; end
+            7'd36:   begin w.ip_check = 1'b1; w.ip_expected = UDP_PORT[15:8]; end
+            7'd37:   begin w.ip_check = 1'b1; w.ip_expected = UDP_PORT[7:0]; end
+            7'd38:   begin w.ip_check = 1'b1; w.ip_expected = 8'h00; end
+            7'd39:   begin w.ip_check = 1'b1; w.ip_expected = 8'(8 + REQUEST_LENGTH); end
+            default: ;
+        endcase
+        w.source_mac  = (at >= 7'd6 && at < 7'd12) || (arp && at >= 7'd22 && at < 7'd28);
+        w.type_high   = at == 7'd12;
+        w.type_low    = at == 7'd13;
+        w.sum_step    = at >= 7'd14 && at < 7'd34 && at[0];
+        w.header_end  = at == 7'd34;
+        w.arp_long    = at == 7'd45;
+        w.udp_long    = at == 7'd65;
+        w.source_ip   = (ipv4 && at >= 7'd26 && at < 7'd30) || (arp && at >= 7'd28 && at < 7'd32);
+        w.source_port = at == 7'd34 || at == 7'd35;
+        w.payload     = at >= 7'd42 && at < 7'(42 + REQUEST_LENGTH);
+        return w;
+    endfunction
+
+    // The EtherType flags are set at offset 13 and read first by the window
+    // of offset 22, so the registered flags are valid wherever they are used.
+    window_t here;
+    logic    mac_miss;
+    logic    broadcast_miss;
+    logic    arp_miss;
+    logic    ip_miss;
+
+    always_ff @(posedge mac_clk or posedge mac_reset) begin
+        if (mac_reset) begin
+            here           <= window_at(7'd0, 1'b0, 1'b0);
+            mac_miss       <= 1'b0;
+            broadcast_miss <= 1'b0;
+            arp_miss       <= 1'b0;
+            ip_miss        <= 1'b0;
         end else begin
-            case (offset)
-                7'd14:        byte_matches = rx_byte == 8'h45;
-                7'd16:        byte_matches = rx_byte == 8'h00;
-                7'd17:        byte_matches = rx_byte == 8'd48;
-                7'd20:        byte_matches = (rx_byte & 8'hBF) == 8'h00;
-                7'd21:        byte_matches = rx_byte == 8'h00;
-                7'd23:        byte_matches = rx_byte == 8'd17;
-                7'd30:        byte_matches = rx_byte == BOARD_IP[31:24];
-                7'd31:        byte_matches = rx_byte == BOARD_IP[23:16];
-                7'd32:        byte_matches = rx_byte == BOARD_IP[15:8];
-                7'd33:        byte_matches = rx_byte == BOARD_IP[7:0];
-                7'd36:        byte_matches = rx_byte == UDP_PORT[15:8];
-                7'd37:        byte_matches = rx_byte == UDP_PORT[7:0];
-                7'd38:        byte_matches = rx_byte == 8'h00;
-                7'd39:        byte_matches = rx_byte == 8'(8 + REQUEST_LENGTH);
-                default:      byte_matches = 1'b1;
-            endcase
+            if (take_end)
+                here <= window_at(7'd0, 1'b0, 1'b0);
+            else if (consume)
+                here <= window_at(next_offset, is_arp, is_ipv4);
+
+            mac_miss       <= consume && here.mac_check && rx_byte != here.mac_expected;
+            broadcast_miss <= consume && here.mac_check && rx_byte != 8'hFF;
+            arp_miss       <= consume && here.arp_check && rx_byte != here.arp_expected;
+            ip_miss        <= consume && here.ip_check &&
+                              (rx_byte & {1'b1, !here.ip_any_df, 6'h3F}) != here.ip_expected;
         end
     end
 
@@ -149,30 +215,12 @@ module mgmt_udp #(
 
     assign sum_next = {1'b0, header_sum[15:0]} + {1'b0, previous_byte, rx_byte} + 17'(header_sum[16]);
 
+    // ---- Frame flags -----------------------------------------------------------
     always_ff @(posedge mac_clk or posedge mac_reset) begin
         if (mac_reset) begin
-            offset        <= '0;
-            previous_byte <= '0;
-            unicast       <= 1'b1;
-            broadcast     <= 1'b1;
-            type_high     <= '0;
-            is_arp        <= 1'b0;
-            is_ipv4       <= 1'b0;
-            arp_ok        <= 1'b1;
-            ip_ok         <= 1'b1;
-            header_sum    <= '0;
-            header_good   <= 1'b0;
-            long_for_arp  <= 1'b0;
-            long_for_udp  <= 1'b0;
-            source_mac    <= '0;
-            source_ip     <= '0;
-            source_port   <= '0;
-            payload       <= '0;
-        end else if (rx_take && rx_end) begin
-            offset       <= '0;
+            next_offset  <= 7'd1;
             unicast      <= 1'b1;
             broadcast    <= 1'b1;
-            type_high    <= '0;
             is_arp       <= 1'b0;
             is_ipv4      <= 1'b0;
             arp_ok       <= 1'b1;
@@ -181,52 +229,75 @@ module mgmt_udp #(
             header_good  <= 1'b0;
             long_for_arp <= 1'b0;
             long_for_udp <= 1'b0;
+        end else if (take_end) begin
+            next_offset  <= 7'd1;
+            unicast      <= 1'b1;
+            broadcast    <= 1'b1;
+            is_arp       <= 1'b0;
+            is_ipv4      <= 1'b0;
+            arp_ok       <= 1'b1;
+            ip_ok        <= 1'b1;
+            header_sum   <= '0;
+            header_good  <= 1'b0;
+            long_for_arp <= 1'b0;
+            long_for_udp <= 1'b0;
+        end else begin
+            if (mac_miss)
+                unicast <= 1'b0;
+            if (broadcast_miss)
+                broadcast <= 1'b0;
+            if (arp_miss)
+                arp_ok <= 1'b0;
+            if (ip_miss)
+                ip_ok <= 1'b0;
+
+            if (consume) begin
+                if (next_offset != '1)
+                    next_offset <= next_offset + 7'd1;
+
+                // The EtherType is decoded as it arrives, so no 16-bit compare
+                // sits in front of the field checks.
+                if (here.type_low) begin
+                    is_arp  <= {type_high, rx_byte} == ETHERTYPE_ARP;
+                    is_ipv4 <= {type_high, rx_byte} == ETHERTYPE_IPV4;
+                end
+
+                if (here.sum_step)
+                    header_sum <= sum_next;
+
+                // The sum keeps its last carry unfolded, so both forms of a folded 0xFFFF pass
+                if (here.header_end)
+                    header_good <= header_sum == 17'h0_FFFF || header_sum == 17'h1_FFFE;
+                if (here.arp_long)
+                    long_for_arp <= 1'b1;
+                if (here.udp_long)
+                    long_for_udp <= 1'b1;
+            end
+        end
+    end
+
+    // ---- Captured fields -------------------------------------------------------
+    // A byte is consumed only away from an end entry, so the captures need no
+    // part of the take decision.
+    always_ff @(posedge mac_clk or posedge mac_reset) begin
+        if (mac_reset) begin
+            previous_byte <= '0;
+            type_high     <= '0;
+            source_mac    <= '0;
+            source_ip     <= '0;
+            source_port   <= '0;
+            payload       <= '0;
         end else if (consume) begin
             previous_byte <= rx_byte;
-            if (offset != '1)
-                offset <= offset + 7'd1;
-
-            if (offset < 7'd6) begin
-                if (rx_byte != byte_of(BOARD_MAC, int'(offset), 6))
-                    unicast <= 1'b0;
-                if (rx_byte != 8'hFF)
-                    broadcast <= 1'b0;
-            end
-            if (offset >= 7'd6 && offset < 7'd12)
-                source_mac <= {source_mac[39:0], rx_byte};
-            // The EtherType is decoded as it arrives, so no 16-bit compare
-            // sits in front of the field checks.
-            if (offset == 7'd12)
+            if (here.type_high)
                 type_high <= rx_byte;
-            if (offset == 7'd13) begin
-                is_arp  <= {type_high, rx_byte} == ETHERTYPE_ARP;
-                is_ipv4 <= {type_high, rx_byte} == ETHERTYPE_IPV4;
-            end
-
-            if (offset >= 7'd14 && offset < 7'd42 && !byte_matches) begin
-                arp_ok <= 1'b0;
-                ip_ok  <= 1'b0;
-            end
-            if (offset >= 7'd14 && offset < 7'd34 && offset[0])
-                header_sum <= sum_next;
-
-            // The sum keeps its last carry unfolded, so both forms of a folded 0xFFFF pass
-            if (offset == 7'd34)
-                header_good <= header_sum == 17'h0_FFFF || header_sum == 17'h1_FFFE;
-            if (offset == 7'd45)
-                long_for_arp <= 1'b1;
-            if (offset == 7'd65)
-                long_for_udp <= 1'b1;
-
-            if (is_arp && offset >= 7'd22 && offset < 7'd28)
+            if (here.source_mac)
                 source_mac <= {source_mac[39:0], rx_byte};
-            if (offset >= 7'd26 && offset < 7'd30 && is_ipv4)
+            if (here.source_ip)
                 source_ip <= {source_ip[23:0], rx_byte};
-            if (offset >= 7'd28 && offset < 7'd32 && is_arp)
-                source_ip <= {source_ip[23:0], rx_byte};
-            if (offset == 7'd34 || offset == 7'd35)
+            if (here.source_port)
                 source_port <= {source_port[7:0], rx_byte};
-            if (offset >= 7'd42 && offset < 7'(42 + REQUEST_LENGTH))
+            if (here.payload)
                 payload <= {payload[151:0], rx_byte};
         end
     end
@@ -235,12 +306,14 @@ module mgmt_udp #(
         if (mac_reset) begin
             arp_fields_ok <= 1'b0;
             udp_fields_ok <= 1'b0;
-        end else if (rx_take && rx_end) begin
+        end else if (take_end) begin
             arp_fields_ok <= 1'b0;
             udp_fields_ok <= 1'b0;
         end else begin
-            arp_fields_ok <= (unicast || broadcast) && is_arp && arp_ok;
-            udp_fields_ok <= unicast && is_ipv4 && ip_ok && header_good;
+            arp_fields_ok <= (unicast || broadcast) && is_arp && arp_ok &&
+                             (long_for_arp || (consume && here.arp_long));
+            udp_fields_ok <= unicast && is_ipv4 && ip_ok && header_good &&
+                             (long_for_udp || (consume && here.udp_long));
         end
     end
 
@@ -252,8 +325,8 @@ module mgmt_udp #(
             load_request <= 1'b0;
             load_arp     <= 1'b0;
         end else begin
-            load_request <= rx_take && rx_end && frame_is_udp;
-            load_arp     <= rx_take && rx_end && frame_is_arp;
+            load_request <= take_end && frame_is_udp;
+            load_arp     <= take_end && frame_is_arp;
         end
     end
 
@@ -315,7 +388,8 @@ module mgmt_udp #(
     logic [15:0]                  checksum;
     logic [7:0]                   send_byte;
     logic [5:0]                   next_index;
-    logic [2:0]                   lane_low;
+    logic [7:0]                   lane_pick;
+    logic [7:0]                   lane_next [8];
     logic [7:0]                   lane [8];
     logic [5:0]                   bytes_left;
 
@@ -342,6 +416,16 @@ module mgmt_udp #(
                                       : udp_frame[8*(FRAME_BYTES-1-i) +: 8];
     end
 
+    // Lane selection on a one-hot position
+    always_comb begin
+        for (int group = 0; group < 8; group++) begin
+            lane_next[group] = '0;
+            for (int position = 0; position < 8; position++)
+                if (lane_pick[position])
+                    lane_next[group] |= frame_byte[8 * group + position];
+        end
+    end
+
     assign arp_done     = build_state == BUILD_IDLE && arp_pending;
     assign answer_ready = build_state == BUILD_IDLE && !arp_pending;
 
@@ -357,7 +441,7 @@ module mgmt_udp #(
             checksum     <= '0;
             send_byte    <= '0;
             next_index   <= '0;
-            lane_low     <= '0;
+            lane_pick    <= '0;
             lane         <= '{default: '0};
             bytes_left   <= '0;
             answer_busy  <= 1'b0;
@@ -398,7 +482,7 @@ module mgmt_udp #(
                 BUILD_LOAD: begin
                     send_byte   <= frame_byte[0];
                     next_index  <= 6'd1;
-                    lane_low    <= 3'd2;
+                    lane_pick   <= 8'b0000_0100;
                     for (int group = 0; group < 8; group++)
                         lane[group] <= frame_byte[8 * group + 1];
                     bytes_left  <= build_arp ? 6'(ARP_BYTES) : 6'(FRAME_BYTES);
@@ -409,9 +493,8 @@ module mgmt_udp #(
                     if (tx_ready) begin
                         send_byte  <= lane[next_index[5:3]];
                         next_index <= next_index + 6'd1;
-                        lane_low   <= lane_low + 3'd1;
-                        for (int group = 0; group < 8; group++)
-                            lane[group] <= frame_byte[{3'(group), lane_low}];
+                        lane_pick  <= {lane_pick[6:0], lane_pick[7]};
+                        lane       <= lane_next;
                         bytes_left <= bytes_left - 6'd1;
                         if (bytes_left == 6'd1)
                             build_state <= BUILD_WAIT;

@@ -93,17 +93,20 @@ IPv4 TTL              64
 UDP checksum          0x0000      not computed, legal over IPv4
 ====================  ==========  ============================================================
 
-The stack holds one parsed request for the engine and one ARP reply. The field checks of a frame
-are combined into one registered flag for ARP and one for UDP a cycle after they settle, which is
-always before the length flag is set. The verdict on the end entry is formed from that flag, the
-length flag and the good bit, and it is registered, so the slot is loaded in the next cycle, in
-which it already counts as occupied. While either slot is occupied and a frame of its kind ends,
-the stack stops reading the FIFO. The frame builder sums the IPv4 checksum in three cycles and then
-sends the frame through a byte multiplexer on its held peer fields, one byte ahead of the MAC. The
-multiplexer is split by eight lane registers, each holding the next byte of its group of eight.
-The builder takes the next frame only after ``tx_frame_end`` of the last one. ARP replies go ahead
-of answers.
-``answer_busy`` is high from the hand-over of an answer until its ``tx_frame_end``.
+The stack holds one parsed request for the engine and one ARP reply. The checks and capture windows
+of each byte are decoded from a count that runs one byte ahead, so they are registered before the
+byte arrives. A failed check is registered and clears its flag in the next cycle, and the flags are
+combined into one registered flag for ARP and one for UDP a cycle after that. The length condition
+joins that flag directly in the cycle its last byte is taken, because the end entry of a shortest
+request can follow that byte at once. The verdict on the end entry is formed from that flag and the
+good bit, and it is registered, so the slot is loaded in the next cycle, in which it already counts
+as occupied. While either slot is occupied and a frame of its kind ends, the stack stops reading
+the FIFO. The frame builder sums the IPv4 checksum in three cycles and then sends the frame through
+a byte multiplexer on its held peer fields, one byte ahead of the MAC. The multiplexer is split by
+eight lane registers, each holding the next byte of its group of eight, and the lanes pick that
+byte with a one-hot position. The builder takes the next frame only after ``tx_frame_end`` of the
+last one. ARP replies go ahead of answers. ``answer_busy`` is high from the hand-over of an answer
+until its ``tx_frame_end``.
 
 Engine Pipeline
 ---------------
@@ -151,9 +154,13 @@ bus_self_reset   slave      1      with ``bus_ready``, the write sets the mac_cl
 ===============  =========  =====  ==================================================================
 
 A write stores ``(old & ~mask) | (data & mask)`` and returns the old value, so an RMW is one
-access. The slave registers the decoded access, then the old value, and merges the write from the
-registered old value. It answers a local register three cycles after ``bus_valid`` rises. The
-answers that the slave gives beyond the register map of the interface document are listed below.
+access. In every cycle the slave decodes the page and word halves of ``bus_address`` and reads the
+setting that the address names, and registers both. The address must therefore be stable in the
+cycle before ``bus_valid`` rises, which the engine meets because LK holds a request for at least
+one cycle before it issues. The slave registers the access with the decode, then the old value, and
+merges the write from the registered old value. It answers a local register three cycles after
+``bus_valid`` rises. The answers that the slave gives beyond the register map of the interface
+document are listed below.
 
 =============================================  ==============================================
 Access                                         Answer
@@ -256,12 +263,14 @@ Spy Buffer
 ----------
 
 Writing bit 4 of SPY_CONTROL arms the output spy through a toggle to clk120. The capture starts
-with the first ``spy_word_load`` after a cycle in which ``spy_frame_busy`` was low and no word
-was loaded, so a capture armed in mid-frame waits for the next whole frame. The 11 words are
-written as 22 words of 32 bits into one EBR (low 32 bits of word k at SPY_OUTPUT + 8 k, the top
-16 bits at SPY_OUTPUT + 8 k + 4), which mac_clk reads through its own port. The done toggle
-returns through ``cdc_sync``. A read of SPY_OUTPUT while a capture is in progress, or while
-either side of the spy is in reset, is answered with BUS_ERROR. The link spies are not built.
+with the first ``spy_word_load`` after a cycle in which ``spy_frame_busy`` was low and no word was
+loaded, so a capture armed in mid-frame waits for the next whole frame. The 11 words are written as
+22 words of 32 bits into one EBR (low 32 bits of word k at SPY_OUTPUT + 8 k, the top 16 bits at
+SPY_OUTPUT + 8 k + 4), which mac_clk reads through its own port. The EBR has no output register, so
+the slave registers the word once more and answers a read of SPY_OUTPUT four cycles after
+``bus_valid`` rises, one cycle later than a local register. The done toggle returns through
+``cdc_sync``. A read of SPY_OUTPUT while a capture is in progress, or while either side of the spy
+is in reset, is answered with BUS_ERROR. The link spies are not built.
 
 MDIO and Flash
 --------------
@@ -270,13 +279,14 @@ The MDIO master sends clause 22 frames with a preamble of 32 ones. MDC runs at m
 (2.5 MHz). Data changes with MDC low, 200 ns ahead of the rising edge, and read data is taken
 through two flops at the last mac_clk cycle before the rising edge, 392 ns after the previous one.
 
-The flash master runs SPI mode 0 at mac_clk / 8 (15.6 MHz) through USRMCLK. MOSI changes 32 ns
-ahead of the rising SCK edge, and MISO is registered and taken at the end of the high half of
-SCK. A command sends the opcode and the 24-bit address when asked, then up to 4 data bytes. With
-bit 11 set the flash stays selected, so a page program or a long read is sent in 4-byte pieces
-with commands that send neither opcode nor address. A command of zero length without bit 11
-deselects the flash. The opcodes below are those of a generic 3-byte-address SPI NOR flash and
-are assumed until the flash is chosen.
+The flash master runs SPI mode 0 at mac_clk / 8 (15.6 MHz) through USRMCLK. It registers its shift
+word from the command fields in every cycle and starts two cycles after the write that sets the
+start bit, one cycle later than the MDIO master. MOSI changes 32 ns ahead of the rising SCK edge,
+and MISO is registered and taken at the end of the high half of SCK. A command sends the opcode and
+the 24-bit address when asked, then up to 4 data bytes. With bit 11 set the flash stays selected,
+so a page program or a long read is sent in 4-byte pieces with commands that send neither opcode
+nor address. A command of zero length without bit 11 deselects the flash. The opcodes below are
+those of a generic 3-byte-address SPI NOR flash and are assumed until the flash is chosen.
 
 =======  ===================  ==================================================
 Opcode   Command              FLASH_COMMAND use

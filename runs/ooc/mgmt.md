@@ -214,3 +214,115 @@ was run. 167 MHz is still not met on mac_clk, and seed 3 was not run.
 This change was not merged. It saves 559 of about 59,000 flip-flops in the whole design, and it
 changes the path of every answer's address while the testbench does not send requests back to
 back, so a fault in the peer ring would reach a client unseen.
+
+## Second pass
+
+The MDIO and flash start strobes are now registered, so the unchanged sources were placed again
+on seeds 1, 2 and 3 before any change. They gave 150.01, 157.93 and 158.53 MHz on mac_clk. On all
+three seeds the path ran through the receive parser, into the enable of a field flag, seven cells
+deep (6.31 to 6.67 ns). Runs 16 to 20 below used the yosys and nextpnr-ecp5 commands of this
+record on copies of the sources under `build/mgmtt`, and each passed `make -C tests/tb/mgmt all`.
+
+```
+ERROR: Max frequency for clock    'mac_clk': 150.01 MHz (FAIL at 167.00 MHz)
+ERROR: Max frequency for clock    'mac_clk': 157.93 MHz (FAIL at 167.00 MHz)
+ERROR: Max frequency for clock    'mac_clk': 158.53 MHz (FAIL at 167.00 MHz)
+```
+
+### Causes and fixes
+
+The parser decoded its offset, compared the byte against the expected value of that offset and
+gated the result with the take decision of the end entry, all in one cycle. The checks and the
+capture windows are now decoded one byte ahead into registers, a failed check is registered and
+clears its flag a cycle later, and the captured fields are enabled by the byte alone, since a byte
+is never consumed on an end entry. The ARP and IPv4 checks clear separate flags, so no compare
+waits for the EtherType. In run 16 the windows were decoded from offset + 1, which put a carry
+chain in front of them (seed 1, 6.64 ns, nine cells), so run 17 keeps a count that already runs a
+byte ahead. The take decision of the end entry then reached the MAC's read buffer through seven
+cells (run 18 seed 2, 6.09 ns). Run 19 folds the length condition into the registered field flag
+in the cycle its byte is taken, which removes two inputs from that decision.
+
+With the parser out of the way, the register slave's address decode became critical. The engine's
+address went through the nested compares of the map, an encoded target and a one-hot expansion
+into the access register, seven cells deep (run 17 seed 2, 6.72 ns). Neither registering the
+decode (run 17) nor writing it as one flat AND term per register (run 18) shortened it, because
+synthesis chained the shared compares (run 19 seed 2, 6.02 ns, seven cells). Run 20 registers the
+page and word halves of the address separately in every cycle and ANDs them when the access is
+taken, which leaves two cells. This relies on the address being stable in the cycle before
+`bus_valid` rises, which LK guarantees, and the specification now states it. A simulation-only
+check in `mgmt_regs` stops the run when an access is taken on an address that changed in the cycle
+before. It passed the management testbench and stopped it at the first access when the engine was
+made to drive a different address outside `bus_valid`. The read multiplexer
+is an AND-OR on the one-hot target, and the setting is read a cycle ahead from the engine's
+address (run 16).
+
+Run 17 on seed 1 was limited by the spy buffer's EBR, whose clock-to-output of 4.26 ns left room
+for two cells into the answer register (6.09 ns). Its word is now registered alone, so a read of
+SPY_OUTPUT is answered four cycles after `bus_valid` instead of three. The specification gave the
+three-cycle figure for local registers only, and it now gives the spy figure. Run 18 on seed 1
+ended in the frame builder, where the 3-bit lane position selected each lane's byte through the
+ARP and UDP frame select (6.10 ns, seven cells). Run 19 holds the position one-hot, so each lane
+is an AND-OR of eight bytes.
+
+The flash master now registers its shift word and bit counts from the command fields in every
+cycle and starts one cycle later, two cycles after the write. This follows the seed 3 path of run
+15. No flash path was critical in these runs, so the change is not shown to be needed. The
+specification gave no cycle figure for the start and now states it.
+
+| Run | Change | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| 15 again | unchanged sources | 150.01 | 157.93 | 158.53 |
+| 16 | parser windows from offset + 1, one-hot read, setting read ahead, flash word registered | 150.49 | 155.35 | |
+| 17 | parser count one byte ahead, decode registered | 164.12 | 148.83 | |
+| 18 | flat one-hot decode, spy word registered | 163.88 | 164.18 | |
+| 19 | length in the field flag, one-hot lane position | 170.50 | 166.06 | 169.66 |
+| 20 | decode registered in halves | 172.12 | 178.28 | 173.46 |
+
+Figures are mac_clk Fmax in MHz. The clocks before and after are listed below for each seed.
+
+| Seed | Sources | mac_clk | phy_rx_clk | clk40 | clk120 | osc_clk |
+|---|---|---|---|---|---|---|
+| 1 | before | 150.01 | 223.51 | 152.23 | 276.85 | 316.66 |
+| 1 | run 20 | 172.12 | 200.20 | 152.74 | 320.20 | 312.70 |
+| 2 | before | 157.93 | 187.16 | 152.74 | 285.39 | 356.89 |
+| 2 | run 20 | 178.28 | 206.95 | 155.35 | 253.23 | 310.66 |
+| 3 | before | 158.53 | 202.22 | 160.10 | 300.57 | 312.89 |
+| 3 | run 20 | 173.46 | 212.95 | 157.41 | 299.40 | 313.68 |
+
+```
+Info: Max frequency for clock    'mac_clk': 172.12 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock    'mac_clk': 178.28 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock    'mac_clk': 173.46 MHz (PASS at 167.00 MHz)
+```
+
+Seed 1 of run 20 was also placed through `make ooc` of this record with `BUILD=build/mgmtt/make`
+and gave the same figures. The target exits with an error there because clk40 misses 167 MHz.
+
+After run 20 the mac_clk path on seed 1 is the receive FIFO's EBR into the MAC's read buffer
+(5.81 ns, one cell after a 4.26 ns clock-to-output), on seed 2 the Gray-to-binary conversion of a
+lock-loss count (5.61 ns) and on seed 3 a path inside the engine from the LK register (5.77 ns).
+
+The resources before and after are given below, from `stat` and the nextpnr packer.
+
+| Resource | Before | Run 20 |
+|---|---|---|
+| LUT4 | 3,333 | 3,251 |
+| CCU2C | 310 | 293 |
+| TRELLIS_COMB | 4,251 | 4,123 |
+| TRELLIS_FF | 4,037 | 4,247 |
+| DP16KD | 3 | 3 |
+| TRELLIS_DPR16X4 | 2 | 2 |
+
+The logic cells fell by 128, but the unit gained 210 flip-flops: 79 for the flash master's
+prepared word, about 100 in the register slave (decode halves, one-hot target, setting and spy
+words) and about 40 for the parser's registered windows.
+
+### Not checked
+
+clk40 is still held to 167 MHz here and misses it on every seed, as before, and phy_rx_clk stays
+above 167 MHz. The testbench passed with both planted faults caught, but it makes no spy access, so
+the added cycle of a SPY_OUTPUT read was not simulated, and it sends no requests back to back. The
+parser was checked only by the testbench cases (ARP, requests, a bad FCS and a frame for another
+address), and no equivalence check against the previous netlist was run. The added flip-flops were
+not weighed against the placement of the whole design. The routed
+crossing delays were not checked.
