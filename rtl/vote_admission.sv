@@ -45,6 +45,20 @@ module vote_admission #(
         logic       flush;
     } tag_t;
 
+    // Compare with a constant written out bit by bit, so that it maps to
+    // LUTs and not to a carry chain
+    function automatic logic below(input logic [6:0] value, input logic [6:0] limit);
+        logic less;
+        logic equal;
+        less  = 1'b0;
+        equal = 1'b1;
+        for (int i = 6; i >= 0; i--) begin
+            less  = less || (equal && !value[i] && limit[i]);
+            equal = equal && value[i] == limit[i];
+        end
+        return less;
+    endfunction
+
     // ---- Event cycle -----------------------------------------------------------
     logic [6:0] cycle;
     tag_t       tag0;
@@ -90,6 +104,7 @@ module vote_admission #(
     logic [BANKS-1:0][LANES-1:0]  member1;
     logic [LANES-1:0][LANES-1:0]  same_bank1;
     logic [LANES-1:0][LANES-1:0]  same_bin1;
+    logic [LANES-1:0][LANES-1:0]  quality_above1;
 
     always_ff @(posedge clk120 or posedge rst120) begin
         if (rst120) begin
@@ -112,6 +127,7 @@ module vote_admission #(
                 same_bin1[e][f]  <= f < e && lane_valid0[e] && lane_valid0[f] &&
                                     lane_bank0[e] == lane_bank0[f] &&
                                     lane_address0[e] == lane_address0[f];
+                quality_above1[e][f] <= f < e && lane_quality0[e] > lane_quality0[f];
             end
     end
 
@@ -129,9 +145,8 @@ module vote_admission #(
     tag_t                         tag_run;
     logic [LANES-1:0][9:0]        lane_address_run;
     logic [LANES-1:0][7:0]        lane_quality_run;
-    logic [LANES-1:0][LANES-1:0]  quality_above_run;
     logic [LANES-1:0][LANES-1:0]  in_run;
-    logic [LANES-1:0]             lane_valid_run;
+    logic [LANES-1:0]             best_run;
     logic [LANES-1:0]             lane_pushed_run;
     logic [LANES-1:0]             lane_head_end_run;
     logic [LANES-1:0][LANES-1:0]  earlier_pushed_run;
@@ -163,12 +178,35 @@ module vote_admission #(
     end
 
     always_ff @(posedge clk120) begin
-        lane_valid_run    <= lane_valid1;
+        logic [LANES-1:0][LANES-1:0] run;
+
         lane_address_run  <= lane_address1;
         lane_quality_run  <= lane_quality1;
-        for (int e = 0; e < LANES; e++)
-            for (int f = 0; f < LANES; f++)
-                quality_above_run[e][f] <= f < e && lane_quality1[e] > lane_quality1[f];
+
+        // Earlier members of each lane's run
+        for (int p = 0; p < LANES; p++)
+            for (int f = 0; f < LANES; f++) begin
+                logic broken;
+                broken = 1'b0;
+                for (int g = 0; g < LANES; g++)
+                    if (g > f && g < p && same_bank1[p][g] && !same_bin1[p][g]) broken = 1'b1;
+                run[p][f] = (f == p) ? lane_valid1[p] : (same_bin1[p][f] && !broken);
+            end
+        in_run <= run;
+
+        // A lane is the best of its run when it beats every other member,
+        // earlier lanes winning ties. Only run ends use the flag, and the run
+        // of a run end is complete.
+        for (int f = 0; f < LANES; f++) begin
+            logic best;
+            best = lane_valid1[f];
+            for (int g = 0; g < f; g++)
+                if (run[f][g] && !quality_above1[f][g]) best = 1'b0;
+            for (int g = f + 1; g < LANES; g++)
+                if (run[g][f] && quality_above1[g][f]) best = 1'b0;
+            best_run[f] <= best;
+        end
+
         for (int p = 0; p < LANES; p++) begin
             logic has_next;
             logic next_same_bin;
@@ -194,14 +232,6 @@ module vote_admission #(
                 for (int e = LANES - 1; e > f; e--)
                     if (same_bank1[e][f]) pushed = !same_bin1[e][f];
                 earlier_pushed_run[p][f] <= f < p && same_bank1[p][f] && pushed;
-            end
-
-            for (int f = 0; f < LANES; f++) begin
-                logic broken;
-                broken = 1'b0;
-                for (int g = 0; g < LANES; g++)
-                    if (g > f && g < p && same_bank1[p][g] && !same_bin1[p][g]) broken = 1'b1;
-                in_run[p][f] <= (f == p) ? lane_valid1[p] : (same_bin1[p][f] && !broken);
             end
         end
 
@@ -290,18 +320,6 @@ module vote_admission #(
 
     always_ff @(posedge clk120) begin
         logic [LANES-1:0][2:0] rank;
-        logic [LANES-1:0]      best;
-
-        // A lane is the best of its run when it beats every other member,
-        // earlier lanes winning ties. Only run ends use the result, and the
-        // run of a run end is complete.
-        for (int f = 0; f < LANES; f++) begin
-            best[f] = lane_valid_run[f];
-            for (int g = 0; g < f; g++)
-                if (in_run[f][g] && !quality_above_run[f][g]) best[f] = 1'b0;
-            for (int g = f + 1; g < LANES; g++)
-                if (in_run[g][f] && quality_above_run[g][f]) best[f] = 1'b0;
-        end
 
         for (int p = 0; p < LANES; p++) begin
             logic [3:0] count;
@@ -311,7 +329,7 @@ module vote_admission #(
             quality = '0;
             for (int f = 0; f <= p; f++) begin
                 count = count + 4'(in_run[p][f]);
-                if (in_run[p][f] && best[f]) quality = quality | lane_quality_run[f];
+                if (in_run[p][f] && best_run[f]) quality = quality | lane_quality_run[f];
             end
 
             lane_run2[p].count   <= count;
@@ -362,18 +380,40 @@ module vote_admission #(
     logic [BANKS-1:0][2:0]             attempts3;
     logic [BANKS-1:0][3:0]             pushes3;
     logic [BANKS-1:0][2:0]             last_lane3;
-    logic [BANKS-1:0][2:0]             head_lane3;
+    logic [BANKS-1:0][11:0]            head3;
+    logic [LANES-1:0][10:0]            lane_tally2;
 
     always_ff @(posedge clk120 or posedge rst120) begin
         if (rst120) tag3 <= '0;
         else        tag3 <= tag2;
     end
 
+    // Head run selects
+    // The head run is selected a cycle early and registered, to keep the
+    // select out of the path into the open entry's merge adder.
+    always_comb
+        for (int p = 0; p < LANES; p++) lane_tally2[p] = {lane_run2[p].count[2:0], lane_run2[p].quality};
+
+    for (genvar b = 0; b < BANKS; b++) begin : g_head
+        logic [10:0] head_tally;
+
+        admission_mux #(
+            .WIDTH (11)
+        ) head_select (
+            .data   (lane_tally2),
+            .select (head_lane2[b]),
+            .enable (carry2[b]),
+            .result (head_tally)
+        );
+
+        always_ff @(posedge clk120)
+            head3[b] <= {carry2[b] && head_lane2[b] == 3'd7 && lane_run2[7].count[3], head_tally};
+    end
+
     always_ff @(posedge clk120) begin
         lane_run3     <= lane_run2;
         rank_lane3    <= rank_lane2;
         last_lane3    <= last_lane2;
-        head_lane3    <= head_lane2;
         for (int b = 0; b < BANKS; b++) begin
             logic       head_push;
             logic       open_push;
@@ -488,11 +528,15 @@ module vote_admission #(
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
 
         // ---- Credit ----------------------------------------------------------
-        // Room is tested on the credit before the drain, for one, two and
-        // three entries at 95, 92 and 89. The tests are written out on the top
-        // bits, because a compare would take a carry chain each.
+        // Room for one, two and three entries is a credit below 96, 93 and
+        // 90 before the drain. The room flags are registered to keep them out
+        // of the credit loop. They are formed a cycle ahead by comparing the
+        // present credit with 98 - 3j, since the next credit is C - 2 + 3
+        // writes, and a credit of 0 or 1 passes every test either way.
         logic [6:0] credit;
         logic [3:1] room;
+        logic [5:0] under;
+        logic [3:1] room_next;
         logic [3:1] take;
         logic [1:0] accepted;
         logic [1:0] writes;
@@ -501,11 +545,6 @@ module vote_admission #(
         logic [6:0] credit_next;
 
         always_comb begin
-            room[1]  = !(credit[6] && credit[5]);
-            room[2]  = room[1] && !(credit[6] && credit[4] && credit[3] && credit[2] &&
-                                    (credit[1] || credit[0]));
-            room[3]  = room[1] && !(credit[6] && credit[4] && credit[3] &&
-                                    (credit[2] || credit[1]));
             take     = attempts3[b] & room;
             accepted = 2'(take[1]) + 2'(take[2]) + 2'(take[3]);
             writes   = accepted + 2'(tag3.flush);
@@ -519,14 +558,19 @@ module vote_admission #(
             endcase
             if (credit[6:1] == 6'd0) credit_next = 7'(charge);
             else                     credit_next = credit + step;
+
+            for (int j = 0; j < 6; j++) under[j] = below(credit, 7'(98 - 3 * j));
+            for (int k = 1; k <= 3; k++) room_next[k] = under[int'(writes) + k - 1];
         end
 
         always_ff @(posedge clk120 or posedge rst120) begin
             if (rst120) begin
                 credit        <= '0;
+                room          <= '1;
                 bank_drops[b] <= '0;
             end else begin
                 credit        <= credit_next;
+                room          <= room_next;
                 bank_drops[b] <= pushes3[b] - 4'(accepted);
             end
         end
@@ -536,7 +580,6 @@ module vote_admission #(
         // head run is the head. Only lane 7 can close a run of eight, the one
         // count with bit 3 set.
         logic [10:0] last_tally;
-        logic [10:0] head_tally;
         logic [11:0] last_run;
         logic [11:0] head_run;
         logic [8:0]  open_count;
@@ -553,17 +596,8 @@ module vote_admission #(
             .result (last_tally)
         );
 
-        admission_mux #(
-            .WIDTH (11)
-        ) head_select (
-            .data   (lane_tally3),
-            .select (head_lane3[b]),
-            .enable (carry3[b]),
-            .result (head_tally)
-        );
-
         assign last_run = {last_lane3[b] == 3'd7 && lane_run3[7].count[3], last_tally};
-        assign head_run = {carry3[b] && head_lane3[b] == 3'd7 && lane_run3[7].count[3], head_tally};
+        assign head_run = head3[b];
 
         assign merged_count   = open_count + 9'(head_run[11:8]);
         assign merged_quality = (open_quality > head_run[7:0]) ? open_quality : head_run[7:0];

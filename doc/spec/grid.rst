@@ -102,8 +102,9 @@ cells, four LUTs a bit. Lane 7 never pushes, because a pushed run needs a later 
 in the row. Only the head can therefore count past 7, and count bits 8 to 3 of every RAM are
 written from a register that holds the head's count or zero. The bins of the lanes and the open
 bin of every bank reach the write through LUT RAM delay lines of three cycles (``delay_ram``,
-one free-running pointer), and the head and last run of a bank are selected from the lane words
-on cycle ``c + 5``, where the head select is cleared without a carry. The sizes are given below.
+one free-running pointer). The head run of a bank is selected from the lane words on cycle
+``c + 4`` and registered, its select cleared without a carry, and the last run is selected on
+cycle ``c + 5``. The sizes are given below.
 
 =====================  ==========  ===========  ===============================================
 Queue                  Clock       Entries      Storage

@@ -456,3 +456,88 @@ The grid testbenches (`make -C tests/tb/grid all`) passed, and both planted faul
 Not checked: the chain benches, which do not list `delay_ram`, the whole-design flow, hold timing,
 seeds 3 and 4, and the delay from the queue RAM output through `entry_data` into the bank, which
 now starts at a LUT RAM read instead of a flop and is timed only in the whole design.
+
+## Admission timing, second pass
+
+The admission flops run left clk120 at 144.26 MHz on seed 1 and 129.65 MHz on seed 2. Both paths
+put two selects in series where the first needs only data that is registered a stage earlier. On
+seed 1 the head run was selected from `lane_run3` on cycle c + 5, in front of the merge adder and
+the quality compare of the open entry. On seed 2 the best-of-run flags were formed at P3 from
+`in_run` and used at once in the run quality select. `in_run` also fed the best flags of other
+lanes, which pulled its flops away from their own lane (`in_run[40]` over 37 tiles).
+
+Three changes fix these paths and the credit loop that stood behind them (6.5 to 7.1 ns in the
+area pass). The head run is selected on cycle c + 4 and registered (`head3`, 192 flops in place
+of the 48 of `head_lane3`). The quality compare of each lane pair moves to P1 (`quality_above1`), so the
+best-of-run flag is formed and registered at P2 (`best_run`) and P3 only sums and selects. The
+room flags of the credit are registered. They are formed a cycle ahead from compares of the
+present credit with 98 - 3j (j = 0 to 5), selected by the number of writes, because the next
+credit is C - 2 + 3 writes. The outputs and their cycles are unchanged. These changes are run 1,
+and they are the version kept.
+
+The command was that of the admission flops run with `rtl/slice_cells.sv` added in front of the
+file list, since the slice cells are now declared there, on seeds 1 and 2. The runs are compared
+below. The before figures are those of the admission flops run, which was not repeated.
+
+| Run    | Seed | LUT4   | CCU2C | DPR16X4 | TRELLIS_COMB | TRELLIS_FF | clk120     | clk80      |
+|--------|------|--------|-------|---------|--------------|------------|------------|------------|
+| before | 1    | 12,936 | 360   | 394     | 16,370       | 4,428      | 144.26 MHz | 192.83 MHz |
+| before | 2    | 12,936 | 360   | 394     | 16,370       | 4,428      | 129.65 MHz | 174.37 MHz |
+| 1      | 1    | 13,298 | 360   | 394     | 16,732       | 4,628      | 160.95 MHz | 167.28 MHz |
+| 1      | 2    | 13,298 | 360   | 394     | 16,732       | 4,628      | 162.52 MHz | 172.83 MHz |
+| 2      | 1    | 13,122 | 360   | 394     | 16,556       | 4,597      | 156.32 MHz | 170.47 MHz |
+| 2      | 2    | 13,122 | 360   | 394     | 16,556       | 4,597      | 164.07 MHz | 163.24 MHz |
+| 3      | 1    | 13,125 | 360   | 394     | 16,559       | 4,709      | 139.80 MHz | 170.01 MHz |
+| 3      | 2    | 13,125 | 360   | 394     | 16,559       | 4,709      | 150.04 MHz | 178.89 MHz |
+| 4      | 1    | 13,169 | 360   | 394     | 16,603       | 4,743      | 146.82 MHz | 165.95 MHz |
+| 4      | 2    | 13,169 | 360   | 394     | 16,603       | 4,743      | 147.80 MHz | 174.46 MHz |
+| 5      | 1    | 13,083 | 360   | 394     | 16,517       | 4,640      | 159.80 MHz | 156.01 MHz |
+| 5      | 2    | 13,083 | 360   | 394     | 16,517       | 4,640      | 150.81 MHz | 152.86 MHz |
+| 6      | 1    | 13,179 | 360   | 394     | 16,613       | 4,628      | 159.08 MHz | 170.24 MHz |
+| 6      | 2    | 13,179 | 360   | 394     | 16,613       | 4,628      | 152.16 MHz | 177.15 MHz |
+
+Run 1 meets 160 MHz on both seeds with 362 more logic cells and 200 more flops. Its limit on both
+seeds is the rank of each lane on its way to the lane-by-rank select of all sixteen banks:
+
+```
+Info:    routing  2.15  4.24 Net head_lane2_TRELLIS_FF_Q_DI_LUT4_Z_C_LUT4_C_Z_LUT4_Z_D[1] (79,86) -> (105,75)
+Info: 1.29 ns logic, 4.92 ns routing
+Info: Max frequency for clock 'clk120': 160.95 MHz (PASS at 160.00 MHz)
+Info: Max frequency for clock 'clk120': 162.52 MHz (PASS at 160.00 MHz)
+```
+
+The room compares take about 300 of the added LUTs, measured by synthesis with and without them,
+so run 1 is above the area budget of about 300 logic cells. The later runs tried to give that
+back and to widen the margin, and none met both seeds:
+
+- Run 2 added a credit floor before the adder, as max(C, 2) - 2 + 3 writes, which saves about
+  120 LUTs and the select after the carry chain, and found the lane by rank at P4 from one-hot
+  ranks and a copy of the bank membership. Seed 1 then failed on the open-bin compare, which yosys maps as a
+  chain of four LUTs behind the first-lane select (6.40 ns, a hop of 1.73 ns from
+  `lane_address_run`).
+- Runs 3 and 4 selected the first bin at P1 so that the compare starts at flops. The first-lane
+  decode from the P1 flops then took four or five LUTs in front of the select (up to 7.15 ns).
+- Run 5 went back to the select of run 2, wrote the compare out as LUT4 cells (three levels) and
+  copied the push flags for each group of four banks. Seed 1 missed by 0.01 ns, and seed 2 failed
+  on the first-lane decode at P2 (6.63 ns, `lane_valid1[7]` routed over 18 tiles).
+- Run 6 was run 1 with only the credit floor. It failed on the open-bin compare (seed 1, 6.29 ns)
+  and on `tag3.flush` reaching the write selects of all banks (seed 2, 2.40 ns over 43 tiles).
+
+The kept version has little margin (0.95 and 2.52 MHz), and runs 2, 5 and 6 missed on paths of
+four to seven levels with 4.5 to 5.5 ns of routing each. The module is spread over most of the
+die (the critical paths above reach from x = 23 to x = 116), so a stage move only shifts the limit
+to the next wide fan-out. These are the lane bins to the sixteen first and last selects, the P2
+flags to the push counts, and the flush tag to the write selects.
+
+The grid testbenches (`make -C tests/tb/grid all`) passed on the kept version and on every version
+that was run, and both planted faults were caught. A random bench in the build area, not part of
+the repository, ran each version beside the committed module (seeds of 100 or 150 events with
+pile-ups, row-limit and credit drops, bank stalls and clk80, clk120 and joint resets) and compared
+every clk120 output and every bank's credit on every cycle and every entry bank by bank, with no
+difference. It caught a planted wrong rank and a planted wrong credit floor. The synthesis branch
+of run 5, with its hand-placed LUT4 cells, was also simulated in that bench with behavioural
+models of the slice cells.
+
+Not checked: the whole-design flow, hold timing, seeds 3 and 4, and clk80 at its own target
+(nextpnr holds it to 160 MHz here). The LUT budget is exceeded by about 60 logic cells. The chain
+benches were not run.
