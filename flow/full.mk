@@ -15,9 +15,9 @@ PNR_FLAGS  := --85k --package CABGA381 --speed 8 --placer static --timing-allow-
 
 # ---- Synthesis --------------------------------------------------------------
 # The netlist is rebuilt when the content of a source changes, not its date.
-$(FULL_DIR)/sources.sha: $(RTL_FILES) $(RTL_MEMS) flow/synth.tcl rtl/filelist.f FORCE
+$(FULL_DIR)/sources.sha: $(RTL_FILES) $(RTL_MEMS) flow/synth.tcl scripts/mark_clears.py rtl/filelist.f FORCE
 	@mkdir -p $(FULL_DIR)
-	@cat $(RTL_FILES) $(RTL_MEMS) flow/synth.tcl | sha256sum > $@.new
+	@cat $(RTL_FILES) $(RTL_MEMS) flow/synth.tcl scripts/mark_clears.py | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FULL_DIR)/l1vtx.json: $(FULL_DIR)/sources.sha
