@@ -78,6 +78,8 @@ module pair_math #(
 
     // ---- Stage 1: differences and sums -----------------------------------------
     logic        [12:0] dphi;
+    logic        [12:0] dphi_twice_less;
+    logic        [11:0] angle_less;
     logic signed [11:0] difference_raw;
     logic signed [11:0] total_raw;
     logic signed [15:0] base_i;
@@ -90,8 +92,12 @@ module pair_math #(
     assign base_i = (16'(d0_i) <<< 4) - 16'(e_i);
     assign base_j = (16'(d0_j) <<< 4) - 16'(e_j);
 
+    // The angle less one comes from the low bit of a doubled difference
+    assign dphi_twice_less = {phi_j[11:0], 1'b0} - {phi_i[11:0], 1'b1};
+
     always_ff @(posedge clk120) begin
         dphi           <= phi_j - phi_i;
+        angle_less     <= dphi_twice_less[12:1];
         difference_raw <= 12'(d0_i) - 12'(d0_j);
         total_raw      <= 12'(d0_i) + 12'(d0_j);
         px_sum_at[1]   <= 13'(px_i) + 13'(px_j);
@@ -99,19 +105,25 @@ module pair_math #(
     end
 
     // ---- Stage 2: fold into the first quadrant ---------------------------------
+    // 4096 - angle is the complement of angle - 1, so fold and fold - 1 are
+    // both selected without an adder
     logic [11:0]        angle;
+    logic               over_half;
     logic               swap;
     logic [11:0]        fold;
+    logic [11:0]        fold_less;
     logic               negative_at [2:6];
     logic signed [11:0] difference_2;
     logic signed [11:0] total_2;
 
-    assign angle = dphi[11:0];
+    assign angle     = dphi[11:0];
+    assign over_half = angle[11] && angle[10:0] != '0;
 
     always_ff @(posedge clk120) begin
         negative_at[2] <= dphi[12];
-        swap           <= angle > 12'd2048;
-        fold           <= (angle > 12'd2048) ? 12'd0 - angle : angle;
+        swap           <= over_half;
+        fold           <= over_half ? ~angle_less : angle;
+        fold_less      <= over_half ? ~angle : angle_less;
         difference_2   <= difference_raw;
         total_2        <= total_raw;
     end
@@ -121,9 +133,11 @@ module pair_math #(
     // 2048 - fold of engine_sec above. Half the angle reuses fold - 1, since
     // ((fold + 1) >> 1) - 1 equals (fold - 1) >> 1 even at fold 0. Below a half
     // angle of 96 steps (fold <= 190) the second port reads csc instead, which
-    // is the factor of p there.
+    // is the factor of p there. Both range tests on fold are bit tests, to
+    // keep them off the carry chains.
     logic               exchange;
-    logic [11:0]        fold_less;
+    logic               narrow_fold;
+    logic               csc_range;
     logic [11:0]        fold_more;
     logic [9:0]         csc_address;
     logic [9:0]         csc_half_address;
@@ -136,16 +150,17 @@ module pair_math #(
     logic signed [11:0] total_at [3:5];
 
     assign exchange  = negative_at[2] ^ swap;
-    assign fold_less = fold - 12'd1;
-    assign fold_more = fold + 12'd1;
+    assign fold_more   = fold + 12'd1;
+    assign narrow_fold = fold[11:8] == '0 && (!fold[7] || (!fold[6] && !(&fold[5:0])));
+    assign csc_range   = !fold[11] && (!fold[10] || fold[9:0] == '0);
 
     always_ff @(posedge clk120) begin
         csc_address      <= fold_less[9:0];
-        csc_half_address <= (fold <= 12'd190) ? fold_less[9:0] : fold_less[10:1];
-        narrow_at[3]     <= fold <= 12'd190;
+        csc_half_address <= narrow_fold ? fold_less[9:0] : fold_less[10:1];
+        narrow_at[3]     <= narrow_fold;
         sec_address      <= 10'd0 - fold[9:0];
         sec_half_address <= fold_more[11] ? 10'd1023 : fold_more[10:1];
-        use_csc_at[3]    <= fold <= 12'd1024;
+        use_csc_at[3]    <= csc_range;
         angle_ok         <= fold >= 12'(min_dphi);
         difference_at[3] <= exchange ? total_2 : difference_2;
         total_at[3]      <= exchange ? difference_2 : total_2;
@@ -190,7 +205,8 @@ module pair_math #(
     logic signed [35:0] p_product;
     logic signed [35:0] q_product;
     logic signed [22:0] p_full;
-    logic signed [26:0] q_full;
+    logic signed [22:0] q_full;
+    logic        [16:0] csc_ones;
     logic        [16:0] csc;
 
     pair_multiplier p_multiplier (
@@ -208,57 +224,64 @@ module pair_math #(
     );
 
     always_ff @(posedge clk120) begin
-        csc    <= use_csc_at[5] ? csc_full : sec_full;
-        p_full <= p_product[22:0];
-        q_full <= q_product[26:0];
+        csc_ones <= (use_csc_at[5] ? csc_full : sec_full) ^ {17{negative_at[5]}};
+        p_full   <= p_product[22:0];
+        q_full   <= q_product[22:0];
     end
 
     // ---- Stage 8: coarse coordinates -------------------------------------------
+    // |total| and the sec factor are below 2^11, so q_full fits 23 bits and q
+    // never saturates. Both negations share one carry chain. The bit between
+    // them carries the sign of q into its negation whatever the carry below,
+    // and a negation whose sign is clear is not used.
+    logic        [46:0] negated;
     logic        [22:0] p_magnitude;
-    logic        [26:0] q_magnitude;
+    logic        [22:0] q_magnitude;
     logic        [9:0]  p;
     logic        [9:0]  q;
     logic signed [17:0] signed_csc;
     logic signed [17:0] signed_csc_13;
 
-    assign p_magnitude = p_full[22] ? 23'(-p_full) : 23'(p_full);
-    assign q_magnitude = q_full[26] ? 27'(-q_full) : 27'(q_full);
-    assign signed_csc  = negative_at[6] ? -$signed({1'b0, csc}) : $signed({1'b0, csc});
+    assign negated     = {23'd0, q_full[22], 23'd0} - {q_full, !q_full[22], p_full};
+    assign p_magnitude = p_full[22] ? negated[22:0] : p_full;
+    assign q_magnitude = q_full[22] ? negated[46:24] : q_full;
+    // The cosecant is registered as its ones' complement when negative, which
+    // the table select absorbs, so the negation needs no select behind it.
+    // csc is the plain value for the testbench and drives no logic.
+    assign csc         = csc_ones ^ {17{negative_at[6]}};
+    assign signed_csc  = {negative_at[6], csc_ones} + 18'(negative_at[6]);
 
     always_ff @(posedge clk120) begin
         if (narrow_at[7])
             p            <= (|p_magnitude[22:17]) ? 10'd1023 : p_magnitude[16:7];
         else
             p            <= (|p_magnitude[22:18]) ? 10'd1023 : p_magnitude[17:8];
-        q                <= (|q_magnitude[26:22]) ? 10'd1023 : q_magnitude[21:12];
+        q                <= q_magnitude[21:12];
     end
 
     // ---- Stages 9 and 10: coarse radius ----------------------------------------
-    // Both orders of p and q are blended while they are compared. The radius
-    // itself is registered in its multiplier.
-    logic [9:0]  p_9;
-    logic [9:0]  q_9;
+    // The larger of p and q and its 7/8 are registered with half the smaller.
+    // The radius itself is registered in its multiplier.
     logic        p_larger;
-    logic [10:0] blend_p;
-    logic [10:0] blend_q;
-    logic        keep_p;
-    logic        keep_q;
+    logic [9:0]  larger_select;
     logic [9:0]  larger;
+    logic [8:0]  smaller_half;
+    logic [9:0]  larger_eighths;
     logic [10:0] blend;
+    logic        keep;
     logic [9:0]  r;
 
-    assign larger = p_larger ? p_9 : q_9;
-    assign blend  = p_larger ? blend_p : blend_q;
-    assign r      = (p_larger ? keep_p : keep_q) ? larger : (blend[10] ? 10'd1023 : blend[9:0]);
+    assign p_larger      = p >= q;
+    assign larger_select = p_larger ? p : q;
+
+    assign blend = 11'(larger_eighths) + 11'(smaller_half);
+    assign keep  = smaller_half < 9'(larger >> 3);
+    assign r     = keep ? larger : (blend[10] ? 10'd1023 : blend[9:0]);
 
     always_ff @(posedge clk120) begin
-        p_9      <= p;
-        q_9      <= q;
-        p_larger <= p >= q;
-        blend_p  <= 11'(p) - 11'(p >> 3) + 11'(q >> 1);
-        blend_q  <= 11'(q) - 11'(q >> 3) + 11'(p >> 1);
-        keep_p   <= (q >> 1) < (p >> 3);
-        keep_q   <= (p >> 1) < (q >> 3);
+        larger         <= larger_select;
+        smaller_half   <= p_larger ? q[9:1] : p[9:1];
+        larger_eighths <= larger_select - (larger_select >> 3);
     end
 
     // ---- Stages 11 to 14: curvature correction ---------------------------------
@@ -330,8 +353,7 @@ module pair_math #(
     logic        [9:0]  y_low;
     logic               x_borrow;
     logic               y_borrow;
-    logic signed [23:0] x_twice;
-    logic signed [23:0] y_twice;
+    logic        [47:0] xy_twice;
     logic signed [22:0] x_full;
     logic signed [22:0] y_full;
     logic signed [17:0] x_saturated;
@@ -345,8 +367,10 @@ module pair_math #(
     // The borrow enters the difference as its least significant bit
     assign x_low       = 10'(x_product_full_i[8:0]) - 10'(x_product_full_j[8:0]);
     assign y_low       = 10'(y_product_full_i[8:0]) - 10'(y_product_full_j[8:0]);
-    assign x_twice     = {x_high_i[21], x_high_i, 1'b0} - {x_high_j[21], x_high_j, x_borrow};
-    assign y_twice     = {y_high_i[21], y_high_i, 1'b0} - {y_high_j[21], y_high_j, y_borrow};
+    // Both differences share one carry chain. The bit between them passes the
+    // carry of the y borrow whatever the carry below.
+    assign xy_twice    = {y_high_i[21], y_high_i, !y_borrow, x_high_i[21], x_high_i, 1'b0}
+                       - {y_high_j[21], y_high_j, y_borrow, x_high_j[21], x_high_j, x_borrow};
     assign x_saturated = saturate_18(x_full);
     assign y_saturated = saturate_18(y_full);
 
@@ -404,8 +428,8 @@ module pair_math #(
         x_borrow      <= x_low[9];
         y_borrow      <= y_low[9];
 
-        x_full        <= x_twice[23:1];
-        y_full        <= y_twice[23:1];
+        x_full        <= xy_twice[23:1];
+        y_full        <= xy_twice[47:25];
 
         x_at[19]      <= x_saturated;
         y_at[19]      <= y_saturated;
@@ -431,34 +455,45 @@ module pair_math #(
     logic        [13:0] slope_low_j;
     logic               slope_carry_i;
     logic               slope_carry_j;
-    logic        [19:0] slope_twice_i;
-    logic        [19:0] slope_twice_j;
+    logic        [39:0] slope_twice;
     logic signed [18:0] slope_i;
     logic signed [18:0] slope_j;
     logic signed [18:0] z_i;
     logic signed [18:0] z_j;
     logic signed [19:0] dz;
     logic signed [19:0] z_sum;
-    logic        [7:0]  dz_low_negated;
+    logic        [4:0]  dz_score_negative;
     logic               dz_far;
     logic        [4:0]  z_score;
-    logic signed [19:0] window;
+    logic        [9:0]  dz_ones;
+    logic               dz_near;
+    logic               window_edge;
+    logic        [9:0]  window_test;
     logic               z_ok;
     logic signed [10:0] z_mean;
 
-    assign window = {10'd0, z_window, 2'b00};
+    // |dz| <= z_window << 2 from the ones' complement of dz, which is one short
+    // of the magnitude when dz is negative. The bit below the window word makes
+    // the one subtraction test <= for a positive dz and < for a negative one.
+    assign dz_ones     = dz[9:0] ^ {10{dz[19]}};
+    assign dz_near     = dz[19:10] == '0 || dz[19:10] == '1;
+    assign window_edge = !dz[19] && dz_ones[1:0] == 2'b00;
+    assign window_test = {1'b0, dz_ones[9:2], 1'b0} - {1'b0, z_window, window_edge};
 
-    // The score needs |dz| only below 124, so the magnitude is formed on the
-    // low byte and the range is tested on the upper bits
-    assign dz_low_negated = 8'd0 - dz[7:0];
-    assign dz_far         = dz[19] ? (dz[18:7] != 12'hFFF || dz[6:0] <= 7'd4)
-                                   : (dz[18:7] != 12'h000 || dz[6:2] == 5'd31);
+    // The score needs |dz| only below 124, so the range is tested on the upper
+    // bits. For a negative dz the score is (dz - 1) >> 2 on the low bits, a
+    // decrement built in LUTs to keep it off a carry chain.
+    assign dz_score_negative = decrement(dz[6:2], dz[1:0] == 2'b00);
+    assign dz_far            = dz[19] ? (dz[18:7] != 12'hFFF || (dz[6:3] == '0 && (!dz[2] || dz[1:0] == '0)))
+                                      : (dz[18:7] != 12'h000 || dz[6:2] == 5'd31);
 
     // The carry enters the sum as its least significant bit
     assign slope_low_i   = 14'(ax_product_i[12:0]) + 14'(by_product_i[12:0]);
     assign slope_low_j   = 14'(ax_product_j[12:0]) + 14'(by_product_j[12:0]);
-    assign slope_twice_i = {ax_i[17], ax_i, 1'b1} + {by_i[17], by_i, slope_carry_i};
-    assign slope_twice_j = {ax_j[17], ax_j, 1'b1} + {by_j[17], by_j, slope_carry_j};
+    // Both slopes share one carry chain. The bit between them is the carry of
+    // track j on both inputs, which passes it on whatever the carry below.
+    assign slope_twice   = {ax_j[17], ax_j, slope_carry_j, ax_i[17], ax_i, 1'b1}
+                         + {by_j[17], by_j, slope_carry_j, by_i[17], by_i, slope_carry_i};
 
     pair_multiplier ax_multiplier_i (
         .clk (clk120),
@@ -497,8 +532,8 @@ module pair_math #(
         slope_carry_i <= slope_low_i[13];
         slope_carry_j <= slope_low_j[13];
 
-        slope_i <= slope_twice_i[19:1];
-        slope_j <= slope_twice_j[19:1];
+        slope_i <= slope_twice[19:1];
+        slope_j <= slope_twice[39:21];
 
         z_i     <= (19'(z0_i_21) <<< 2) + slope_i;
         z_j     <= (19'(z0_j_21) <<< 2) + slope_j;
@@ -506,51 +541,62 @@ module pair_math #(
         dz      <= 20'(z_i) - 20'(z_j);
         z_sum   <= 20'(z_i) + 20'(z_j);
 
-        z_score      <= dz_far ? 5'd0 : ~(dz[19] ? dz_low_negated[6:2] : dz[6:2]);
-        z_ok         <= dz <= window && dz >= -window;
+        z_score      <= dz_far ? 5'd0 : (dz[19] ? dz_score_negative : ~dz[6:2]);
+        z_ok         <= dz_near && window_test[9];
         z_mean       <= saturate_11(17'(z_sum >>> 3));
     end
 
-    // ---- Stages 3 to 22: momentum magnitude ------------------------------------
+    // ---- Stages 2 to 22: momentum magnitude ------------------------------------
     // The two squares are summed in fabric so that the 17 multipliers serve
-    // the intersection path. Each square uses the rows a[k] (a >> (k + 1), 01)
-    // shifted by 2k, and the rows of equal k of px and py are added first.
-    logic [12:0] px_magnitude;
-    logic [12:0] py_magnitude;
-    logic [25:0] square_sum_1 [13];
-    logic [25:0] square_sum_2 [7];
-    logic [25:0] square_sum_3 [4];
-    logic [25:0] square_sum_4 [2];
+    // the intersection path. A signed sum v with low bits u and sign s squares
+    // to u^2 + s (2^24 - u 2^13), so no magnitude is formed. Row k of u^2 is
+    // u[k] (u >> (k + 1), 01) shifted by 2k, and rows that share no bit are
+    // packed into one of seven operands, with the sign terms in free bits.
+    logic [25:0] square_sum_1 [7];
+    logic [25:0] square_sum_2 [4];
+    logic [25:0] square_sum_3 [2];
     logic [25:0] square_sum;
     logic [23:0] p2;
     logic [11:0] root;
     logic [11:0] pmag;
 
-    function automatic logic [25:0] square_row(logic [12:0] value, int k);
-        logic [25:0] row;
-        row = value[k] ? ((26'(value >> (k + 1)) << (2 * k + 2)) | (26'd1 << (2 * k))) : 26'd0;
-        return row;
+    function automatic logic [25:0] square_row(logic [11:0] low, int k);
+        return low[k] ? ((26'(low >> (k + 1)) << (2 * k + 2)) | (26'd1 << (2 * k))) : 26'd0;
+    endfunction
+
+    function automatic logic [25:0] square_operand(logic [12:0] value, int t);
+        logic [11:0] low;
+        logic        sign;
+        logic [25:0] operand;
+        low  = value[11:0];
+        sign = value[12];
+        case (t)
+            0:       operand = square_row(low, 0) | (sign ? {~{1'b0, low}, 13'd0} : 26'd0);
+            1:       operand = square_row(low, 1) | square_row(low, 7) | square_row(low, 11);
+            2:       operand = square_row(low, 2) | square_row(low, 8) | (26'(sign) << 24);
+            3:       operand = square_row(low, 3) | square_row(low, 9);
+            4:       operand = square_row(low, 4) | square_row(low, 10);
+            5:       operand = square_row(low, 5);
+            default: operand = square_row(low, 6) | (26'(sign) << 13);
+        endcase
+        return operand;
     endfunction
 
     always_ff @(posedge clk120) begin
-        px_magnitude <= px_sum_at[1][12] ? 13'(-px_sum_at[1]) : 13'(px_sum_at[1]);
-        py_magnitude <= py_sum_at[1][12] ? 13'(-py_sum_at[1]) : 13'(py_sum_at[1]);
+        for (int k = 2; k <= 3; k++) px_sum_at[k] <= px_sum_at[k-1];
+        for (int k = 2; k <= 3; k++) py_sum_at[k] <= py_sum_at[k-1];
 
-        for (int k = 0; k < 13; k++)
-            square_sum_1[k] <= square_row(px_magnitude, k) + square_row(py_magnitude, k);
+        for (int t = 0; t < 7; t++)
+            square_sum_1[t] <= square_operand(px_sum_at[3], t) + square_operand(py_sum_at[3], t);
 
-        for (int k = 0; k < 6; k++)
-            square_sum_2[k] <= square_sum_1[2*k] + square_sum_1[2*k+1];
-        square_sum_2[6] <= square_sum_1[12];
+        for (int t = 0; t < 3; t++)
+            square_sum_2[t] <= square_sum_1[2*t] + square_sum_1[2*t+1];
+        square_sum_2[3] <= square_sum_1[6];
 
-        for (int k = 0; k < 3; k++)
-            square_sum_3[k] <= square_sum_2[2*k] + square_sum_2[2*k+1];
-        square_sum_3[3] <= square_sum_2[6];
+        for (int t = 0; t < 2; t++)
+            square_sum_3[t] <= square_sum_2[2*t] + square_sum_2[2*t+1];
 
-        for (int k = 0; k < 2; k++)
-            square_sum_4[k] <= square_sum_3[2*k] + square_sum_3[2*k+1];
-
-        square_sum <= square_sum_4[0] + square_sum_4[1];
+        square_sum <= square_sum_3[0] + square_sum_3[1];
         p2         <= (|square_sum[25:24]) ? 24'hFFFFFF : square_sum[23:0];
     end
 
@@ -570,17 +616,22 @@ module pair_math #(
     logic signed [30:0] y_cross;
     logic signed [31:0] cross_product;
     logic        [30:0] cross_magnitude;
-    logic        [17:0] x_ones;
-    logic        [17:0] y_ones;
-    logic        [18:0] ones_difference;
-    logic               ones_not_less;
-    logic               ones_equal;
-    logic               ones_one_less;
+    logic        [19:0] coordinate_difference;
+    logic        [18:0] coordinate_sum;
+    logic               difference_negative;
+    logic               sum_negative;
+    logic               sum_zero;
     logic               x_negative;
     logic               y_negative;
     logic               x_dominant;
     logic               away_at [22:23];
-    logic        [6:0]  below;
+    logic        [2:0]  below_odd;
+    logic        [3:0]  cross_short;
+    logic        [17:0] cross_window;
+    logic        [11:0] pmag_23;
+    logic        [1:0]  coarse;
+    logic        [11:0] window_even;
+    logic               below_even;
     logic        [2:0]  point;
 
     pair_multiplier x_cross_multiplier (
@@ -597,40 +648,52 @@ module pair_math #(
         .p   (y_cross_product)
     );
 
-    // |x| >= |y| from the ones' complements, which are each one short of the
-    // magnitude of a negative value
-    assign x_ones          = x_at[19] ^ {18{x_at[19][17]}};
-    assign y_ones          = y_at[19] ^ {18{y_at[19][17]}};
-    assign ones_difference = {1'b0, x_ones} - {1'b0, y_ones};
+    // |x| >= |y| is x - y against zero when the signs agree and x + y when they
+    // differ. The bit below the difference turns its test into x <= y for a
+    // negative x, and a zero test of the sum covers x + y <= 0.
+    assign coordinate_difference = {x_at[19][17], x_at[19], 1'b0} - {y_at[19][17], y_at[19], x_at[19][17]};
+    assign coordinate_sum        = 19'(x_at[19]) + 19'(y_at[19]);
+
+    // |cross| < pmag << (m + 6) holds for every m from the first one that
+    // passes, so point is the count of passing m. The odd m are compared
+    // first, and the even m just below the first odd pass, or 6 when none
+    // passes, gives the last bit.
+    assign coarse      = below_odd[0] ? 2'd3 : below_odd[1] ? 2'd2 : below_odd[2] ? 2'd1 : 2'd0;
+    assign window_even = 12'(cross_window >> (2 * (3 - coarse)));
+    assign below_even  = cross_short[3 - coarse] && window_even < pmag_23;
 
     always_ff @(posedge clk120) begin
         x_cross     <= x_cross_product[30:0];
         y_cross     <= y_cross_product[30:0];
 
-        ones_not_less <= !ones_difference[18];
-        ones_equal    <= x_ones == y_ones;
-        ones_one_less <= &ones_difference;
-        x_negative    <= x_at[19][17];
-        y_negative    <= y_at[19][17];
+        difference_negative <= coordinate_difference[19];
+        sum_negative        <= coordinate_sum[18];
+        sum_zero            <= coordinate_sum == '0;
+        x_negative          <= x_at[19][17];
+        y_negative          <= y_at[19][17];
 
         cross_product <= 32'(x_cross) - 32'(y_cross);
         if (x_negative == y_negative)
-            x_dominant <= ones_not_less;
+            x_dominant <= difference_negative == x_negative;
         else if (x_negative)
-            x_dominant <= ones_not_less || ones_one_less;
+            x_dominant <= sum_negative || sum_zero;
         else
-            x_dominant <= ones_not_less && !ones_equal;
+            x_dominant <= !sum_negative;
 
         cross_magnitude <= cross_product[31] ? 31'(-cross_product) : 31'(cross_product);
         away_at[22]     <= x_dominant ? (x_at[21][17] != px_sum_at[21][12])
                                       : (y_at[21][17] != py_sum_at[21][12]);
 
-        // |cross| < pmag << (m + 6) compares 12 bits once the upper bits are clear
-        for (int m = 0; m < 7; m++)
-            below[m] <= (cross_magnitude >> (m + 18)) == '0
-                        && 12'(cross_magnitude >> (m + 6)) < pmag;
+        // Each test compares 12 bits once the bits above them are clear
+        for (int k = 0; k < 3; k++)
+            below_odd[k] <= (cross_magnitude >> (2 * k + 19)) == '0
+                            && 12'(cross_magnitude >> (2 * k + 7)) < pmag;
+        for (int k = 0; k < 4; k++)
+            cross_short[k] <= (cross_magnitude >> (2 * k + 18)) == '0;
+        cross_window <= cross_magnitude[23:6];
+        pmag_23      <= pmag;
 
-        point <= away_at[23] ? 3'd0 : ones(below);
+        point <= away_at[23] ? 3'd0 : {coarse, below_even};
     end
 
     // ---- Stage 25: vote ----------------------------------------------------------
@@ -771,11 +834,15 @@ module pair_math #(
     assign control_out = control_at[LATENCY];
 
     // ---- Helpers -------------------------------------------------------------------
-    function automatic logic [2:0] ones(logic [6:0] bits);
-        logic [2:0] count;
-        count = '0;
-        for (int k = 0; k < 7; k++) count = count + {2'b00, bits[k]};
-        return count;
+    function automatic logic [4:0] decrement(logic [4:0] value, logic borrow);
+        logic [4:0] result;
+        logic       carry;
+        carry = borrow;
+        for (int k = 0; k < 5; k++) begin
+            result[k] = value[k] ^ carry;
+            carry     = carry && !value[k];
+        end
+        return result;
     endfunction
 
     // Saturation tests the bits above the result instead of comparing

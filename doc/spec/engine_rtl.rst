@@ -103,22 +103,24 @@ Arithmetic Pipeline
 
 ``pair_math`` computes the values of Pair Engine Arithmetic in the stages below. A value listed at
 stage ``n`` is held in a register on that stage, except where the table marks it as the operand
-register of a multiplier and except ``pmag``, which is the read of a delay line. Widths are those of
-the arithmetic.
+register of a multiplier, except ``pmag``, which is the read of a delay line, and except ``csc``,
+which is formed for the testbench from the registered ones' complement described below. Widths are
+those of the arithmetic, except ``q_full``, which is kept to 23 bits.
 
 =====  ====================================================================  ===================================================
 Stage  Operation                                                             Registered values
 =====  ====================================================================  ===================================================
-1      angle difference, d0 difference and sum, line offset, momentum sums   ``dphi``, ``(d0 << 4) - e``, ``px_sum``, ``py_sum``
-2      fold into the first quadrant, momentum magnitudes                     ``negative``, ``swap``, ``fold``
-3      table addresses, exchange of the d0 operands, first row sums of p2    ``angle_ok``, ``narrow``, ``difference``, ``total``
-4      table words read                                                      four words of 17 bits
+1      angle difference and the angle less one, d0 difference and sum,       ``dphi``, ``angle - 1``, ``(d0 << 4) - e``,
+       line offset, momentum sums                                            ``px_sum``, ``py_sum``
+2      fold into the first quadrant                                          ``negative``, ``swap``, ``fold``, ``fold - 1``
+3      table addresses, exchange of the d0 operands                          ``angle_ok``, ``narrow``, ``difference``, ``total``
+4      table words read, first level of the sum of squares                   four words of 17 bits
 5      table words in fabric                                                 ``csc_half`` (``csc`` when narrow), ``sec_half``
-6      operand registers of the p and q products, csc selected               ``csc``
+6      operand registers of the p and q products, csc selected               ones' complement of ``csc`` when negative
 7      coarse products, sum of squares                                       ``p_full``, ``q_full``
-8      saturation and shift of p and q, signed csc, momentum square          ``p``, ``q``, ``p2``
-9      both blends of p and q with the comparison                            two blends, two keep bits
-10     ``r`` into the operand registers of the square                        ``r``
+8      magnitudes, shift and saturation of p and q, momentum square          ``p``, ``q``, ``p2``
+9      larger of p and q, its 7/8 and half the smaller                       three values of 10, 10 and 9 bits
+10     blend, keep test and ``r`` into the operand registers of the square   ``r``
 11     square of the radius, late halves arrive                              ``r2``
 12     operand registers of the curvature products                           ``kappa``, ``r2``
 13     curvature products                                                    ``bend_i``, ``bend_j``
@@ -128,26 +130,49 @@ Stage  Operation                                                             Reg
 17     direction products, borrows of the bits below the shift               four high parts of 22 bits, two borrows
 18     shifted differences                                                   two values of 23 bits
 19     saturation, grid test, operand registers of the z and cross products  ``x``, ``y``, ``inside``
-20     z and cross products, carries of the bits below the shift, ``|x|``    ``a x``, ``b y`` high parts, two carries,
-       against ``|y|``                                                       ``x py``, ``y px``, three comparison bits
+20     z and cross products, carries of the bits below the shift, signs of   ``a x``, ``b y`` high parts, two carries,
+       ``x - y`` and ``x + y``, zero test of ``x + y``                       ``x py``, ``y px``, three comparison bits
 21     slopes and cross product, dominant coordinate                         ``cross``
 22     z of both tracks, ``|cross|``, direction test, square root done       ``z_i``, ``z_j``, ``away``, ``pmag``
-23     z difference and sum, seven pointing comparisons                      ``dz``
-24     z score, z window, mean z, pointing score                             ``z_score``, ``z_ok``, ``point``
+23     z difference and sum, pointing tests of the odd ``m``                 ``dz``, three test bits
+24     z score, z window, mean z, pointing test of one even ``m``, score     ``z_score``, ``z_ok``, ``point``
 25     vote, outside flag and vote fields                                    vote outputs
 =====  ====================================================================  ===================================================
 
-The momentum square ``p2`` is formed in fabric from the magnitudes of ``px_sum`` and ``py_sum``. Row
-``k`` of the square of ``v`` is ``{v >> (k + 1), 01}`` shifted left by ``2k`` when bit ``k`` of ``v`` is
-set, the rows of equal ``k`` of both sums are added first, and an adder tree of five stages follows.
-The square root ``isqrt`` takes two result bits a stage for its first six bits and one a stage for the
-last six, so the root leaves it at stage 17 and is delayed by five stages to ``pmag``.
+The momentum square ``p2`` is formed in fabric from ``px_sum`` and ``py_sum`` without their
+magnitudes. A 13-bit value ``v`` with sign ``s`` and low bits ``u`` squares to
+``u^2 + s (2^24 - u 2^13)``, which is exact modulo ``2^26``. Row ``k`` of ``u^2`` is
+``{u >> (k + 1), 01}`` shifted left by ``2k`` when bit ``k`` of ``u`` is set. Rows that share no bit
+are packed into one operand, so each square has seven operands, and the sign terms fill bits that
+the rows leave free. The operands of equal number of both sums are added on stage 4, and three more
+levels follow up to the sum on stage 7. The square root ``isqrt`` takes two result bits a stage for
+its first six bits and one a stage for the last six, so the root leaves it at stage 17 and is
+delayed by five stages to ``pmag``.
 
-Two values need only part of a wide result. ``z_score`` is formed from the low byte of ``dz`` and a
-range test on its upper bits, because the score is zero once ``|dz|`` reaches 124. The comparison of
-``|x|`` with ``|y|`` for the direction test uses the ones' complements of ``x`` and ``y``, which fall
-one short of the magnitude of a negative value. One subtraction gives the result when both signs
-agree, and its zero and minus-one tests correct it when they differ.
+The nextpnr packer adds two CCU2C cells at the ends of every carry chain, so a short chain costs far more than
+its width, and several steps are arranged to need fewer chains. ``fold`` and ``fold - 1`` are both
+selected from ``angle`` and ``angle - 1`` without an adder, because ``4096 - angle`` is the
+complement of ``angle - 1``. ``narrow`` and the range of ``engine_csc`` are tested on the bits of
+``fold``. The negations of ``p_full`` and ``q_full`` share one chain, as do the ``x`` and
+``y`` differences and the two slopes. The bit between the two parts of a shared chain has equal
+inputs after the inversion of a subtraction, so it passes a chosen carry (the sign of ``q_full``,
+the ``y`` borrow, the carry of track ``j``) whatever the carry below it. ``q_full`` fits 23 bits and
+``q`` never saturates, because ``|total|`` is at most 2,048 and ``sec_half >> 2`` at most 1,446. The
+cosecant is registered as its ones' complement when ``negative`` is set, which the table select
+absorbs, and the signed value is that register plus the sign.
+
+Several tests need only part of a wide result. ``z_score`` comes from a range test on the upper bits
+of ``dz``, because the score is zero once ``|dz|`` reaches 124, and for a negative ``dz`` it is
+``(dz - 1) >> 2`` on the low bits, built as a decrement in LUTs. ``z_ok`` compares bits 9 to 2 of the
+ones' complement of ``dz`` with ``Z_WINDOW`` in one subtraction, whose extra low bit makes the test
+``<=`` for a positive ``dz`` and ``<`` for a negative one, once bits 19 to 10 are found equal. The
+direction test compares ``|x|`` with ``|y|`` as ``x - y`` against zero when the signs agree and
+``x + y`` when they differ. An extra low bit of ``x - y`` equal to the sign of ``x`` turns its test
+into ``x <= y`` for a negative ``x``, and a zero test of the sum covers ``x + y <= 0``. The
+pointing tests ``|cross| < pmag << (m + 6)`` hold for every ``m`` from the first that passes, so
+``point`` is the count of passing ``m``. Stage 23 tests ``m`` of 1, 3 and 5, which give the two upper
+bits of ``point``. Stage 24 tests the even ``m`` just below the first odd pass, or 6 when none
+passes, which gives the last bit.
 
 Multipliers
 -----------

@@ -342,3 +342,123 @@ Not checked: the full design was not synthesized, placed or routed with the new 
 in tiles is not measured. Seeds 3 and 4 were not run, hold was not checked separately, and the
 synthesized netlist was not simulated, so the mapping of the new lines is covered only by the RTL
 benches (the cell bench included) and the routed timing.
+
+## Logic cells
+
+The full design now places but does not route. It packs at 88.7 % of the logic cells (74,153
+TRELLIS_COMB of 83,640) with 64 % of the flip-flops, and router2 stalls at about 90,000 overused
+wires, so the logic cells must come down by several thousand. The engines hold about 18,500 of them.
+This run cuts the logic cells of one engine and trades a few flip-flops for them, with the same
+ports, the same 25 stages of `pair_math`, the same 29 cycles of the engine and the same value at
+every probed stage. It was synthesized and routed with the command of the first section from copies
+of the sources, with `rtl/delay_ram.sv` added and the output under `build/enginelc/ooc`.
+
+In nextpnr a logic cell count is the LUT4 count, plus two for every CCU2C, plus six for every
+DPR16X4, plus about four for every carry chain, which gets a CCU2C at each end. The previous netlist
+has 742 LUT4, 536 CCU2C on 80 chains and 64 DPR16X4, which gives its 2,520 logic cells. Each LUT4
+and CCU2C was charged to the registers, multiplier or RAM inputs it feeds. The largest groups are
+listed below, without the chain ends.
+
+| Group                                              | Logic cells | Chains |
+|----------------------------------------------------|-------------|--------|
+| sum of squares for `p2`, magnitudes included       | 451         | 21     |
+| delay RAMs (64 DPR16X4)                            | 384         |        |
+| square root                                        | 174         | 10     |
+| seven pointing comparisons                         | 96          | 7      |
+| blends, keep tests and selection of `r`            | 121         | 5      |
+| `p` and `q`                                        | 89          | 2      |
+| magnitudes of `x` and `y` compared                 | 74          | 1      |
+| `z_ok`, two 20-bit comparisons                     | 62          | 3      |
+| magnitude of `cross`                               | 57          | 1      |
+
+The changes kept are the following, all in `rtl/pair_math.sv`.
+
+- The squares of `px_sum` and `py_sum` are taken without their magnitudes, from the low 12 bits and
+  a sign term, and the rows that share no bit are packed into seven operands a square. The tree has
+  13 adders instead of 25 and the two magnitude chains are gone. The sums wait two stages so that
+  `p2` stays on stage 8.
+- `z_ok` is one 10-bit subtraction on the ones' complement of `dz` with an equality test of the
+  upper bits. `z_score` for a negative `dz` is a decrement built in LUTs, and its range test uses
+  bit tests only.
+- `fold` and `fold - 1` are selected from `angle` and a registered `angle - 1`, and the `narrow` and
+  table range tests on `fold` are bit tests.
+- The larger of `p` and `q` is selected first and its 7/8 formed behind the selection, so one blend
+  and one keep test remain.
+- The direction test compares the magnitudes of `x` and `y` with the signs of `x - y` and `x + y`
+  and a zero test of the sum.
+- `q_full` is 23 bits wide and `q` is not saturated, which the bounds of `total` and `sec_half` allow.
+- Three pairs of adders share a carry chain (the negations of `p_full` and `q_full`, the `x` and `y`
+  differences, the two slopes). The bit between the parts has equal inputs, so it passes a chosen
+  carry whatever the carry below. yosys splits a chain at a bit whose inputs are both constant, which
+  a small test module showed, so a constant separator saves nothing.
+- The pointing score tests the odd `m` on stage 23 and one even `m` on stage 24, four chains
+  instead of seven, for about 30 more flip-flops.
+- The cosecant is registered as its ones' complement when `negative` is set, so its negation is a
+  chain with the sign as carry-in and no select behind it. `csc` is kept as a wire for the
+  testbench and drives no logic.
+
+The `sec_address` line keeps `10'd0 - fold[9:0]`, the anchor of planted fault M07, although the
+complement of `fold - 1` gives the same address. The complement saved 7 logic cells.
+
+The netlists on the way are listed below. Each passed `make run` in `tests/tb/pair_engine` before
+it was routed, except the one with `sec_address` on its anchor line, which was not simulated on its
+own. Every run exited with code 0.
+
+| Netlist                                             | LUT4 | CCU2C | COMB  | FF    | seed 1 MHz | seed 2 MHz |
+|-----------------------------------------------------|------|-------|-------|-------|------------|------------|
+| previous netlist                                    | 742  | 536   | 2,520 | 2,597 | 170.39     | 176.43     |
+| signed squares in packed operands, `z_ok`           | 722  | 497   | 2,386 | 2,580 | 179.21     | 173.61     |
+| fold, range bits, radius and direction tests       | 648  | 491   | 2,292 | 2,587 | 177.71     | 181.75     |
+| `q` width, shared chains, `z_score`, pointing       | 672  | 470   | 2,250 | 2,613 | 174.40     | 186.15     |
+| 7/8 behind the selection                            | 661  | 465   | 2,225 | 2,613 | 167.20     | 178.03     |
+| cosecant as ones' complement                        | 648  | 465   | 2,212 | 2,613 | 172.38     | 173.70     |
+| `sec_address` back on its anchor line               | 641  | 470   | 2,219 | 2,613 | 173.04     | 173.91     |
+| `dz_far` by bit tests (kept)                        | 638  | 468   | 2,208 | 2,613 | 170.97     | 181.52     |
+
+The figures of the previous and the kept netlist compare as follows.
+
+| Figure        | previous netlist | kept netlist |
+|---------------|------------------|--------------|
+| LUT4          | 742              | 638          |
+| CCU2C         | 536              | 468          |
+| carry chains  | 80               | 62           |
+| DPR16X4       | 64               | 64           |
+| TRELLIS_COMB  | 2,520            | 2,208        |
+| TRELLIS_FF    | 2,597            | 2,613        |
+| DP16KD        | 14               | 14           |
+| MULT18X18D    | 17               | 17           |
+| seed 1 MHz    | 170.39           | 170.97       |
+| seed 2 MHz    | 176.43           | 181.52       |
+
+One engine loses 312 logic cells (12.4 %) for 16 flip-flops, or about 2,500 logic cells over eight
+engines if the counts carry over. Seed 1 ends on the saturated `x` into the z multipliers and seed 2
+on the carry below the shift after the `a x` product, both outside the changed logic:
+
+```
+Info:   clk-to-q  0.40  0.40 Source math.x_full_TRELLIS_FF_Q_20.Q
+Info:      setup  0.04  5.85 Source math.ax_multiplier_j.multiplier.B12
+Info:   clk-to-q  3.05  3.05 Source math.ax_multiplier_j.multiplier.P2
+Info:      setup  0.00  5.51 Source math.slope_carry_j_TRELLIS_FF_Q.DI
+```
+
+The kept sources pass `make all` in `tests/tb/pair_engine` with `BUILD` under `build/enginelc`,
+where the square root bench and both engine benches pass and the planted square root fault, both
+wrong expected values and the unknown input register are caught. They also pass `soak`:
+
+```
+pair_math: 202507 pairs compared, 0 failed
+pair_engine: 24800 rows (2051 votes) and 358475 record reads compared, 0 rows and 0 reads failed
+```
+
+Three steps were tried and dropped. The magnitude of `p_full` from its ones' complement and an
+increment took 68 logic cells against 54 in a small test module. Loading `engine_sec` in reverse
+order would make its `fold - 1` address free, but Verilator stops on `$readmemh` with a start
+address above the finish address (`$readmem file address beyond bounds of array`). The pointing
+tests on the ones' complement of `cross` need `pmag - 1`, which costs a chain in front of the
+comparisons or a second register of `pmag` that only the testbench reads.
+
+Not checked: the full design was not synthesized, placed or routed with the new engine, so the
+effect on routing is not measured. Seeds 3 and 4 were not run, hold was not checked separately, and
+the synthesized netlist was not simulated. The shared chains rely on yosys keeping a chain whole at
+a separator with non-constant inputs, which the chain count of this netlist shows but no check
+guards. The mutation run was not made; the anchors of M05 to M08 are present in `rtl/pair_math.sv`.
