@@ -167,8 +167,8 @@ module cluster #(
     // seeds in rank order, one a cycle, from the fifth cycle after the start.
     // A bank list only moves its read pointer when popped, so the pop that
     // ripples down the tree ends at three flops and not at the whole list. The
-    // pointer stops at 4 and its head is then empty, because an exhausted
-    // list can still be popped when empty items tie.
+    // pointer stops after item 3 and its head is then empty, because an
+    // exhausted list can still be popped when empty items tie.
     seed_t      node_head [1:15];
     logic       node_full [1:15];
     leaf_t      bank_list [16][4];
@@ -185,8 +185,8 @@ module cluster #(
     assign emit = active && node_full[1];
 
     // ---- Bank heads and level-4 loads --------------------------------------------
-    // A head is a 4:1 select of its list, empty once the pointer has reached
-    // 4, and a level-4 node loads one of two heads. In synthesis they are
+    // A head is a 4:1 select of its list, empty once the pointer has set its
+    // bit 2, and a level-4 node loads one of two heads. In synthesis they are
     // built from slice cells, two LUTs and a PFUMX for each head bit and an
     // L6MUX21 for each node bit, because the flow maps with -nowidelut and abc
     // takes three LUTs a head bit and one more for the load.
@@ -208,8 +208,8 @@ module cluster #(
             );
 
             LUT4 #(.INIT(16'h00CA)) high_pick (
-                .A (bank_list[b][2][i]),
-                .B (bank_list[b][3][i]),
+                .A (bank_list[b][3][i]),
+                .B (bank_list[b][2][i]),
                 .C (bank_pointer[b][0]),
                 .D (bank_pointer[b][2]),
                 .Z (high)
@@ -237,7 +237,8 @@ module cluster #(
 `else
     always_comb
         for (int b = 0; b < 16; b++)
-            head[b] = bank_pointer[b][2] ? '0 : bank_list[b][bank_pointer[b][1:0]];
+            head[b] = bank_pointer[b][2] ? '0 :
+                      bank_list[b][{bank_pointer[b][1], ^bank_pointer[b][1:0]}];
 
     always_comb
         for (int j = 0; j < 8; j++) pick[j] = left[8+j] ? head[2*j] : head[2*j+1];
@@ -351,12 +352,17 @@ module cluster #(
                                                report[4*b+k][6:2]};
         end
 
-        always_ff @(posedge clk80 or posedge rst80) begin
-            if (rst80)            bank_pointer[b] <= '0;
-            else if (start)       bank_pointer[b] <= '0;
+        // The pointer counts 0, 1, 3, 2 in its low bits (Gray code), which
+        // takes fewer LUTs than a binary count, and then sets bit 2. Item 3
+        // is therefore on input A of the high head LUT.
+        always_ff @(posedge clk80 or posedge rst80)
+            if (rst80)
+                bank_pointer[b] <= '0;
+            else if (start)
+                bank_pointer[b] <= '0;
             else if (pop[16+b] && !bank_pointer[b][2])
-                                  bank_pointer[b] <= bank_pointer[b] + 3'd1;
-        end
+                bank_pointer[b] <= {bank_pointer[b][1] && !bank_pointer[b][0], bank_pointer[b][0],
+                                    !bank_pointer[b][1]};
     end
 
     // ---- Neighbourhood reads ---------------------------------------------------
@@ -510,8 +516,9 @@ module cluster #(
     logic [12:0] total_pair;
     logic [13:0] total;
 
-    assign total_pair = 13'(row2[0]) + 13'(row2[1]);
-    assign total      = 14'(total_pair) + 14'(row2[2]);
+    // Two chains, because yosys maps a three-input sum to LUTs
+    assign total_pair = {carry_cut, row2[0]} + {1'b0, row2[1]};
+    assign total      = {carry_cut, total_pair} + {2'b00, row2[2]};
 
     always_ff @(posedge clk80 or posedge rst80) begin
         if (rst80) begin

@@ -198,8 +198,10 @@ module vertex_detail (
     end
 
     // ---- Record registers ------------------------------------------------------
-    // The z of a record is kept offset by 1,024 (sign bit inverted), so every
-    // sum is unsigned and the divider needs no sign handling.
+    // Every z sum is offset by 1,024, so that it is unsigned and the divider
+    // needs no sign handling. The sign bit of a record z is inverted inside the
+    // level-1 adders, not in front of these registers, where it would take a
+    // LUT for each record.
     logic [RECORDS-1:0] record_valid;
     logic [13:0]        record_bin     [RECORDS];
     logic [7:0]         record_quality [RECORDS];
@@ -220,8 +222,8 @@ module vertex_detail (
             record_bin[ENGINES + e]     <= odd[46:33];
             record_quality[e]           <= even[32:25];
             record_quality[ENGINES + e] <= odd[32:25];
-            record_z[e]                 <= {~even[24], even[23:14]};
-            record_z[ENGINES + e]       <= {~odd[24], odd[23:14]};
+            record_z[e]                 <= even[24:14];
+            record_z[ENGINES + e]       <= odd[24:14];
             record_tracks[e]            <= even[13:0];
             record_tracks[ENGINES + e]  <= odd[13:0];
         end
@@ -315,8 +317,9 @@ module vertex_detail (
     // synthesis every bit is one CCU2C half whose LUT masks both operands, so
     // no masked copy of the z is registered for each vertex. INIT 7888 is
     // (A and B) xor (C and D), and its low four bits give A and B as the
-    // generate. The twelfth half of a sum, INIT 1000, passes the carry in to
-    // its sum bit and cuts it with carry_cut.
+    // generate. The eleventh half, INIT 4B44, inverts the sign bit of both z
+    // as it masks them. The twelfth half of a sum, INIT 1000, passes the carry
+    // in to its sum bit and cuts it with carry_cut.
 `ifdef SYNTHESIS
     for (genvar v = 0; v < 4; v++) begin : g_level1
         logic [96:0] carry;
@@ -329,7 +332,7 @@ module vertex_detail (
             localparam bit CLOSING = BIT == 10;
 
             CCU2C #(
-                .INIT0     (16'h7888),
+                .INIT0     (CLOSING ? 16'h4B44 : 16'h7888),
                 .INIT1     (CLOSING ? 16'h1000 : 16'h7888),
                 .INJECT1_0 ("NO"),
                 .INJECT1_1 ("NO")
@@ -353,8 +356,8 @@ module vertex_detail (
     always_comb
         for (int v = 0; v < 4; v++)
             for (int i = 0; i < 8; i++)
-                level1_s[v][12*i +: 12] = (match[v][2*i]   ? 12'(match_z[2*i])   : 12'd0) +
-                                          (match[v][2*i+1] ? 12'(match_z[2*i+1]) : 12'd0);
+                level1_s[v][12*i +: 12] = (match[v][2*i]   ? 12'(match_z[2*i]   ^ 11'h400) : 12'd0) +
+                                          (match[v][2*i+1] ? 12'(match_z[2*i+1] ^ 11'h400) : 12'd0);
 `endif
 
     logic [103:0] level2_a [2];
@@ -639,29 +642,24 @@ module vertex_detail (
 
     // ---- Accumulators ----------------------------------------------------------
     // A later row pair replaces the best record only with a strictly higher
-    // quality, so the earlier record in pair order keeps a tie. The sums and
-    // counts of the four vertices share one carry chain each.
+    // quality, so the earlier record in pair order keeps a tie. The hit count
+    // is kept as 511 less its value, so that the divider adds it.
     logic [19:0] z_sum [4];
-    logic [19:0] divide_next [4];
-    logic [8:0]  hits  [4];
+    logic [19:0] step_sum [4];
+    logic        fits [4];
+    logic [8:0]  hits_inverted [4];
     logic [4:0]  best_row_pair;
 
-    logic [83:0] sum_a;
-    logic [83:0] sum_b;
-    logic [83:0] sum_s;
     logic [39:0] count_a;
     logic [39:0] count_b;
     logic [39:0] count_s;
 
     always_comb begin
         for (int v = 0; v < 4; v++) begin
-            sum_a[21*v +: 21]   = {carry_cut, z_sum[v]};
-            sum_b[21*v +: 21]   = {6'd0, row_pair_z[v]};
-            count_a[10*v +: 10] = {carry_cut, hits[v]};
+            count_a[10*v +: 10] = {carry_pass, hits_inverted[v]};
             count_b[10*v +: 10] = {5'd0, pair_hits[v]};
         end
-        sum_s   = sum_a + sum_b;
-        count_s = count_a + count_b;
+        count_s = count_a - count_b;
     end
 
     always_ff @(posedge clk120) begin
@@ -672,12 +670,15 @@ module vertex_detail (
     always_ff @(posedge clk120) begin
         for (int v = 0; v < 4; v++) begin
             if (first_step) begin
-                z_sum[v] <= '0;
-                hits[v]  <= '0;
+                z_sum[v]         <= '0;
+                hits_inverted[v] <= '1;
             end else begin
-                if (accumulate)      z_sum[v] <= sum_s[21*v +: 20];
-                else if (divide_run) z_sum[v] <= divide_next[v];
-                if (count_step) hits[v] <= count_s[10*v +: 9];
+                if (accumulate)
+                    z_sum[v] <= step_sum[v];
+                else if (divide_run)
+                    z_sum[v] <= {fits[v] ? step_sum[v][18:10] : z_sum[v][18:10], z_sum[v][9:0],
+                                 fits[v]};
+                if (count_step) hits_inverted[v] <= count_s[10*v +: 9];
             end
 
             // Only the hit flag is cleared for a pass, because a best quality
@@ -716,24 +717,96 @@ module vertex_detail (
     // the remainder, and the quotient less 1,024 is the mean z, which is the
     // quotient with bit 10 inverted. The low dividend bits shift out as the
     // quotient bits shift in, and the remainder stays below 512.
-    logic [43:0] divide_a;
-    logic [43:0] divide_b;
-    logic [43:0] divide_s;
+    //
+    // The divider step runs on the carry chain of the accumulation. While
+    // accumulate is low, each bit adds the inverted hit count at bits 10 to 18
+    // and a one elsewhere, and the chain starts every vertex with a carry,
+    // so bits 10 to 19 give the top of the sum less the count and the carry
+    // out of bit 19 gives the quotient bit.
+`ifdef SYNTHESIS
+    // Every data bit is one CCU2C half with INIT 665A, which is A xor B with
+    // D high and A xor C with D low, A being the generate. A carry half, INIT
+    // 00AA with D tied high, passes its carry in to its sum as the quotient
+    // bit and gives divide_run as the carry in of the next vertex. Two chains
+    // of two vertices each keep the quotient path short.
+    for (genvar c = 0; c < 2; c++) begin : g_step
+        logic [44:0] carry;
+        logic [43:0] half_sum;
+        logic [43:0] in_a;
+        logic [43:0] in_b;
+        logic [43:0] in_c;
+        logic [43:0] in_d;
 
-    always_comb begin
-        for (int v = 0; v < 4; v++) begin
-            divide_a[11*v +: 11] = {carry_pass, z_sum[v][19:10]};
-            divide_b[11*v +: 11] = {2'b00, hits[v]};
+        assign carry[0] = 1'b0;
+
+        // Half 0 starts the chain, halves 1 to 20 and 22 to 41 are the bits of
+        // the two vertices, halves 21 and 42 carry their quotient bits and
+        // half 43 is spare.
+        for (genvar k = 0; k < 44; k++) begin : g_half
+            localparam int VERTEX = 2*c + ((k > 21) ? 1 : 0);
+            localparam int BIT    = (k > 21) ? k - 22 : k - 1;
+
+            if (BIT >= 0 && BIT < 20) begin : g_data
+                assign in_a[k] = z_sum[VERTEX][BIT];
+                if (BIT < 15) begin : g_row
+                    assign in_b[k] = row_pair_z[VERTEX][BIT];
+                end else begin : g_high
+                    assign in_b[k] = 1'b0;
+                end
+                if (BIT >= 10 && BIT < 19) begin : g_count
+                    assign in_c[k] = hits_inverted[VERTEX][BIT-10];
+                end else begin : g_one
+                    assign in_c[k] = 1'b1;
+                end
+                assign in_d[k] = accumulate;
+            end else begin : g_carry
+                assign in_a[k] = (k < 43) ? divide_run : 1'b0;
+                assign in_b[k] = 1'b0;
+                assign in_c[k] = 1'b0;
+                assign in_d[k] = 1'b1;
+            end
         end
-        divide_s = divide_a - divide_b;
-        for (int v = 0; v < 4; v++) begin
-            logic       fits;
-            logic [8:0] remainder;
-            fits      = divide_s[11*v + 10];
-            remainder = fits ? divide_s[11*v +: 9] : z_sum[v][18:10];
-            divide_next[v] = {remainder, z_sum[v][9:0], fits};
+
+        for (genvar k = 0; k < 44; k += 2) begin : g_cell
+            localparam bit DATA0 = (k > 0 && k < 21) || (k > 21 && k < 42);
+            localparam bit DATA1 = (k + 1 < 21) || (k + 1 > 21 && k + 1 < 42);
+
+            CCU2C #(
+                .INIT0     (DATA0 ? 16'h665A : 16'h00AA),
+                .INIT1     (DATA1 ? 16'h665A : 16'h00AA),
+                .INJECT1_0 ("NO"),
+                .INJECT1_1 ("NO")
+            ) adder (
+                .CIN  (carry[k]),
+                .A0   (in_a[k]),
+                .B0   (in_b[k]),
+                .C0   (in_c[k]),
+                .D0   (in_d[k]),
+                .A1   (in_a[k+1]),
+                .B1   (in_b[k+1]),
+                .C1   (in_c[k+1]),
+                .D1   (in_d[k+1]),
+                .S0   (half_sum[k]),
+                .S1   (half_sum[k+1]),
+                .COUT (carry[k+2])
+            );
+        end
+
+        for (genvar v = 0; v < 2; v++) begin : g_vertex
+            assign step_sum[2*c+v] = half_sum[21*v + 1 +: 20];
+            assign fits[2*c+v]     = half_sum[21*v + 21];
         end
     end
+`else
+    always_comb
+        for (int v = 0; v < 4; v++) begin
+            logic [10:0] difference;
+            difference = {1'b0, z_sum[v][19:10]} + {2'b01, hits_inverted[v]} + 11'd1;
+            if (accumulate) step_sum[v] = z_sum[v] + 20'(row_pair_z[v]);
+            else            step_sum[v] = {difference[9:0], z_sum[v][9:0]};
+            fits[v] = difference[10];
+        end
+`endif
 
     // ---- Tracks of the best records --------------------------------------------
     // The position of each vertex's best record is registered as its re-read
@@ -851,7 +924,7 @@ module vertex_detail (
                 /* verilator lint_on UNUSEDSIGNAL */
                 peak           = vertex[v];
                 block_valid[v] <= peak.valid;
-                block_mean[v]  <= peak.valid && hits[v] != 9'd0;
+                block_mean[v]  <= peak.valid && hits_inverted[v] != 9'h1FF;
             end
         end else if (output_step) begin
             block_valid <= block_valid >> 1;

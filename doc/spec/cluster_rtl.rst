@@ -45,8 +45,9 @@ the key and the high bits of row and column (28 bits), those of level 2 and the 
 and the high bits of the row (23 bits).
 
 The head of a list is a 4:1 select by its read pointer, and a level-4 node loads one of two
-heads. A pointer stops at 4, and the head is then empty, because an exhausted list can still win
-a tie between empty items and be popped again.
+heads. The pointer counts its four items in Gray code (0, 1, 3, 2) and then sets an empty bit,
+which stops it. The head of an exhausted list is empty, because such a list can still win a tie
+between empty items and be popped again.
 
 The tree starts on the cycle of ``report_valid``. The bank lists load from the report bus in
 that cycle, the nodes fill one level a cycle, and the first seed leaves the root five cycles
@@ -158,10 +159,11 @@ match through the flop's reset. An invalid vertex may match, since its block is 
 sums are.
 
 The z of a record is taken with its sign bit inverted, which is ``z + 1,024``, so every sum is
-unsigned. Four registered levels halve the z sum of each vertex. Level 1 adds the z of a pair of
-records, each only when it matches. The hit count of a row pair is counted for each row and the
-two counts are then added. The accumulators add the row pair's sum and count. The offset sum has
-20 bits and the hit count 9.
+unsigned. The level-1 adders invert the bit, and the record registers hold the z as it arrives.
+Four registered levels halve the z sum of each vertex. Level 1 adds the z of a pair of records,
+each only when it matches. The hit count of a row pair is counted for each row and the two counts
+are then added. The accumulators add the row pair's sum and subtract its count. The offset sum
+has 20 bits, and the count register holds 511 less the hit count in 9 bits.
 
 The best record is the hit of highest quality, and the lower position wins a tie. The quality
 compares of levels 1 and 2 do not depend on the vertex, so they are made once for the four
@@ -178,6 +180,10 @@ offset sum is below 2,048 times the hit count, so its top nine bits are already 
 and serve as the remainder. Eleven steps shift the quotient bits in as the low dividend bits shift
 out, and the remainder stays below 512. The quotient less 1,024 is ``floor(z_sum / n)``, which is
 the quotient with bit 10 inverted. A vertex with no hit gets z 0 and tracks 0, as in the model.
+A divider step uses the carry chain of the accumulator. Outside the accumulation each bit adds
+the inverted count at bits 10 to 18 and a one elsewhere, and every vertex starts with a carry in,
+so bits 10 to 19 give the top of the sum less the count and the carry out of bit 19 is the
+quotient bit. Each chain serves two vertices.
 
 The best records are not carried through the trees. Their row pair and position are kept, and
 the four records are read again from the engines after the scan, one a cycle, for their
@@ -312,10 +318,13 @@ which every unit that places slice cells shares. The uses are listed below.
 Module             Function                                      Cells a bit
 =================  ============================================  =================================
 ``cluster``        bank head, 4:1 select by the read pointer,    two LUT4 (INIT 00CA) and a PFUMX
-                   empty at pointer 4
+                   empty when the pointer is past item 3
 ``cluster``        level-4 load, one of two heads                L6MUX21
 ``vertex_detail``  level-1 z sum of two records, each masked by  one CCU2C half (INIT 7888, the
-                   its match                                     closing bit INIT 1000)
+                   its match                                     sign bit INIT 4B44, the closing
+                                                                 bit INIT 1000)
+``vertex_detail``  accumulation of the z sum and divider step,   one CCU2C half (INIT 665A, the
+                   selected by ``accumulate``                    carry bits INIT 00AA)
 ``vertex_detail``  level-3 candidate quality, 4:1 select by the  two LUT4 and a PFUMX
                    level-2 position
 ``vertex_detail``  level-3 load, one of two candidates           L6MUX21
@@ -340,12 +349,12 @@ them, a carry cell counting two, and the targets were 107 MHz for clk80 and 160 
 ==================  ===========  ==========  =====  ===================================
 Module              Logic cells  Flip-flops  EBR    Fmax
 ==================  ===========  ==========  =====  ===================================
-``cluster``         2,098        2,890       5      clk80 134.0 to 137.4 MHz,
-                                                    clk120 255.6 to 275.6 MHz
-``vertex_detail``   3,108        3,037       0      clk120 168.6 to 174.6 MHz
+``cluster``         2,093        2,890       5      clk80 134.8 to 138.6 MHz,
+                                                    clk120 235.9 to 241.0 MHz
+``vertex_detail``   3,040        3,037       0      clk120 179.2 to 179.6 MHz
 ==================  ===========  ==========  =====  ===================================
 
-The two modules take about 5,200 logic cells against the 4,500 LUTs that the unit table of the
+The two modules take about 5,100 logic cells against the 4,500 LUTs that the unit table of the
 requirements estimates for clustering and ranking. In ``cluster`` most cells go to the bank heads
 and the compare-and-select nodes of the tree, and most flip-flops to the bank lists, which hold
 all 64 reports because the tree reads them for up to 27 cycles after ``report_valid``. In

@@ -307,3 +307,86 @@ against the admission and grid files of the working tree at that time. The four-
 whole top level was not made. The fields of an absent vertex in the result word are no longer zero,
 and only `vertex_detail`, whose block is zero for such a vertex, reads them. The two modules still
 take about 5,200 logic cells against the 4,500 LUTs of the requirements' estimate.
+
+## Logic cells
+
+The whole design placed at 88.7 percent of the logic cells and did not route, so the aim was a cut
+of at least 1,500 logic cells over the two modules, with every output, port and cycle unchanged
+and the same targets. The runs used the `ooc` target with the build folder `build/clusterlc`,
+seeds 1 and 2 side by side, and `rtl/slice_cells.sv` in front of the sources:
+
+```
+make -f flow/ooc.mk ooc BUILD=build/clusterlc OOC_TOP=cluster \
+    OOC_FILES="rtl/slice_cells.sv rtl/cluster.sv rtl/cdc/*.sv" OOC_FREQ=107 OOC_SEED=<n> \
+    OOC_DIR=build/clusterlc/ooc/<tag>_cluster_seed<n>
+make -f flow/ooc.mk ooc BUILD=build/clusterlc OOC_TOP=vertex_detail \
+    OOC_FILES="rtl/slice_cells.sv rtl/vertex_detail.sv" OOC_FREQ=160 OOC_SEED=<n> \
+    OOC_DIR=build/clusterlc/ooc/<tag>_vertex_detail_seed<n>
+```
+
+The starting netlists gave exactly the figures of the second reduction (2,098 and 3,108 logic
+cells on seed 1). Counting the LUT4 and CCU2C of each netlist by the register that they feed
+showed where the cells go. In `cluster` the 16 bank heads take 896 LUT4, the tree compares about
+420 logic cells, the 2:1 loads of the seven upper tree nodes about 214 LUT4 and the neighbour test
+about 150. In `vertex_detail` the 64 record matches take 576 LUT4, the four z-sum trees with their
+accumulators about 870 logic cells and the four best-record trees about 880. Each of these is set
+by its throughput. A head must choose one of four registered reports, and a 4:1 select is two
+LUT4 a bit however the list is stored, because a shift register needs a 2:1 load select for every
+item and a LUT RAM needs the same 4:1 select at its write port. A bin compare is nine LUT4 at the
+least, since it has 29 inputs. The detail pass must match 16 records against four vertices every
+cycle, because the scan of 31 row pairs and the block cycles leave no spare cycle. A distributed
+RAM lookup for the match would need 16 write cycles before the first record, against four.
+
+Four small changes were kept. In `vertex_detail` the divider step now runs on the carry chain of
+the accumulator, with `accumulate` choosing the operand inside each CCU2C half, which removes the
+divider's own 44-bit chain. The count is kept as 511 less the hit count, so the step adds it. The
+sign bit of each record z is inverted by the level-1 adders (INIT 4B44) in place of 16 LUT4 in
+front of the record registers. In `cluster` the bank pointer counts in Gray code, and the nsum is
+added on two carry chains, since yosys had mapped the three-input sum to LUTs.
+
+A pointer without its asynchronous reset, cleared by the start alone, saved 16 more LUT4 in this
+target but cost 15 in the map sequence of the whole-design synthesis, where synchronous clears
+stay in the LUTs, so the reset was kept.
+
+The figures are listed below. LUT4 and CCU2C come from yosys, and DPR16X4, logic cells
+(TRELLIS_COMB) and flip-flops from nextpnr. "Before" is the netlist of the second reduction, whose
+seed 2 figures are those of that section.
+
+| Module        | Netlist | LUT4  | CCU2C | DPR16X4 | TRELLIS_COMB | TRELLIS_FF | Fmax seed 1 (MHz)           | Fmax seed 2 (MHz)           |
+|---------------|---------|-------|-------|---------|--------------|------------|-----------------------------|-----------------------------|
+| cluster       | before  | 1,388 | 328   | 0       | 2,098        | 2,890      | clk80 133.96, clk120 255.62 | clk80 137.38, clk120 275.56 |
+| cluster       | after   | 1,365 | 335   | 0       | 2,093        | 2,890      | clk80 134.75, clk120 241.02 | clk80 138.62, clk120 235.85 |
+| vertex_detail | before  | 1,678 | 660   | 0       | 3,108        | 3,037      | 168.55                      | 174.64                      |
+| vertex_detail | after   | 1,650 | 640   | 0       | 3,040        | 3,037      | 179.21                      | 179.57                      |
+| both          | before  | 3,066 | 988   | 0       | 5,206        | 5,927      |                             |                             |
+| both          | after   | 3,015 | 975   | 0       | 5,133        | 5,927      |                             |                             |
+
+`vertex_detail` also met 160 MHz on seed 3 (167.76 MHz). In the map sequence of the whole-design
+synthesis, run on each module alone, `cluster` went from 2,047 to 2,036 LUT-equivalents (LUT4 plus
+two per CCU2C) and `vertex_detail` from 3,085 to 3,030.
+
+The cut is 73 logic cells, far short of the 1,500 that were aimed at. The larger levers lie in the
+interfaces. If `vote_grid` delivered the four reports of a bank one a cycle, the bank lists could
+be written straight into LUT RAM (seven DPR16X4 a bank) and read by their pointers, which would
+replace the 896 LUT4 of the heads with about 450 logic cells and drop the 1,792 list flip-flops.
+The record matches, z sums and best-record trees of `vertex_detail` shrink only with fewer records
+or vertices a cycle, which needs more cycles for the pass than the output cycles now allow.
+
+`make -C tests/tb/cluster all BUILD=../../../build/clusterlc/tb2` passes, with the chain benches
+run against the admission and grid files of the working tree at that time. The synthesized
+`vertex_detail` netlist passes the detail testbench in Icarus with the ECP5 cell models, and fails
+it when INIT 665A is altered. The `cluster` netlists, with the result FIFO in flip-flops
+(`RAM_STYLE` "auto" in a copy, `-nobram -nolutram`), pass the clustering testbench for both
+parameter sets.
+
+```
+vertex_detail_tb: 29 events, 92 vertices, 0 errors
+cluster_tb: COUNT_FIRST 0 RANK_BY_NSUM 0, 60 events, 216 vertices, 0 errors
+cluster_tb: COUNT_FIRST 1 RANK_BY_NSUM 1, 60 events, 210 vertices, 0 errors
+```
+
+## Not checked, logic cells
+
+The whole design was not synthesized or placed, so the effect on the full-size utilization and
+routing is unchecked. Seed 3 of `cluster` was not run. The netlist simulations cover the unit
+cases only, and no netlist ran the chain or four-state tests.
