@@ -60,25 +60,24 @@ module grid_bank #(
         logic [1:0] copy;
     } tail_t;
 
-    // The lower address wins a tie, so the two addresses trade places between
-    // the operands. The order is the borrow of a subtraction, because yosys
-    // maps that onto a bare carry chain, where a > compare gets 24 extra LUTs.
-    // The low ten bits of the same difference are zero when the addresses are
-    // equal, and yosys merges the two subtractions into one.
-    function automatic logic [28:0] order(input logic [27:0] first, input logic [27:0] second);
-        if (COUNT_FIRST)
-            return {1'b0, second[27:10], first[9:0]} - {1'b0, first[27:10], second[9:0]};
-        else
-            return {1'b0, second[17:10], second[27:18], first[9:0]} -
-                   {1'b0, first[17:10], first[27:18], second[9:0]};
+    // One list field on the carry chain. The lower address wins a tie, so the
+    // two addresses trade places between the operands instead of being
+    // inverted, which would put a LUT in front of every chain input.
+    function automatic logic [27:0] field(input logic [17:0] value, input logic [9:0] address);
+        return COUNT_FIRST ? {value, address} : {value[7:0], value[17:8], address};
     endfunction
 
-    function automatic logic ranks_above(input logic [27:0] first, input logic [27:0] second);
-        return 1'(order(first, second) >> 28);
-    endfunction
-
-    function automatic logic same_address(input logic [27:0] first, input logic [27:0] second);
-        return 10'(order(first, second)) == 10'd0;
+    // A counter this short costs less in LUTs than on a carry chain with its
+    // feed-in and feed-out cells.
+    function automatic logic [8:0] increment(input logic [8:0] value);
+        logic [8:0] result;
+        logic       carry;
+        carry = 1'b1;
+        for (int i = 0; i < 9; i++) begin
+            result[i] = value[i] ^ carry;
+            carry     = carry & value[i];
+        end
+        return result;
     endfunction
 
     // ---- Reset sweep -----------------------------------------------------------
@@ -144,11 +143,13 @@ module grid_bank #(
     logic   s3_hit4;
     logic   s3_hit5;
 
-    // Forward compares are made one stage early so S3 only ORs.
+    // Forward compares are made one stage early so S3 only ORs. Entries of
+    // two events always have the token of the first between them, so the copy
+    // needs no compare, and only S3 can hold that token when S2 meets S4.
     assign hit4_next = s2.valid && !s2.token && s3.valid && !s3.token &&
-                       s2.copy == s3.copy && s2.address == s3.address;
+                       s2.address == s3.address;
     assign hit5_next = s2.valid && !s2.token && s4.valid && !s4.token &&
-                       s2.copy == s4.copy && s2.address == s4.address;
+                       !(s3.valid && s3.token) && s2.address == s4.address;
     assign s3_hit5   = hit5_next && !hit4_next;
 
     always_ff @(posedge clk or posedge rst) begin
@@ -247,8 +248,14 @@ module grid_bank #(
     logic [17:0] s3_old;
     logic [17:0] s4_value;
     logic [17:0] s5_value;
-    logic [10:0] count_sum;
+    // Only the field results are used
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [57:0] chain_low;
+    logic [57:0] chain_high;
+    logic [19:0] chain_update;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic        quality_rises;
+    logic        count_full;
 
     always_ff @(posedge clk) begin
         if (hit4_next || s3_hit5) fill_data <= '0;
@@ -258,12 +265,15 @@ module grid_bank #(
         else         s5_value <= '0;
     end
 
+    // The count is added as the complement of (~old - count), so both fields
+    // of the update subtract and fit one chain. The borrow of the count field
+    // is the saturation.
     always_comb begin
-        s3_old             = fill_data | s5_value | (s3_hit4 ? s4_value : '0);
-        count_sum          = {1'b0, s3_old[17:8]} + {2'b0, s3.count};
-        quality_rises      = 1'(({1'b0, s3_old[7:0]} - {1'b0, s3.quality}) >> 8);
-        s3_new[17:8]       = count_sum[10] ? 10'd1023 : count_sum[9:0];
-        s3_new[7:0]        = quality_rises ? s3.quality : s3_old[7:0];
+        s3_old        = fill_data | s5_value | (s3_hit4 ? s4_value : '0);
+        quality_rises = !chain_update[8];
+        count_full    = !chain_update[19];
+        s3_new[17:8]  = count_full ? 10'd1023 : ~chain_update[18:9];
+        s3_new[7:0]   = quality_rises ? s3.quality : s3_old[7:0];
     end
 
     // ---- S4 --------------------------------------------------------------------
@@ -294,16 +304,92 @@ module grid_bank #(
     logic [3:0] load;
     logic       top_clear;
 
+    // ---- Compare chains --------------------------------------------------------
+    // The four list comparisons take two carry chains and the S3 update a
+    // third. Every field is followed by a bit of 1 minus 0, whose difference
+    // bit is the carry out of the field and which restarts the next field with
+    // a carry, so nextpnr adds feed-in and feed-out cells once a chain. The
+    // cells are placed by hand because yosys splits an inferred chain at
+    // constant bits. The low ten bits of a list field are zero exactly when the
+    // addresses are equal.
+    //
+    // The update keeps a chain of its own. Timing follows the carry through
+    // every field below a result, so behind the list fields the update would
+    // miss the EBR write and ahead of them the list enables.
+    localparam int LIST_WIDTH = 58;
+    localparam int CHAIN_BITS = 136;
+    localparam logic [CHAIN_BITS-1:0] INVERT = {1'b0, 10'h3FF, 125'd0};
+
+    logic [CHAIN_BITS-1:0] chain_minuend;
+    logic [CHAIN_BITS-1:0] chain_subtrahend;
+    logic [CHAIN_BITS-1:0] chain_difference;
+
+    assign candidate = '{valid: 1'b1, count: s4_value[17:8], quality: s4_value[7:0],
+                         address: s4.address};
+
+    assign chain_minuend    = {1'b1, s3_old[17:8], 1'b1, s3_old[7:0],
+                               1'b1, field(candidate[27:10], top[3].address),
+                               1'b1, field(candidate[27:10], top[2].address),
+                               1'b1, field(candidate[27:10], top[1].address),
+                               1'b1, field(candidate[27:10], top[0].address)};
+    assign chain_subtrahend = {2'b0, s3.count, 1'b0, s3.quality,
+                               1'b0, field(top[3][27:10], candidate.address),
+                               1'b0, field(top[2][27:10], candidate.address),
+                               1'b0, field(top[1][27:10], candidate.address),
+                               1'b0, field(top[0][27:10], candidate.address)};
+
+`ifdef SYNTHESIS
+    // The count field subtracts from the complement of the old count, which
+    // its cells invert in their own LUTs.
+    logic [CHAIN_BITS/2-1:0] chain_carry;
+
+    for (genvar k = 0; k < CHAIN_BITS / 2; k++) begin : g_chain
+        localparam bit START = k % (LIST_WIDTH / 2) == 0;
+
+        CCU2C #(
+            .INIT0     (INVERT[2*k]   ? 16'h6655 : 16'h96AA),
+            .INIT1     (INVERT[2*k+1] ? 16'h6655 : 16'h96AA),
+            .INJECT1_0 ("NO"),
+            .INJECT1_1 ("NO")
+        ) unit (
+            .CIN  (START ? 1'b1 : chain_carry[START ? 0 : k - 1]),
+            .A0   (chain_minuend[2*k]),
+            .B0   (chain_subtrahend[2*k]),
+            .C0   (1'b1),
+            .D0   (1'b1),
+            .A1   (chain_minuend[2*k+1]),
+            .B1   (chain_subtrahend[2*k+1]),
+            .C1   (1'b1),
+            .D1   (1'b1),
+            .S0   (chain_difference[2*k]),
+            .S1   (chain_difference[2*k+1]),
+            .COUT (chain_carry[k])
+        );
+    end
+`else
+    assign chain_difference = {(chain_minuend[CHAIN_BITS-1:2*LIST_WIDTH] ^
+                                INVERT[CHAIN_BITS-1:2*LIST_WIDTH]) -
+                               chain_subtrahend[CHAIN_BITS-1:2*LIST_WIDTH],
+                               chain_minuend[2*LIST_WIDTH-1:LIST_WIDTH] -
+                               chain_subtrahend[2*LIST_WIDTH-1:LIST_WIDTH],
+                               chain_minuend[LIST_WIDTH-1:0] - chain_subtrahend[LIST_WIDTH-1:0]};
+`endif
+
+    assign chain_low    = chain_difference[LIST_WIDTH-1:0];
+    assign chain_high   = chain_difference[2*LIST_WIDTH-1:LIST_WIDTH];
+    assign chain_update = chain_difference[CHAIN_BITS-1:2*LIST_WIDTH];
+
     // A bin in the list never ranks above its own new value, because counts
     // and qualities only grow, so a match is never counted as above.
     always_comb begin
-        candidate = '{valid: 1'b1, count: s4_value[17:8], quality: s4_value[7:0],
-                      address: s4.address};
-
-        for (int i = 0; i < 4; i++) begin
-            match[i] = top[i].valid && same_address(top[i][27:0], candidate[27:0]);
-            above[i] = top[i].valid && ranks_above(top[i][27:0], candidate[27:0]);
-        end
+        match[0] = top[0].valid && chain_low[9:0] == 10'd0;
+        match[1] = top[1].valid && chain_low[38:29] == 10'd0;
+        match[2] = top[2].valid && chain_high[9:0] == 10'd0;
+        match[3] = top[3].valid && chain_high[38:29] == 10'd0;
+        above[0] = top[0].valid && !chain_low[28];
+        above[1] = top[1].valid && !chain_low[57];
+        above[2] = top[2].valid && !chain_high[28];
+        above[3] = top[3].valid && !chain_high[57];
 
         // Entries above the new value form a prefix. The new value goes below
         // the last of them, and the entries from there down to the old place
@@ -366,7 +452,7 @@ module grid_bank #(
             fill_words <= '0;
         end else if (s4_first_touch) begin
             pending <= !pending;
-            if (pending) fill_words <= fill_words + 6'd1;
+            if (pending) fill_words <= 6'(increment({3'b0, fill_words}));
         end
     end
 
@@ -409,7 +495,7 @@ module grid_bank #(
     always_ff @(posedge clk or posedge rst) begin
         if (rst)                                clear_index <= '0;
         else if (clear_last)                    clear_index <= '0;
-        else if (sweeping || clear_active)      clear_index <= clear_index + 9'd1;
+        else if (sweeping || clear_active)      clear_index <= increment(clear_index);
     end
 
     // ---- Copy state machine ----------------------------------------------------

@@ -46,9 +46,11 @@ module vote_grid #(
     logic [1:0]       bank_copy_q;
     logic [3:0]       seed_residue_q [2];
     logic [3:0]       seed_edge_q    [2];
-    logic [8:0][3:0]  offset_bank;
+    logic [2:0][1:0]  offset_gridrow;
+    logic [2:0][1:0]  offset_column;
     logic [8:0]       offset_inside;
-    logic [8:0][3:0]  offset_bank_q;
+    logic [2:0][1:0]  offset_gridrow_q;
+    logic [2:0][1:0]  offset_column_q;
     logic [8:0]       offset_inside_q;
     logic [2:0]       read_valid_q;
 
@@ -75,18 +77,17 @@ module vote_grid #(
         end
 
         // Offsets from the seed's residues and grid edges, two cycles late
+        for (int d = 0; d < 3; d++) begin
+            offset_column[d]  = seed_residue_q[1][1:0] + 2'(d) - 2'd1;
+            offset_gridrow[d] = seed_residue_q[1][3:2] + 2'(d) - 2'd1;
+        end
+
         for (int dy = 0; dy < 3; dy++)
-            for (int dx = 0; dx < 3; dx++) begin
-                logic [1:0] column_residue;
-                logic [1:0] gridrow_residue;
-                column_residue  = seed_residue_q[1][1:0] + 2'(dx) - 2'd1;
-                gridrow_residue = seed_residue_q[1][3:2] + 2'(dy) - 2'd1;
-                offset_bank[3*dy+dx]   = {gridrow_residue, column_residue};
+            for (int dx = 0; dx < 3; dx++)
                 offset_inside[3*dy+dx] = !(dx == 0 && seed_edge_q[1][0]) &&
                                          !(dx == 2 && seed_edge_q[1][1]) &&
                                          !(dy == 0 && seed_edge_q[1][2]) &&
                                          !(dy == 2 && seed_edge_q[1][3]);
-            end
     end
 
     // The seed's residues and edge flags travel in place of the nine decoded
@@ -99,7 +100,8 @@ module vote_grid #(
                               read_column == 7'd127, read_column == 7'd0};
         seed_residue_q[1] <= seed_residue_q[0];
         seed_edge_q[1]    <= seed_edge_q[0];
-        offset_bank_q     <= offset_bank;
+        offset_gridrow_q  <= offset_gridrow;
+        offset_column_q   <= offset_column;
         offset_inside_q   <= offset_inside;
     end
 
@@ -149,11 +151,74 @@ module vote_grid #(
     end
 
     // ---- Neighbourhood data ----------------------------------------------------
-    always_comb begin
-        read_data_valid = read_valid_q[2];
-        for (int i = 0; i < 9; i++)
-            read_bins[i] = offset_inside_q[i] ? bank_read_data[offset_bank_q[i]] : '0;
+    // Each row of the neighbourhood first takes its bank row, one four-way
+    // select for every bank column, and each bin then takes its bank column.
+    // Both selects are built from two LUTs and a PFUMX, because -nowidelut
+    // would build three LUTs, and the grid-edge gate uses the spare input of
+    // the second.
+    assign read_data_valid = read_valid_q[2];
+
+`ifdef SYNTHESIS
+    for (genvar dy = 0; dy < 3; dy++) begin : g_row
+        logic [3:0][17:0] row_bins;
+
+        for (genvar column = 0; column < 4; column++) begin : g_column
+            for (genvar i = 0; i < 18; i++) begin : g_bit
+                logic [1:0] pair;
+
+                for (genvar k = 0; k < 2; k++) begin : g_pair
+                    LUT4 #(
+                        .INIT (16'hCACA)
+                    ) lut (
+                        .A (bank_read_data[8*k+column][i]),
+                        .B (bank_read_data[8*k+4+column][i]),
+                        .C (offset_gridrow_q[dy][0]),
+                        .D (1'b1),
+                        .Z (pair[k])
+                    );
+                end
+
+                PFUMX mux (
+                    .ALUT (pair[1]),
+                    .BLUT (pair[0]),
+                    .C0   (offset_gridrow_q[dy][1]),
+                    .Z    (row_bins[column][i])
+                );
+            end
+        end
+
+        for (genvar dx = 0; dx < 3; dx++) begin : g_bin
+            for (genvar i = 0; i < 18; i++) begin : g_bit
+                logic [1:0] pair;
+
+                for (genvar k = 0; k < 2; k++) begin : g_pair
+                    LUT4 #(
+                        .INIT (16'hCA00)
+                    ) lut (
+                        .A (row_bins[2*k][i]),
+                        .B (row_bins[2*k+1][i]),
+                        .C (offset_column_q[dx][0]),
+                        .D (offset_inside_q[3*dy+dx]),
+                        .Z (pair[k])
+                    );
+                end
+
+                PFUMX mux (
+                    .ALUT (pair[1]),
+                    .BLUT (pair[0]),
+                    .C0   (offset_column_q[dx][1]),
+                    .Z    (read_bins[3*dy+dx][i])
+                );
+            end
+        end
     end
+`else
+    always_comb
+        for (int dy = 0; dy < 3; dy++)
+            for (int dx = 0; dx < 3; dx++)
+                read_bins[3*dy+dx] = offset_inside_q[3*dy+dx] ?
+                    bank_read_data[{offset_gridrow_q[dy], offset_column_q[dx]}] : '0;
+`endif
 
     // ---- Sweep status ----------------------------------------------------------
     logic grid_ready_cdc_src;

@@ -218,15 +218,16 @@ S5     value held for forwarding
 
 An entry that reaches S1 ``d`` cycles after another reads the EBR at the edge at which that one
 writes when ``d = 2``, and before it when ``d = 1``. The value in S3 is therefore taken from S4
-when S4 holds the same copy and address, else from S5 under the same test, else from the EBR.
-From ``d = 3`` on the write has landed. Only S1 can stall, so the distance between two entries
-never shrinks behind it. Both tests are made while the entry is in S2. A hit clears the fill
-register through its synchronous reset, and the S5 register keeps the S4 value only when the
-entry will take it from S5, so S3 forms the old value as one OR of the fill register, the S5
-register and, on an S4 hit, the S4 value. The EBR output therefore passes only an OR before a
-register, and the add starts one LUT after the registers in S3. The testbench keeps a reference
-copy of every bin and asserts on every cycle that the value used in S3 equals it, for every
-distance that occurs.
+when S4 holds an entry of the same address, else from S5 when S5 does and S4 holds no token,
+else from the EBR. The copies are not compared, because the entries of two events always have
+the token of the first between them. From ``d = 3`` on the write has landed. Only S1 can stall,
+so the distance between two entries never shrinks behind it. Both tests are made while the entry
+is in S2. A hit clears the fill register through its synchronous reset, and the S5 register
+keeps the S4 value only when the entry will take it from S5, so S3 forms the old value as one OR
+of the fill register, the S5 register and, on an S4 hit, the S4 value. The EBR output therefore
+passes only an OR before a register, and the add starts one LUT after the registers in S3. The
+testbench keeps a reference copy of every bin and asserts on every cycle that the value used in
+S3 equals it, for every distance that occurs.
 
 A first touch is an entry whose old count is zero. Its address is appended to the touched list
 of the copy in a fourth EBR of the bank (three lists of 64 words of 21 bits, of which at most 37
@@ -251,13 +252,20 @@ The list is updated with four comparisons and no sort. The entries that rank abo
 bin form a prefix of the list. The bin is written below the last of them, and every entry from
 that place down to the bin's old place, or to the end when the bin was not in the list, moves
 down by one. A bin never ranks above its own new value, so its old entry is never counted in
-the prefix. Each comparison is the borrow of one subtraction on a carry chain, with the two
-addresses exchanged between the operands in place of inverting them for the lower-address-wins
-rule. The low ten bits of the same difference are zero exactly when the two addresses are
-equal, which finds the bin's own entry. The list has no asynchronous reset. It is cleared
-synchronously by the token and on every cycle of the reset sweep, which also covers the cycles
-of the reset itself. An empty entry is therefore all zeros, which ``vote_grid`` relies on when
-it forms the report bus.
+the prefix. Each comparison is the borrow of one subtraction, with the two addresses exchanged
+between the operands in place of inverting them for the lower-address-wins rule. The low ten
+bits of the same difference are zero exactly when the two addresses are equal, which finds the
+bin's own entry. The list has no asynchronous reset. It is cleared synchronously by the token
+and on every cycle of the reset sweep, which also covers the cycles of the reset itself. An
+empty entry is therefore all zeros, which ``vote_grid`` relies on when it forms the report bus.
+
+The four comparisons and the S3 update take three carry chains of CCU2C cells placed by hand,
+one for list entries 0 and 1, one for entries 2 and 3 and one for the update. Every field is followed by a bit of 1 minus 0, whose difference bit is the carry out of the
+field and which starts the next field with a carry, so the fields stay independent and nextpnr
+adds its feed-in and feed-out cells once a chain. The update subtracts in both of its fields.
+The quality borrow selects the maximum, and the count is added as the complement of
+``~old - count``, whose borrow is the saturation. The update has a chain of its own, because
+timing follows the carry through every field below a result.
 
 The result does not depend on the order in which the entries arrive. Counts and qualities only
 grow, and a bin's final value is the saturated sum of its counts and the maximum of its
@@ -465,7 +473,10 @@ vote_grid
 ~~~~~~~~~
 
 ``vote_grid`` holds the sixteen banks on clk80, forms ``grid_ready`` after the sweep, collects the
-reports of each copy, and routes the neighbourhood reads. Its ports are listed below.
+reports of each copy, and routes the neighbourhood reads. Each row of the neighbourhood first
+takes its bank row from the bank read registers, and each bin then takes its bank column. Both
+steps are four-way selects of two LUT4 and a PFUMX, and the grid-edge gate uses the spare input
+of the second. Its ports are listed below.
 
 =================  =====  ========  ===========================================================
 Port               Dir    Width     Function

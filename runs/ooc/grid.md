@@ -541,3 +541,91 @@ models of the slice cells.
 Not checked: the whole-design flow, hold timing, seeds 3 and 4, and clk80 at its own target
 (nextpnr holds it to 160 MHz here). The LUT budget is exceeded by about 60 logic cells. The chain
 benches were not run.
+
+## Bank logic cells
+
+The whole design packed at 88.7 percent of the logic cells and could not be routed, so the logic
+cells of the grid had to come down. The LUT4 and CCU2C cells of `grid_bank` were counted by the
+register or memory port that they feed. The top four took about 109 LUT4 and 60 CCU2C a bank,
+the port B addresses 81 LUT4, the port B data 90 LUT4 and 11 CCU2C, the port A addresses 43 and
+the forwarding 52. Each bank had eight carry chains (four list comparisons, the quality maximum,
+the count adder, the clear index and the list word count), and nextpnr adds two CCU2C to every
+chain for its feed-in and feed-out, so the chains alone cost 32 logic cells a bank. Outside the
+banks the neighbourhood select took 882 LUT4.
+
+Three changes were made.
+
+- The four list comparisons and the S3 update now take three hand-placed CCU2C chains (list
+  entries 0 and 1, entries 2 and 3, the update). A bit of 1 minus 0 after each field carries the
+  field's result out and restarts the next field, so the fields stay independent. yosys splits an
+  inferred chain at such constant bits, hence the hand placement. The update subtracts in both
+  fields, with the count added as the complement of `~old - count`, and its cells invert the old
+  count in their own LUTs. The two short counters are built in LUTs. This leaves three chains a
+  bank instead of eight.
+- The forwarding tests no longer compare the copy, because the entries of two events always have
+  the first event's token between them. The S5 test also requires that S4 holds no token.
+- The neighbourhood select in `vote_grid` is built from two steps of four-way selects (bank row for
+  each neighbourhood row, then bank column for each bin), each of two LUT4 and a PFUMX, with the
+  grid-edge gate on the spare input of the second.
+
+The first version placed the update at the start of the first list chain, and timing followed
+the carry from the update inputs through both list fields into the list enables. Placed at the
+end of the second chain it ended at the EBR write data instead:
+
+```
+v1, update first   Info: Max frequency for clock 'clk80': 107.77 MHz (PASS at 107.00 MHz)
+v2, update last    ERROR: Max frequency for clock 'clk80': 104.56 MHz (FAIL at 107.00 MHz)
+                   routing 2.41  8.50 Net s3_new -> g_copy[1].b_value   (after 68 CCU2C from s4_value)
+```
+
+The update therefore has its own chain, which costs 64 logic cells in the grid. The runs used the
+command below, now with `rtl/slice_cells.sv`, on seeds 1 and 2.
+
+```
+make -f flow/ooc.mk ooc BUILD=build/gridlc/v3_s1 OOC_TOP=vote_grid OOC_SEED=1 OOC_FREQ=107 \
+    OOC_FILES="rtl/slice_cells.sv rtl/vote_grid.sv rtl/grid_bank.sv"
+```
+
+The before runs used the committed sources. Synthesis of `grid_bank` alone gave 455 LUT4, 79
+CCU2C and 415 flops before and 459 LUT4, 68 CCU2C and 415 flops after, in both orders. The placed
+results of `vote_grid` are given below.
+
+| Version                               | Seed | LUT4  | CCU2C | PFUMX | DPR16X4 | TRELLIS_COMB | TRELLIS_FF | clk80      |
+|---------------------------------------|------|-------|-------|-------|---------|--------------|------------|------------|
+| before                                | 1    | 8,244 | 1,276 | 0     | 0       | 11,326       | 6,716      | 131.54 MHz |
+| before                                | 2    | 8,244 | 1,276 | 0     | 0       | 11,326       | 6,716      | 130.21 MHz |
+| v1, bank chains, update first         | 1    | 8,213 | 1,100 | 0     | 0       | 10,559       | 6,716      | 107.77 MHz |
+| v1, bank chains, update first         | 2    | 8,213 | 1,100 | 0     | 0       | 10,559       | 6,716      | 109.88 MHz |
+| v2, with select, update last          | 1    | 8,055 | 1,100 | 378   | 0       | 10,401       | 6,716      | 104.56 MHz |
+| v2, with select, update last          | 2    | 8,055 | 1,100 | 378   | 0       | 10,401       | 6,716      | 107.08 MHz |
+| after, update on its own chain        | 1    | 8,055 | 1,100 | 378   | 0       | 10,465       | 6,716      | 127.81 MHz |
+| after, update on its own chain        | 2    | 8,055 | 1,100 | 378   | 0       | 10,465       | 6,716      | 108.98 MHz |
+
+The logic cells of the grid fell by 861 (7.6 percent), with no change in flops. The third chain
+of a bank accounts for the 64 cells between the last two versions, whose LUT4 and CCU2C counts
+are equal. That is about a
+third of the 2,500 aimed for. The limit on seed 1 is now a list chain into the list enables
+(7.82 ns). On seed 2 it is again the touched-list EBR into the clear logic of the bin EBRs
+(9.18 ns, 4.26 ns of it clock-to-output and 2.59 ns the next net), which leaves 1.8 percent of
+margin at 107 MHz.
+
+The rest of the bank is close to its floor in this structure. Each copy needs its own port B
+address select of three sources (fill write, clustering read, clear), its own port A select of two
+and its own zero gate on the write data, about 48 LUTs a copy and 144 a bank, because the three
+copies can fill, be read and be cleared on the same cycle. The list moves (84 LUTs a bank) are one
+two-way select a bit. Serving the sweep addresses from `vote_grid` through `read_address` would
+save 10 LUTs a bank but changes what the bank testbench must drive, so it was not built.
+
+The grid benches (`make -C tests/tb/grid all`) passed, with both planted faults caught, and the
+chain benches (`run-chain`, `run-chain-nsum`) passed with 66 and 64 vertices and 0 errors. The
+benches simulate the behavioural branches, so two harnesses in the build area, not part of the
+repository, compared the hand-placed branches with them. One forced 200,000 random operand pairs
+onto the three chains of `grid_bank`, with a CCU2C model written from the yosys cell model, and
+the other 20,000 random bank words and selects onto the neighbourhood select. Both found no
+difference, and each caught a wrong INIT value. Verilator lint with `-Wall` reports nothing on
+the two files.
+
+Not checked: the whole-design flow, hold timing, seeds 3 and 4, and the count-first order in
+place and route (it was only synthesized). The CCU2C, LUT4 and PFUMX INIT values are checked
+against models written for the harness, not against nextpnr's bitstream. The margin of seed 2 is
+small, and the full design, which routes the grid among admission, may not keep it.
