@@ -597,10 +597,14 @@ module mgmt_regs #(
     // simulation stops if an access is taken on an address that just changed.
     logic [31:0] address_before;
 
-    always_ff @(posedge mac_clk) begin
-        address_before <= bus_address;
-        if (!mac_reset && bus_state == BUS_IDLE && bus_valid && bus_address != address_before)
-            $fatal(1, "mgmt_regs: access taken on an address that changed in the cycle before");
+    always_ff @(posedge mac_clk or posedge mac_reset) begin
+        if (mac_reset) begin
+            address_before <= '0;
+        end else begin
+            address_before <= bus_address;
+            if (bus_state == BUS_IDLE && bus_valid && bus_address != address_before)
+                $fatal(1, "mgmt_regs: access taken on an address that changed in the cycle before");
+        end
     end
 `endif
 
