@@ -46,76 +46,86 @@ row says otherwise they hold at the commit that last changed this file.
 |---|---|
 | Specification, interface, review table | written; review rows DR-01 to DR-11, R2-1 to R2-5 and R3-1 to R3-13 |
 | Pin and bank plan | frozen; I/O skeleton packed, placed and routed on four seeds with every clock met (`runs/skeleton`) |
-| Bit-exact model | every unit; 534 model and script tests pass, 4 listed misses run as strict expected failures |
+| Bit-exact model | every unit; 540 model and script tests pass, 4 listed misses run as strict expected failures |
 | Vertex efficiency | 97.65 % within two bins at 80 tracks an event, quality ranked ahead of count (`runs/efficiency`) |
 | Register protocol model check | both Murphi models pass at e0909f2, with the registered lookup compares; seven planted protocol faults caught (`runs/model`) |
 | RTL | every unit of the event path and the management unit, at full size |
 | Unit benches | every unit against the model, each shown to fail on a planted fault; MDIO and flash decoded at the pins |
 | Planted-fault table | eight active rows caught (one in the constraints), five shown equivalent or not building and replaced (`tests/mutants/table.tsv`) |
 | Top-level bench, short cases (CI) | 7 of 7 match the model bit for bit at the pins |
-| Top-level bench, full-length cases | 19 of 19 pass at 8fdfdca, f19f500 and 6cd7c38 (`runs/tb_top`) |
-| Latency | 2,956.6 ns on time, at most 2,973.2 ns, fixed per event (`doc/spec/top.rst`); 2,942.9 to 2,968.0 ns measured at the pins at f19f500, every frame ending 3,487.8 ns after its event's nominal start |
-| Out-of-context timing | every unit meets its clock plus a third, except vote admission (clk120 129.7 and 144.3 MHz of 160 on two seeds) and the management unit (mac_clk 150 to 162 MHz of 167) (`runs/ooc`) |
-| Full-size implementation | synthesized and packed at a5b9c80: 77,532 logic cells (92.7 %), 54,487 flip-flops (65.1 %), 206 of 208 EBR, 146 of 156 multipliers; placement legalises on both placers, no routing completed (`runs/full`). At b9c82b7, after the clustering and detail cut, CI packs 74,153 logic cells (88.7 %) and 53,434 flip-flops (63.9 %), not yet placed |
+| Top-level bench, full-length cases | 19 of 19 pass at 8fdfdca, f19f500, 6cd7c38 and b722ac5 (`runs/tb_top`) |
+| Latency | 2,956.6 ns on time, at most 2,973.2 ns, fixed per event (`doc/spec/top.rst`); 2,942.9 to 2,968.0 ns measured at the pins at f19f500 and b722ac5, every frame ending 3,487.8 ns after its event's nominal start |
+| Out-of-context timing | every unit meets its clock plus a third on every seed run, vote admission since 6714e33 and the management unit since 3c1579b; margins thin on admission clk120 and the grid's clk80 (`runs/ooc/README.md`) |
+| Full-size implementation | synthesized and packed at b722ac5: 68,239 logic cells (81.6 %), 53,975 flip-flops (64.5 %), 206 of 208 EBR, 146 of 156 multipliers; placed on the static and HeAP placers, no routing completed: router2 stalls near 86,000 to 89,000 overused wires (`runs/full`, runs 5 and 6) |
 
 ## Known issues
 
-1. **Full-size placement and timing.** The design fills 92.7 % of the logic cells and 206 of 208
-   EBR. It places once synchronous resets are kept out of the flip-flops' set/reset (nextpnr puts
-   only flip-flops of one clock and one set/reset net in a tile), but no routing has completed,
-   so no clock of the full design is met, the crossing delays are not checked in context
-   (review row R2-5), and no full-design bitstream exists. The placer's estimates after
-   placement were far below the clocks (clk120 65.9 MHz, clk80 66.9 MHz, clk240 171.6 MHz at
-   f19f500). Routing with router1 slowed to a few thousand arcs in five minutes with about
-   300,000 of 343,000 arcs left, and router2 on four threads still had 114,379 overused wires
-   after three iterations when the session ended (`runs/full`). The full-size flow now routes
-   with router2. A finished routing needs a run longer than a session or a smaller design.
-2. **Vote admission misses its out-of-context target:** clk120 129.7 and 144.3 MHz on two seeds
-   against 160 MHz, limited by the run sums and the head select into the merge adder, mostly in
-   routing (`runs/ooc/grid.md`). The clock itself is 120.24 MHz.
-3. **The management unit misses its out-of-context target:** mac_clk 150 to 162 MHz against
-   167 MHz (`runs/ooc/mgmt.md`). A flip-flop cut of 559 through a peer table was built but not
-   merged, since the bench sends no requests back to back.
-4. **Resources far above the plan's estimates.** The image needs about 72,000 LUTs with its
-   distributed RAM against the requirement's total of about 51,000, and 206 of 208 EBR. Vote
-   admission (about 16,000 logic cells) has no line in the estimate, and the grid banks take about
-   11,000 against 5,600. The estimates are neither padded nor cut. The room left for the second
-   MET sum after release 1 is small (its partial sums are already kept by the decoders).
-5. **Engine residual for opposite charges.** The single curvature correction leaves up to 10 mm
+1. **Full-size routing and timing.** The design packs at 81.6 % of the logic cells (b722ac5)
+   with 206 of 208 EBR and places on both placers, but no routing has completed, so no clock of
+   the full design is met, hold is unchecked, the crossing delays are not checked in context
+   (review row R2-5), and no full-design bitstream exists. router2 stalls after three or four
+   passes at 86,000 to 89,000 overused wires, with or without timing weights, and router1 leaves
+   most arcs unrouted after an hour. The short wires are close to full across the die and about
+   twice as congested in the middle, where admission fans its lane words out to the sixteen
+   banks (`runs/full`, runs 5 and 6). Cutting 5,900 logic cells lowered the overuse by only about
+   10 %, so the vote path needs a smaller structure before the design can route. The placer's
+   estimates after placement were clk120 70.8 MHz, clk80 83.2 MHz, clk240 129.1 MHz and mac_clk
+   141.3 MHz, so closure of clk120 and clk240 needs large further work once the design routes.
+2. **Resources far above the plan's estimates.** The image needs about 64,000 LUTs with its
+   distributed RAM before packing against the requirement's total of about 51,000, and 206 of 208
+   EBR. Vote admission (about 16,000 logic cells, 7,300 of them lane selects) has no line in the
+   estimate, and the grid banks take about 10,500 against 5,600. nextpnr adds two CCU2C to every
+   carry chain, about 4,000 logic cells in all. The estimates are neither padded nor cut. The room
+   left for the second MET sum after release 1 is small (its partial sums are already kept by the
+   decoders).
+3. **Thin out-of-context margins.** Vote admission meets 160 MHz on clk120 by 0.6 % on seed 1,
+   and the grid meets 107 MHz on clk80 by 1.8 % on seed 2 (`runs/ooc/README.md`). The whole device
+   is expected to take that margin back.
+4. **Hand-built cells and tool-dependent chains.** The top-four chains of `grid_bank` and the
+   neighbourhood select of `vote_grid` are LUT4, PFUMX and CCU2C cells written out for synthesis,
+   and the benches simulate their behavioural branch; the synthesis branch was compared with it
+   only by harnesses outside the repository. The engine's shared carry chains rely on yosys
+   keeping a chain whole across a bit with non-constant inputs, which only the cell count shows
+   (area, not function, depends on it).
+5. **Management bench gaps.** The management bench sends no requests back to back and makes no
+   spy access, so the extra cycle of a SPY_OUTPUT read is not simulated, and the receive parser
+   rewritten for timing is checked only by the bench's frames (ARP, requests, a bad FCS, a frame
+   for another address).
+6. **Engine residual for opposite charges.** The single curvature correction leaves up to 10 mm
    at |sin dphi| 0.1 for two 2 GeV tracks of opposite charge, against the 2 mm of its design
    target. Four spec-derived tests stay in as strict expected failures.
-6. **Settings can change inside an event.** The engine pipeline spans the event phase wrap, so a
+7. **Settings can change inside an event.** The engine pipeline spans the event phase wrap, so a
    setting written during an event can apply to part of its rows (R3-5).
-7. **A RESYNC that moves the event phase** shortens the running period, and the event path does
+8. **A RESYNC that moves the event phase** shortens the running period, and the event path does
    not handle two releases closer than 72 cycles (R3-9).
-8. **The first frame after a reset** closes the period that began at the free phase before the
+9. **The first frame after a reset** closes the period that began at the free phase before the
    first RESYNC. It carries the resync flag and a number counted since the reset, and the
    specification now says so (Event Timing Unit).
-9. **No eye centring.** DELAYF is held at a fixed value and the edge-clock insertion delay is
+10. **No eye centring.** DELAYF is held at a fixed value and the edge-clock insertion delay is
    not modelled, so the sampling point of an input lane is not proven (R3-10).
-10. **One RESYNC_OFFSET for four links.** Links whose cables differ by more than the acceptance
+11. **One RESYNC_OFFSET for four links.** Links whose cables differ by more than the acceptance
     window cannot all be accepted, since no per-link arrival delay is built (R3-4).
-11. **Not built:** the input-frame spy buffers (reads answer `BUS_ERROR`), ICMP echo, and the
+12. **Not built:** the input-frame spy buffers (reads answer `BUS_ERROR`), ICMP echo, and the
     second MET sum, which follows release 1 on the same pins and clocks.
-12. **MIN_DPHI below 41 is not refused.** The engine needs at least 41, and the register accepts
+13. **MIN_DPHI below 41 is not refused.** The engine needs at least 41, and the register accepts
     lower values.
-13. **Clustering after a lost result** takes every later result one event late until the next
+14. **Clustering after a lost result** takes every later result one event late until the next
     grid-invalid event; this only follows a `cluster_error`.
-14. **Block RAM behaviour taken from synthesis.** The grid banks rely on the synchronous output
+15. **Block RAM behaviour taken from synthesis.** The grid banks rely on the synchronous output
     reset and the NORMAL write mode of DP16KD as yosys maps them, and no simulation model of
     DP16KD is run, so these are checked only in RTL simulation.
-15. **Admission relies on tight bounds.** A bank queue flags `staging_error` at level 15 and the
+16. **Admission relies on tight bounds.** A bank queue flags `staging_error` at level 15 and the
     derived worst level is 14 (Vote Grid, Queue Bound), which depends on the RAM 0 read count
     meeting its routed bound. A bank that stalls now overflows its queue. Its eight-way selects are
     LUT4, PFUMX and L6MUX21 cells written out by hand, checked against models of the cells for
     all inputs but not simulated as a netlist.
-16. **Decoder queue corner.** After the flip-flop cut a full decoder queue overflows one push
+17. **Decoder queue corner.** After the flip-flop cut a full decoder queue overflows one push
     earlier than before; no bench fills a queue.
-17. **Release runs not yet done:** four-seed timing with hold, line coverage, the smoke test on
+18. **Release runs not yet done:** four-seed timing with hold, line coverage, the smoke test on
     the synthesized netlist, the four-state Icarus run of the top level (Icarus does not yet parse
     `link_receiver`, `met_accumulator` and `grid_bank`), and the bitstream of the full design.
-18. **Assumed figures.** Track-finder resolutions, the timing command format, PHY delays, DELAYF
+19. **Assumed figures.** Track-finder resolutions, the timing command format, PHY delays, DELAYF
     step, IDDRX2F bit order and the I/O timing figures are assumed and marked so in the
     specification.
-19. **nextpnr prints hold results only when it finds a violation**, so the hold check reads the
+20. **nextpnr prints hold results only when it finds a violation**, so the hold check reads the
     absence of that line together with a completed routing.

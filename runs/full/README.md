@@ -190,3 +190,78 @@ Info: Max frequency for clock        '$glbnet$g_link[0].rx_clk': 140.39 MHz (PAS
 ```
 
 The paths behind these estimates were not analysed in this run.
+
+## Run 5, commit 4456ec0: router2 stalls, the wires are full
+
+The area work of run 4 brought synthesis (12 min) to 45,792 LUT4, 8,415 CCU2C and 1,100
+DPR16X4, and the netlist packs at 74,153 logic cells (88.7 %) and 53,434 flip-flops (63.9 %).
+Three placements were routed side by side with router2 on four threads each: the committed flow
+on seed 1, the static placer on seed 2 with `--router2-heatmap`, and the HeAP placer on seed 1.
+All three placed in 30 to 35 minutes. Their overused wires stopped falling after the third pass
+of router2 and then rose, so the runs were stopped.
+
+| Placement | Pass 1 | Pass 2 | Pass 3 | Pass 4 | Pass 5 |
+|---|---|---|---|---|---|
+| static, seed 1 | 137,956 | 109,722 | 100,712 | 101,683 | 106,922 |
+| static, seed 2 | 133,629 | 102,641 | 91,685 | 90,107 | stopped |
+| HeAP, seed 1 | 133,181 | 101,836 | 90,668 | 89,335 | 92,129 |
+
+The heatmap of the third pass shows why. The short general wires are close to full across the
+die, not in one spot: 163,443 of about 192,000 V02 wires and 154,982 of about 191,000 H02 wires
+were in use, and the overuse sat mostly on V02 (21,041), H06 (16,097), H02 (12,577) and the
+switch-box wires that nextpnr does not type (21,741). By tile the overuse was about twice as high
+in the middle third of the die, where admission and the grid are placed, as at the edges. By net,
+admission held 25 % of the overuse (its lane words fan out to the 48 queue-write selects of the
+16 banks), the grid 16 %, the eight engines 31 % and clustering and details 8 %.
+
+Two costs of the packed netlist were found on the way. nextpnr adds a feed-in and a feed-out
+CCU2C to every carry chain, 2,464 cells (4,928 logic cells) for the 1,232 chains of this netlist,
+which is why 69,222 LUTs before packing became 74,153 logic cells. And of the 5,351 flip-flops
+with synchronous clears, 4,959 share one of 234 clear nets with at least eight others, so the
+choice of run 4 to put every clear into the LUTs cost about 2,700 LUTs that the LSR can carry
+without splitting tiles. `flow/synth.tcl` now puts clears of eight or more flip-flops on the LSR
+(13ea617), which packs the same sources at 71,362 logic cells (85.3 %).
+
+The placer's estimates after placement on seed 1 were clk120 58.93 MHz, clk80 69.81 MHz,
+mac_clk 99.08 MHz and the receive clocks 123.1 to 153.3 MHz. Nothing was routed, so no routed
+timing, crossing check or bitstream exists for this commit.
+
+## Run 6, commits 13ea617 and b722ac5: fewer logic cells, router2 still stalls
+
+Two more netlists were placed and routed. The first (13ea617, the sources of 3c1579b with the
+synchronous clears of eight or more flip-flops on the LSR) packs at 71,362 logic cells (85.3 %).
+The second (b722ac5) adds the logic-cell cuts in the engines (312 a engine), the grid (861) and
+clustering and details (73), and the timing work on admission (+362) and the management unit.
+Its synthesis took 10 min and packs at 68,239 logic cells (81.6 %) and 53,975 flip-flops (64.5 %),
+with 206 of 208 EBR and 146 of 156 multipliers.
+
+router2 weighs the congestion cost of an arc by one minus the square of its criticality, so
+with every clock far from closure the most critical arcs hardly see congestion. To test whether
+that blocks convergence, each netlist was also placed and routed with `--no-tmdriv`, which turns
+off timing weights in the placer and the router. The overused wires after each pass of router2
+are below.
+
+| Netlist | Placement and routing | Pass 1 | Pass 2 | Pass 3 | Pass 4 |
+|---|---|---|---|---|---|
+| 13ea617 | static, seed 1 | 143,374 | 119,831 | stopped | |
+| 13ea617 | static, seed 1, `--no-tmdriv` | 141,040 | 113,382 | 108,248 | stopped |
+| b722ac5 | static, seed 1 (the committed flow) | 131,189 | 101,659 | 90,356 | 88,922 |
+| b722ac5 | static, seed 1, `--no-tmdriv` | 129,437 | 96,478 | 86,003 | |
+| b722ac5 | HeAP, seed 1, `--no-tmdriv`, `--placer-heap-beta 0.8` | 146,894 | 126,442 | stopped | |
+
+router1 on the 13ea617 placement with `--no-tmdriv` still had 277,973 of 333,342 arcs to route
+after 1,118 s, as slowly as in run 4. Without timing weights router2 ends each pass with about
+5 % fewer overused wires, and the fall stops in the same way, so criticality is not the main
+cause and the flow stays timing-driven. Lowering the HeAP density target spread the cells over
+longer wires and made the overuse worse. Cutting 7.9 % of the logic cells (74,153 to 68,239)
+lowered the overuse after the third pass by only about 10 %, because the wire demand of the middle
+of the die is set by the nets that cross it: the lane words that admission fans out to the 48
+queue-write selects of the sixteen banks, the votes from the eight engines, and the grid's
+reports to clustering.
+
+The placer's estimates for b722ac5 on seed 1 were clk120 70.81 MHz, clk80 83.18 MHz (above its
+80.16 MHz clock), clk240 129.05 MHz, mac_clk 141.26 MHz, the RGMII receive clock 124.95 MHz and
+the link receive clocks 140.0 to 179.4 MHz. No routing completed, so there is again no routed
+timing, hold figure, crossing check or bitstream. The next step is a smaller vote path: the
+eight-way selects of the admission queue writes alone take about 4,000 LUTs, and all the lane
+selects of admission about 7,300.

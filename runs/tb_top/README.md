@@ -108,3 +108,9 @@ of every output frame lay 3,487.8 ns after its event's nominal start in every ca
 the 8fdfdca run were overwritten by it. The set passed once more at 6cd7c38, after the area work
 on clustering and the detail pass, again 19 of 19. Not run: coverage, and the four-state Icarus run of the
 top level.
+
+At b722ac5, after the timing work on admission and the management unit and the logic-cell cuts
+in the engines, the grid, clustering and the detail pass, the long set ran in 7 minutes and all
+19 cases passed with the same check counts. The latency at the pins again ranged from 2,942.9 ns
+to 2,968.0 ns (2,955.4 to 2,955.5 ns over the 300 events of long_run), and every output frame
+ended 3,487.8 ns after its event's nominal start.
