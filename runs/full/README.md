@@ -175,11 +175,9 @@ are to let one router2 run finish, which takes longer than a session at this fil
 the logic cells of the design further down, since the congestion follows from 92.7 % of the
 logic cells and 206 of 208 EBR in use.
 
-The placement picture (`placement.png`, one pixel block a tile, coloured by top-level instance:
-the eight engines in reds to purples on the left, admission and the grid in magenta across the
-middle, clustering and details in pink, receivers and decoders in teal, management in olive) and
-`pnr_utilization.txt` come from a fifth static placement of a5b9c80 (seed 4) run with
-`--no-route`. Its estimates after placement were:
+A fifth static placement of a5b9c80 (seed 4) was run with `--no-route` for the placement
+picture and utilisation kept at the time; both were replaced by those of run 6. Its estimates
+after placement were:
 
 ```
 Info: Max frequency for clock                  '$glbnet$clk240': 147.99 MHz (FAIL at 240.50 MHz)
@@ -241,13 +239,13 @@ that blocks convergence, each netlist was also placed and routed with `--no-tmdr
 off timing weights in the placer and the router. The overused wires after each pass of router2
 are below.
 
-| Netlist | Placement and routing | Pass 1 | Pass 2 | Pass 3 | Pass 4 |
-|---|---|---|---|---|---|
-| 13ea617 | static, seed 1 | 143,374 | 119,831 | stopped | |
-| 13ea617 | static, seed 1, `--no-tmdriv` | 141,040 | 113,382 | 108,248 | stopped |
-| b722ac5 | static, seed 1 (the committed flow) | 131,189 | 101,659 | 90,356 | 88,922 |
-| b722ac5 | static, seed 1, `--no-tmdriv` | 129,437 | 96,478 | 86,003 | |
-| b722ac5 | HeAP, seed 1, `--no-tmdriv`, `--placer-heap-beta 0.8` | 146,894 | 126,442 | stopped | |
+| Netlist | Placement and routing | Pass 1 | Pass 2 | Pass 3 | Pass 4 | Pass 5 |
+|---|---|---|---|---|---|---|
+| 13ea617 | static, seed 1 | 143,374 | 119,831 | stopped | | |
+| 13ea617 | static, seed 1, `--no-tmdriv` | 141,040 | 113,382 | 108,248 | stopped | |
+| b722ac5 | static, seed 1 (the committed flow) | 131,189 | 101,659 | 90,356 | 88,922 | 92,409 |
+| b722ac5 | static, seed 1, `--no-tmdriv` | 129,437 | 96,478 | 86,003 | 86,181 | |
+| b722ac5 | HeAP, seed 1, `--no-tmdriv`, `--placer-heap-beta 0.8` | 146,894 | 126,442 | stopped | | |
 
 router1 on the 13ea617 placement with `--no-tmdriv` still had 277,973 of 333,342 arcs to route
 after 1,118 s, as slowly as in run 4. Without timing weights router2 ends each pass with about
@@ -265,3 +263,14 @@ the link receive clocks 140.0 to 179.4 MHz. No routing completed, so there is ag
 timing, hold figure, crossing check or bitstream. The next step is a smaller vote path: the
 eight-way selects of the admission queue writes alone take about 4,000 LUTs, and all the lane
 selects of admission about 7,300.
+
+The placement picture (`placement.png`, one pixel block a tile, coloured by top-level instance:
+the eight engines in reds to purples, admission and the grid in magenta, clustering and details
+in pink, receivers and decoders in teal, the candidate store in brown, management in olive, MET
+and the event builder in peach) and `pnr_utilization.txt` come from a static placement of
+b722ac5 on seed 1 run with `--no-route`, which gave the same estimates as the routed runs of that
+seed. The engines are packed into the left third of the die, and admission and the grid, 39 % of
+the logic cells, fill most of the middle and the right, so every vote crosses into one large
+region whose own nets run between all sixteen banks. The colours follow
+`scripts/placement_png.py`, which now tests clustering names before the grid's, since clustering
+cells also carry bank names.
