@@ -56,7 +56,7 @@ row says otherwise they hold at the commit that last changed this file.
 | Top-level bench, full-length cases | 19 of 19 pass at 8fdfdca, f19f500, 6cd7c38 and b722ac5 (`runs/tb_top`) |
 | Latency | 2,956.6 ns on time, at most 2,973.2 ns, fixed per event (`doc/spec/top.rst`); 2,942.9 to 2,968.0 ns measured at the pins at f19f500 and b722ac5, every frame ending 3,487.8 ns after its event's nominal start |
 | Out-of-context timing | every unit meets its clock plus a third on every seed run, vote admission since 6714e33 and the management unit since 3c1579b; margins thin on admission clk120 and the grid's clk80 (`runs/ooc/README.md`) |
-| Full-size implementation | synthesized and packed at b722ac5: 68,239 logic cells (81.6 %), 53,975 flip-flops (64.5 %), 206 of 208 EBR, 146 of 156 multipliers; placed on the static and HeAP placers, no routing completed: router2 stalls near 86,000 to 89,000 overused wires (`runs/full`, runs 5 and 6) |
+| Full-size implementation | synthesized and packed at b722ac5: 68,239 logic cells (81.6 %), 53,975 flip-flops (64.5 %), 206 of 208 EBR, 146 of 156 multipliers; placed on the static and HeAP placers, no routing completed: router2 stalls near 86,000 to 92,000 overused wires (`runs/full`, runs 5 and 6) |
 
 ## Known issues
 
@@ -64,10 +64,11 @@ row says otherwise they hold at the commit that last changed this file.
    with 206 of 208 EBR and places on both placers, but no routing has completed, so no clock of
    the full design is met, hold is unchecked, the crossing delays are not checked in context
    (review row R2-5), and no full-design bitstream exists. router2 stalls after three or four
-   passes at 86,000 to 89,000 overused wires, with or without timing weights, and router1 leaves
-   most arcs unrouted after an hour. The short wires are close to full across the die and about
-   twice as congested in the middle, where admission fans its lane words out to the sixteen
-   banks (`runs/full`, runs 5 and 6). Cutting 5,900 logic cells lowered the overuse by only about
+   passes at 86,000 to 92,000 overused wires, with or without timing weights or router2's
+   alternate weights, and router1 leaves most arcs unrouted after an hour. The short wires are
+   close to full across the die and about twice as congested in the middle, where admission fans
+   its lane words out to the sixteen banks, and the placement puts the eight engines in the left
+   third and admission and the grid over the rest (`runs/full`, runs 5 and 6). Cutting 5,900 logic cells lowered the overuse by only about
    10 %, so the vote path needs a smaller structure before the design can route. The placer's
    estimates after placement were clk120 70.8 MHz, clk80 83.2 MHz, clk240 129.1 MHz and mac_clk
    141.3 MHz, so closure of clk120 and clk240 needs large further work once the design routes.

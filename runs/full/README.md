@@ -246,16 +246,18 @@ are below.
 | b722ac5 | static, seed 1 (the committed flow) | 131,189 | 101,659 | 90,356 | 88,922 | 92,409 |
 | b722ac5 | static, seed 1, `--no-tmdriv` | 129,437 | 96,478 | 86,003 | 86,181 | |
 | b722ac5 | HeAP, seed 1, `--no-tmdriv`, `--placer-heap-beta 0.8` | 146,894 | 126,442 | stopped | | |
+| b722ac5 | static, seed 1, `--router2-alt-weights` | 88,209 | 89,936 | 89,802 | stopped | |
 
 router1 on the 13ea617 placement with `--no-tmdriv` still had 277,973 of 333,342 arcs to route
 after 1,118 s, as slowly as in run 4. Without timing weights router2 ends each pass with about
 5 % fewer overused wires, and the fall stops in the same way, so criticality is not the main
 cause and the flow stays timing-driven. Lowering the HeAP density target spread the cells over
-longer wires and made the overuse worse. Cutting 7.9 % of the logic cells (74,153 to 68,239)
-lowered the overuse after the third pass by only about 10 %, because the wire demand of the middle
-of the die is set by the nets that cross it: the lane words that admission fans out to the 48
-queue-write selects of the sixteen banks, the votes from the eight engines, and the grid's
-reports to clustering.
+longer wires and made the overuse worse. router2's alternate weights start far lower but stay at
+about 89,000 from the first pass, the level where the default weights stall. Cutting 7.9 % of
+the logic cells (74,153 to 68,239) lowered the overuse after the third pass by only about 10 %,
+because the wire demand of the middle of the die is set by the nets that cross it: the lane words
+that admission fans out to the 48 queue-write selects of the sixteen banks, the votes from the
+eight engines, and the grid's reports to clustering.
 
 The placer's estimates for b722ac5 on seed 1 were clk120 70.81 MHz, clk80 83.18 MHz (above its
 80.16 MHz clock), clk240 129.05 MHz, mac_clk 141.26 MHz, the RGMII receive clock 124.95 MHz and
