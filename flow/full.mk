@@ -7,9 +7,11 @@ SEEDS      ?= 1 2 3 4
 SEED_MAIN  := 1
 # Missed clocks are reported by check_timing.py from the report, so nextpnr
 # is let through a miss and still writes its outputs. router1 stalls on the
-# congestion of the full design, so router2 is used on four threads.
+# congestion of the full design, so router2 is used on four threads. The
+# multipliers and block RAMs are fixed by flow/floorplan.py before placement.
 PNR_FLAGS  := --85k --package CABGA381 --speed 8 --placer static --timing-allow-fail \
               --router router2 --threads 4
+FLOORPLAN  := flow/floorplan.py
 
 .PHONY: synth pack full full-seeds full-record
 
@@ -33,9 +35,15 @@ pack: $(FULL_DIR)/l1vtx.json
 	@echo "pack: whole design packed for LFE5U-85F-8 CABGA381"
 
 # ---- Place and route, one directory a seed ---------------------------------
-$(FULL_DIR)/seed%/report.json: $(FULL_DIR)/l1vtx.json constraints/l1vtx.lpf
+# Placement inputs other than the netlist, redone on a change of content
+$(FULL_DIR)/pnr_inputs.sha: constraints/l1vtx.lpf $(FLOORPLAN) FORCE
+	@mkdir -p $(FULL_DIR)
+	@{ cat constraints/l1vtx.lpf $(FLOORPLAN); echo '$(PNR_FLAGS)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FULL_DIR)/seed%/report.json: $(FULL_DIR)/l1vtx.json $(FULL_DIR)/pnr_inputs.sha
 	@mkdir -p $(FULL_DIR)/seed$*
-	nextpnr-ecp5 $(PNR_FLAGS) --seed $* --json $< --lpf constraints/l1vtx.lpf \
+	nextpnr-ecp5 $(PNR_FLAGS) --seed $* --json $< --lpf constraints/l1vtx.lpf --pre-place $(FLOORPLAN) \
 	    --report $@ --detailed-timing-report \
 	    --textcfg $(FULL_DIR)/seed$*/l1vtx.config \
 	    --write $(FULL_DIR)/seed$*/routed.json \
