@@ -69,26 +69,38 @@ def place(tmp_path, cells):
 def test_image_is_placed_on_the_plan(tmp_path):
     result, sites = place(tmp_path, image_cells())
     assert result.returncode == 0, result.stdout + result.stderr
-    assert "floorplan: 328 cells fixed; left to the placer: 10 MULT18X18D, 14 DP16KD" in result.stdout + result.stderr
+    assert "floorplan: 352 cells fixed" in result.stdout + result.stderr
     # First and last multiplier of an engine in pipeline order, in its row
-    assert sites["g_engine[0].engine.math.p_multiplier.multiplier"] == "X8/Y10/MULT18_4"
-    assert sites["g_engine[7].engine.math.y_cross_multiplier.multiplier"] == "X118/Y58/MULT18_4"
+    assert sites["g_engine[0].engine.math.p_multiplier.multiplier"] == "X13/Y10/MULT18_0"
+    assert sites["g_engine[7].engine.math.y_cross_multiplier.multiplier"] == "X119/Y58/MULT18_5"
     assert sites["g_engine[4].engine.early_copy_i.0.0"] == "X91/Y22/EBR2"
     assert sites["grid.g_bank[0].bank.g_copy[0].bin_memory.0.0"] == "X4/Y82/EBR0"
-    assert sites["grid.g_bank[15].bank.touched.0.0"] == "X102/Y70/EBR3"
+    assert sites["grid.g_bank[15].bank.touched.0.0"] == "X100/Y70/EBR2"
     # Every engine's multipliers share one row
     for engine in range(8):
         rows = {sites[f"g_engine[{engine}].engine.math.{name}.multiplier"].split("/")[1] for name in MULTIPLIERS}
         assert len(rows) == 1, (engine, rows)
+    # Each decoder side at its own end of the die
+    assert sites["g_side[0].decoder.table.0"] == "X4/Y46/EBR0"
+    assert sites["g_side[1].decoder.g_multiplier[3].multiplier"] == "X119/Y10/MULT18_5"
     assert all(site for site in sites.values())
+    assert len(set(sites.values())) == len(sites)
 
 
-def test_extra_engine_ram_runs_into_the_next_group(tmp_path):
+def test_extra_engine_ram_fails(tmp_path):
     cells = image_cells()
     cells["g_engine[1].engine.records_odd.0.2"] = "DP16KD"
     result, _ = place(tmp_path, cells)
     assert result.returncode != 0
-    assert "floorplan: site X82/Y22/EBR2 for management.core.buffer.0 is taken" in result.stdout + result.stderr
+    assert "floorplan: engine 1 RAMs has 15 DP16KD cells for 14 sites" in result.stdout + result.stderr
+
+
+def test_block_ram_outside_the_plan_fails(tmp_path):
+    cells = image_cells()
+    cells["builder.spare_ram.0.0"] = "DP16KD"
+    result, _ = place(tmp_path, cells)
+    assert result.returncode != 0
+    assert "floorplan: no site for 1 cells, the first builder.spare_ram.0.0" in result.stdout + result.stderr
 
 
 def test_unknown_engine_ram_fails(tmp_path):
