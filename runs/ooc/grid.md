@@ -629,3 +629,35 @@ Not checked: the whole-design flow, hold timing, seeds 3 and 4, and the count-fi
 place and route (it was only synthesized). The CCU2C, LUT4 and PFUMX INIT values are checked
 against models written for the harness, not against nextpnr's bitstream. The margin of seed 2 is
 small, and the full design, which routes the grid among admission, may not keep it.
+
+## Lane word copies
+
+The whole design did not route (runs/full, run 7), and a router2 heatmap put about half of
+admission's share of the overuse on the lane words: the lane bins and run sums run as die-wide
+nets to the selects of all sixteen banks, which lie along the two lowest RAM rows. Each register
+of a lane word that the banks select from now has one copy for each group of four banks
+(`lane_copy`, slice flip-flops that synthesis does not merge), and a bank selects only from the
+copy of its group. The run sums become combinational before their copies, and the lane bins leave
+their delay line after two cycles and take the third cycle in their group's copy, so every cycle of
+the schedule is kept (specification, Vote Grid, Queues and Crossing).
+
+```
+make -f flow/ooc.mk ooc BUILD=build/dup/s1 OOC_TOP=vote_admission OOC_SEED=1 OOC_FREQ=160 \
+    OOC_PARAMS="-D SYNTHESIS" OOC_FILES="rtl/slice_cells.sv rtl/delay_ram.sv rtl/admission_mux.sv \
+    rtl/lane_copy.sv rtl/admission_queue.sv rtl/vote_admission.sv rtl/cdc/cdc_sync.sv \
+    rtl/cdc/cdc_reset.sv rtl/cdc/cdc_reset_pair.sv"
+```
+
+| Run    | Seed | LUT4   | CCU2C | DPR16X4 | TRELLIS_COMB | TRELLIS_FF | clk120     | clk80      |
+|--------|------|--------|-------|---------|--------------|------------|------------|------------|
+| before | 1    | 13,298 | 360   | 394     | 16,732       | 4,628      | 160.95 MHz | 167.28 MHz |
+| before | 2    | 13,298 | 360   | 394     | 16,732       | 4,628      | 162.52 MHz | 172.83 MHz |
+| copies | 1    | 13,300 | 360   | 394     | 16,734       | 6,001      | 163.83 MHz | 168.49 MHz |
+| copies | 2    | 13,300 | 360   | 394     | 16,734       | 6,001      | 164.72 MHz | 166.11 MHz |
+
+The copies cost 1,373 flip-flops and two logic cells and keep 160 MHz on both seeds. Out of
+context the die is empty and the banks are not spread along RAM rows, so the gain in wire that the
+copies aim at shows only in the whole design. The grid benches (`make tb-unit-grid`, with both
+planted faults caught) and the clustering chain benches (`make tb-unit-cluster`) passed, and
+Verilator lint with `-Wall` reports nothing. The benches simulate the behavioural branch of
+`lane_copy`; the slice flip-flop branch was only synthesized and placed.
