@@ -43,7 +43,6 @@ rtl/pair_engine.sv
 
 # ---- Vote grid, clustering and vertex details -------------------------------------
 rtl/admission_mux.sv
-rtl/lane_copy.sv
 rtl/admission_queue.sv
 rtl/vote_admission.sv
 rtl/grid_bank.sv

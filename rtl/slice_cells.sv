@@ -58,20 +58,5 @@ module CCU2C #(
     output logic COUT
 );
 endmodule
-(* blackbox *)
-module TRELLIS_FF #(
-    parameter string GSR    = "ENABLED",
-    parameter string CEMUX  = "1",
-    parameter string CLKMUX = "CLK",
-    parameter string LSRMUX = "LSR",
-    parameter string SRMODE = "LSR_OVER_CE",
-    parameter string REGSET = "RESET"
-) (
-    input  logic CLK,
-    input  logic LSR,
-    input  logic DI,
-    output logic Q
-);
-endmodule
 /* verilator lint_on DECLFILENAME */
 `endif

@@ -31,11 +31,6 @@ module vote_admission #(
 );
 
     localparam int LANES  = 8;
-    // The lane words reach the sixteen banks through one copy of their
-    // registers for each group of four banks (banks 4g to 4g + 3), so that
-    // each copy is placed by its banks and the words do not run as
-    // die-wide nets to every select of every bank.
-    localparam int GROUPS = 4;
     localparam int BANKS  = 16;
     localparam int ROWS   = 62;
     localparam int PERIOD = 72;
@@ -149,7 +144,6 @@ module vote_admission #(
     // only sees lane numbers from the next stage on.
     tag_t                         tag_run;
     logic [LANES-1:0][9:0]        lane_address_run;
-    logic [GROUPS-1:0][LANES-1:0][9:0] lane_address_group;
     logic [LANES-1:0][7:0]        lane_quality_run;
     logic [LANES-1:0][LANES-1:0]  in_run;
     logic [LANES-1:0]             best_run;
@@ -265,8 +259,7 @@ module vote_admission #(
     // whatever the credit did, so it is tracked here, two stages ahead of the
     // credit, and compared with the bin of the bank's first lane.
     tag_t                             tag2;
-    run_t [LANES-1:0]                 lane_run_sum;
-    run_t [GROUPS-1:0][LANES-1:0]     lane_run2;
+    run_t [LANES-1:0]                 lane_run2;
     logic [BANKS-1:0][2:0]            last_lane2;
     logic [BANKS-1:0][2:0]            head_lane2;
     logic [BANKS-1:0][2:0][2:0]       rank_lane2;
@@ -279,21 +272,11 @@ module vote_admission #(
     logic [BANKS-1:0][9:0]            first_address;
     logic [BANKS-1:0][9:0]            last_address;
 
-    for (genvar g = 0; g < GROUPS; g++) begin : g_address_copy
-        lane_copy #(
-            .WIDTH (LANES * 10)
-        ) copy (
-            .clk (clk120),
-            .d   (lane_address1),
-            .q   (lane_address_group[g])
-        );
-    end
-
     for (genvar b = 0; b < BANKS; b++) begin : g_address
         admission_mux #(
             .WIDTH (10)
         ) first_select (
-            .data   (lane_address_group[b / 4]),
+            .data   (lane_address_run),
             .select (first_lane_run[b]),
             .enable (1'b1),
             .result (first_address[b])
@@ -302,7 +285,7 @@ module vote_admission #(
         admission_mux #(
             .WIDTH (10)
         ) last_select (
-            .data   (lane_address_group[b / 4]),
+            .data   (lane_address_run),
             .select (last_lane_run[b]),
             .enable (1'b1),
             .result (last_address[b])
@@ -335,7 +318,9 @@ module vote_admission #(
         end
     end
 
-    always_comb
+    always_ff @(posedge clk120) begin
+        logic [LANES-1:0][2:0] rank;
+
         for (int p = 0; p < LANES; p++) begin
             logic [3:0] count;
             logic [7:0] quality;
@@ -347,24 +332,9 @@ module vote_admission #(
                 if (in_run[p][f] && best_run[f]) quality = quality | lane_quality_run[f];
             end
 
-            lane_run_sum[p].count   = count;
-            lane_run_sum[p].quality = quality;
-        end
+            lane_run2[p].count   <= count;
+            lane_run2[p].quality <= quality;
 
-    for (genvar g = 0; g < GROUPS; g++) begin : g_run_copy
-        lane_copy #(
-            .WIDTH (LANES * 12)
-        ) copy (
-            .clk (clk120),
-            .d   (lane_run_sum),
-            .q   (lane_run2[g])
-        );
-    end
-
-    always_ff @(posedge clk120) begin
-        logic [LANES-1:0][2:0] rank;
-
-        for (int p = 0; p < LANES; p++) begin
             // Rank of a pushed run among the pushed runs of its bank
             rank[p] = '0;
             for (int f = 0; f < p; f++)
@@ -400,7 +370,7 @@ module vote_admission #(
     // Queue order of a bank's pushes: the head (open entry, with the row's first
     // run added when it continues the open bin), then the pushed runs by rank.
     tag_t                              tag3;
-    run_t [GROUPS-1:0][LANES-1:0]      lane_run3;
+    run_t [LANES-1:0]                  lane_run3;
     logic [BANKS-1:0][2:0][2:0]        rank_lane3;
     logic [BANKS-1:0]                  any3;
     logic [BANKS-1:0]                  carry3;
@@ -411,7 +381,7 @@ module vote_admission #(
     logic [BANKS-1:0][3:0]             pushes3;
     logic [BANKS-1:0][2:0]             last_lane3;
     logic [BANKS-1:0][11:0]            head3;
-    logic [GROUPS-1:0][LANES-1:0][10:0] lane_tally2;
+    logic [LANES-1:0][10:0]            lane_tally2;
 
     always_ff @(posedge clk120 or posedge rst120) begin
         if (rst120) tag3 <= '0;
@@ -422,9 +392,7 @@ module vote_admission #(
     // The head run is selected a cycle early and registered, to keep the
     // select out of the path into the open entry's merge adder.
     always_comb
-        for (int g = 0; g < GROUPS; g++)
-            for (int p = 0; p < LANES; p++)
-                lane_tally2[g][p] = {lane_run2[g][p].count[2:0], lane_run2[g][p].quality};
+        for (int p = 0; p < LANES; p++) lane_tally2[p] = {lane_run2[p].count[2:0], lane_run2[p].quality};
 
     for (genvar b = 0; b < BANKS; b++) begin : g_head
         logic [10:0] head_tally;
@@ -432,14 +400,14 @@ module vote_admission #(
         admission_mux #(
             .WIDTH (11)
         ) head_select (
-            .data   (lane_tally2[b / 4]),
+            .data   (lane_tally2),
             .select (head_lane2[b]),
             .enable (carry2[b]),
             .result (head_tally)
         );
 
         always_ff @(posedge clk120)
-            head3[b] <= {carry2[b] && head_lane2[b] == 3'd7 && lane_run2[b / 4][7].count[3], head_tally};
+            head3[b] <= {carry2[b] && head_lane2[b] == 3'd7 && lane_run2[7].count[3], head_tally};
     end
 
     always_ff @(posedge clk120) begin
@@ -516,14 +484,12 @@ module vote_admission #(
 
     // ---- Lane words for the queue writes ----------------------------------------
     // The lane bins and the open bins wait for the write in LUT RAM delay
-    // lines, three cycles behind their registers. The lane bins leave their
-    // line after two cycles and take the third in the copy of their group.
+    // lines, three cycles behind their registers.
     logic [3:0]                   delay_pointer;
-    logic [LANES-1:0][9:0]        lane_address_late;
-    logic [GROUPS-1:0][LANES-1:0][9:0] lane_address4;
+    logic [LANES-1:0][9:0]        lane_address4;
     logic [BANKS-1:0][9:0]        open_address4;
-    run_t [GROUPS-1:0][LANES-1:0] lane_run4;
-    logic [GROUPS-1:0][LANES-1:0][10:0] lane_tally3;
+    run_t [LANES-1:0]             lane_run4;
+    logic [LANES-1:0][10:0]       lane_tally3;
 
     always_ff @(posedge clk120 or posedge rst120) begin
         if (rst120) delay_pointer <= '0;
@@ -532,23 +498,13 @@ module vote_admission #(
 
     delay_ram #(
         .WIDTH (LANES * 10),
-        .DELAY (2)
+        .DELAY (3)
     ) lane_address_delay (
         .clk      (clk120),
         .pointer  (delay_pointer),
         .data_in  (lane_address_run),
-        .data_out (lane_address_late)
+        .data_out (lane_address4)
     );
-
-    for (genvar g = 0; g < GROUPS; g++) begin : g_late_copy
-        lane_copy #(
-            .WIDTH (LANES * 10)
-        ) copy (
-            .clk (clk120),
-            .d   (lane_address_late),
-            .q   (lane_address4[g])
-        );
-    end
 
     delay_ram #(
         .WIDTH (BANKS * 10),
@@ -563,9 +519,7 @@ module vote_admission #(
     always_ff @(posedge clk120) lane_run4 <= lane_run3;
 
     always_comb
-        for (int g = 0; g < GROUPS; g++)
-            for (int p = 0; p < LANES; p++)
-                lane_tally3[g][p] = {lane_run3[g][p].count[2:0], lane_run3[g][p].quality};
+        for (int p = 0; p < LANES; p++) lane_tally3[p] = {lane_run3[p].count[2:0], lane_run3[p].quality};
 
     // ---- P5 state per bank -----------------------------------------------------
     logic [3:0]             bank_drops [BANKS];
@@ -636,13 +590,13 @@ module vote_admission #(
         admission_mux #(
             .WIDTH (11)
         ) last_select (
-            .data   (lane_tally3[b / 4]),
+            .data   (lane_tally3),
             .select (last_lane3[b]),
             .enable (1'b1),
             .result (last_tally)
         );
 
-        assign last_run = {last_lane3[b] == 3'd7 && lane_run3[b / 4][7].count[3], last_tally};
+        assign last_run = {last_lane3[b] == 3'd7 && lane_run3[7].count[3], last_tally};
         assign head_run = head3[b];
 
         assign merged_count   = open_count + 9'(head_run[11:8]);
@@ -713,8 +667,7 @@ module vote_admission #(
 
         always_comb begin
             for (int p = 0; p < 7; p++)
-                source_word[p] = {lane_address4[b / 4][p], lane_run4[b / 4][p].count[2:0],
-                                  lane_run4[b / 4][p].quality};
+                source_word[p] = {lane_address4[p], lane_run4[p].count[2:0], lane_run4[p].quality};
             source_word[7] = {open_address4[b], head_word_q};
         end
 

@@ -100,18 +100,11 @@ cycle ``c + 5`` from the place, the head decision and the lane of each pushed ru
 write on cycle ``c + 6`` then passes one eight-way select built from LUT4, PFUMX and L6MUX21
 cells, four LUTs a bit. Lane 7 never pushes, because a pushed run needs a later vote of its bank
 in the row. Only the head can therefore count past 7, and count bits 8 to 3 of every RAM are
-written from a register that holds the head's count or zero. The open bin of every bank reaches
-the write through a LUT RAM delay line of three cycles, and the bins of the lanes through one of
-two cycles and a register (``delay_ram``, one free-running pointer). The head run of a bank is
-selected from the lane words on cycle ``c + 4`` and registered, its select cleared without a
-carry, and the last run is selected on cycle ``c + 5``.
-
-Every register of a lane word that the banks select from (the lane bins on cycles ``c + 3`` and
-``c + 6``, the run sums on cycles ``c + 4`` to ``c + 6``) has one copy for each group of four
-banks, banks ``4g`` to ``4g + 3``, and a bank selects only from the copy of its group. The copies
-are slice flip-flops built by hand (``lane_copy``), because synthesis merges registers with one
-input. Each copy then sits by its four banks, and no lane word runs as one net to the selects of
-all sixteen. The sizes are given below.
+written from a register that holds the head's count or zero. The bins of the lanes and the open
+bin of every bank reach the write through LUT RAM delay lines of three cycles (``delay_ram``,
+one free-running pointer). The head run of a bank is selected from the lane words on cycle
+``c + 4`` and registered, its select cleared without a carry, and the last run is selected on
+cycle ``c + 5``. The sizes are given below.
 
 =====================  ==========  ===========  ===============================================
 Queue                  Clock       Entries      Storage

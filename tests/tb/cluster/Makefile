@@ -9,7 +9,7 @@ ROOT  := ../../..
 BUILD := $(ROOT)/build/cluster/tb
 CASES := $(ROOT)/tests/cases/cluster
 RTL   := $(wildcard $(ROOT)/rtl/cdc/*.sv) $(ROOT)/rtl/cluster.sv
-CHAIN := $(RTL) $(ROOT)/rtl/delay_ram.sv $(wildcard $(ROOT)/rtl/admission_*.sv) $(ROOT)/rtl/lane_copy.sv $(ROOT)/rtl/vote_admission.sv \
+CHAIN := $(RTL) $(ROOT)/rtl/delay_ram.sv $(wildcard $(ROOT)/rtl/admission_*.sv) $(ROOT)/rtl/vote_admission.sv \
          $(ROOT)/rtl/grid_bank.sv $(ROOT)/rtl/vote_grid.sv $(ROOT)/rtl/vertex_detail.sv
 VLT   := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style
 

@@ -7,7 +7,7 @@ BUILD   := $(ROOT)/build/grid/tb
 CASES   := $(ROOT)/tests/cases/grid
 CDC     := $(ROOT)/rtl/cdc/cdc_fifo.sv $(ROOT)/rtl/cdc/cdc_sync.sv \
            $(ROOT)/rtl/cdc/cdc_reset.sv $(ROOT)/rtl/cdc/cdc_reset_pair.sv
-GRID    := $(ROOT)/rtl/delay_ram.sv $(ROOT)/rtl/admission_mux.sv $(ROOT)/rtl/lane_copy.sv $(ROOT)/rtl/admission_queue.sv $(ROOT)/rtl/vote_admission.sv \
+GRID    := $(ROOT)/rtl/delay_ram.sv $(ROOT)/rtl/admission_mux.sv $(ROOT)/rtl/admission_queue.sv $(ROOT)/rtl/vote_admission.sv \
            $(ROOT)/rtl/grid_bank.sv $(ROOT)/rtl/vote_grid.sv
 VFLAGS  := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2
 

@@ -276,3 +276,77 @@ the logic cells, fill most of the middle and the right, so every vote crosses in
 region whose own nets run between all sixteen banks. The colours follow
 `scripts/placement_png.py`, which now tests clustering names before the grid's, since clustering
 cells also carry bank names.
+
+## Run 7, commits 555620e and 77e741a: fixed multiplier and block RAM sites
+
+The placement of b722ac5 (run 6) was read cell by cell: each engine had its 17 multipliers
+spread over the whole width of the die (engine 4 from column 9 to column 110) and its 14 block
+RAMs over three RAM rows, while its logic sat in the left third, so every engine wired its
+arithmetic across the die. The placer spreads the multipliers and block RAMs evenly when they are
+free. `flow/floorplan.py` now fixes them before placement (nextpnr `--pre-place`): each engine
+takes a run of 17 multiplier sites in one multiplier row and 14 block RAM sites in the nearest
+RAM row, the grid banks take RAM rows Y82 and Y70, and the links and management take RAM sites by
+their pins. The first version (555620e) left the decoder sides and the MET unit free; they took
+the sites that remained in the middle of the die and pulled the right-hand decoder side there.
+The second version (77e741a) fixes every multiplier and block RAM, with each decoder side at the
+row ends by its links. The script stops nextpnr on a group whose cell count does not match its
+sites, on a block RAM or multiplier left without a site and on a name that none of a group's
+memories match; `tests/scripts/test_floorplan.py` runs it on small netlists that hold only the
+image's multipliers and block RAMs, three of which must fail.
+
+Legal wirelength after HeAP's sixth iteration fell from 1,368,839 (run 6, without timing
+weights) to 940,790. The overused wires after each pass of router2 (four threads) are below;
+runs on the b722ac5 netlist were started by hand with the committed flags plus `--pre-place`,
+the 77e741a runs are `make full-seeds SEEDS="1 2"` on the netlist of 8d64216 (same sources as
+b722ac5 except a simulation-only check in the register slave).
+
+| Netlist and floorplan | Placement | Pass 1 | Pass 2 | Pass 3 | Pass 4 | Pass 5 | Pass 6 | Pass 7 |
+|---|---|---|---|---|---|---|---|---|
+| b722ac5, version 1 | static, seed 1 | 118,684 | 82,408 | 65,478 | 57,933 | 55,090 | 55,740 | stopped |
+| b722ac5, version 1 | static, seed 2 | 118,954 | 81,751 | 65,629 | 56,432 | 54,345 | 54,487 | 57,155 |
+| b722ac5, version 1 | HeAP, seed 1 | 118,325 | 82,932 | 65,723 | 58,694 | 56,493 | 56,908 | 59,386 |
+| 8d64216, version 2 | static, seed 1 | 118,687 | 80,650 | 63,422 | 55,086 | 51,982 | 51,736 | stopped |
+| 8d64216, version 2 | static, seed 2 | 117,994 | 80,356 | 62,732 | 54,685 | 51,450 | 51,261 | stopped |
+
+The floorplan cuts the stall level of router2 from about 89,000 overused wires (run 6) to about
+51,000, but router2 still stops falling after the fifth pass, so no routing completed. Static
+placement now takes 12 to 13 minutes, and each router2 pass 2 to 4 minutes.
+
+A heatmap of the version 1 placement on seed 2 (`--router2-heatmap`, pass 6, where the run
+stalled) gives where the overuse is now. By the instance that holds most logic cells of a tile,
+admission has 34 % of it, the grid 24 %, the engines 17 %, details and clustering 11 % and the
+decoder sides 5 %. Per tile the vote path (admission 14.2, grid 16.0, clustering 15.8, details
+11.8) is about twice as congested as the engines (6.5), links (4.8) and management (3.2). The
+hottest tiles lie in rows 36 to 60 of columns 32 to 72, where admission's lane pipeline sits
+beside the engines, and in rows 66 to 90 of columns 72 to 120, under the grid banks. Of
+admission's own share, the lane words carry about half: the 80 bits of `lane_address4`, the 80 of
+`lane_address_run` and the 96 of each of `lane_run2` to `lane_run4` run as die-wide nets to the
+selects of all sixteen banks.
+
+The placer's estimates on the version 2 placements were clk120 74.15 and 75.90 MHz, clk80 79.92
+and 70.01 MHz, clk240 134.43 and 129.05 MHz, mac_clk 126.02 and 116.89 MHz, the RGMII receive
+clock 153.26 and 187.55 MHz and the link receive clocks 156.9 to 192.3 MHz (seeds 1 and 2).
+
+## Run 8, commit 0ec8048: lane word copies, reverted
+
+Half of admission's share of the overuse in the run 7 heatmap sat on the lane words, which ran as
+die-wide nets to the selects of all sixteen banks. Commit 0ec8048 gave each register of a lane
+word one copy for each group of four banks (1,373 flip-flops more, `runs/ooc/grid.md`), and the
+netlist packs at 68,275 logic cells and 55,348 flip-flops. It was placed with the version 2
+floorplan; the `--no-tmdriv` run turns off timing weights in the placer and router.
+
+| Placement | Pass 1 | Pass 2 | Pass 3 | Pass 4 | Pass 5 | Pass 6 | Pass 7 |
+|---|---|---|---|---|---|---|---|
+| static, seed 2 | 119,090 | 80,899 | 63,663 | 55,571 | 52,635 | 52,984 | stopped |
+| static, seed 2, `--no-tmdriv` | 120,143 | 78,489 | 61,062 | 54,536 | 53,904 | 56,116 | 60,971 |
+| static, seed 1 | 120,742 | 83,237 | 65,403 | 58,353 | 56,137 | stopped | |
+
+The copies did not lower the stall (51,261 and 51,736 without them in run 7), and without timing
+weights the overuse stalled at the same level and then rose faster. The placer's estimates on
+seed 2 fell to clk120 65.09 MHz and clk80 65.22 MHz (75.90 and 70.01 MHz in run 7). The copies
+were reverted. Together with run 7 this places the cause in the density of the vote path rather
+than in any one group of nets: admission, the grid, clustering and details hold about 46 % of
+the logic cells and sit in the lower third of the die and along admission's lane pipeline at
+about twice the wire demand per tile of the engines, and the device has no free block RAM to
+spread the grid banks further. The design needs a vote path with markedly fewer logic cells, or
+fewer logic cells in all, before router2 can finish.

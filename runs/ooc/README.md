@@ -14,8 +14,8 @@ netlist.
 | track_decoder, one side | clk120 | 160 | 179.40 | 170.94 | 171.26 | `units.md` |
 | candidate_store | clk120 | 160 | 198.29 | 196.23 | 193.27 | `units.md` |
 | pair_engine | clk120 | 160 | 170.97 | 181.52 | | `pair_engine.md` |
-| vote_admission | clk120 | 160 | 163.83 | 164.72 | | `grid.md` |
-| vote_admission | clk80 | 107 | 168.49 | 166.11 | | `grid.md` |
+| vote_admission | clk120 | 160 | 160.95 | 162.52 | | `grid.md` |
+| vote_admission | clk80 | 107 | 167.28 | 172.83 | | `grid.md` |
 | vote_grid | clk80 | 107 | 127.81 | 108.98 | | `grid.md` |
 | cluster | clk80 | 107 | 134.75 | 138.62 | | `cluster.md` |
 | vertex_detail | clk120 | 160 | 179.21 | 179.57 | 167.76 | `cluster.md` |
@@ -27,8 +27,7 @@ netlist.
 | mgmt_core | phy_rx_clk | 167 | 200.20 | 206.95 | 212.95 | `mgmt.md` |
 
 Every clock meets its target on every seed run. Three margins are thin: vote_admission on clk120
-(2.4 % on seed 1, with the lane word copies), vote_grid on clk80 (1.8 % on seed 2) and the
-event_builder on seed 3 (3.5 %).
+(0.6 % on seed 1), vote_grid on clk80 (1.8 % on seed 2) and the event_builder on seed 3 (3.5 %).
 The management run holds clk40 to 167 MHz as well, where it reaches 152.7 to 157.4 MHz; its own
 target is 53 MHz. Out of context the clocks run on fabric routing and the ports have no I/O cells,
 and these runs map synchronous clears as the default yosys flow does, not as the whole-design

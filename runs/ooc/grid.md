@@ -630,7 +630,7 @@ place and route (it was only synthesized). The CCU2C, LUT4 and PFUMX INIT values
 against models written for the harness, not against nextpnr's bitstream. The margin of seed 2 is
 small, and the full design, which routes the grid among admission, may not keep it.
 
-## Lane word copies
+## Lane word copies (reverted)
 
 The whole design did not route (runs/full, run 7), and a router2 heatmap put about half of
 admission's share of the overuse on the lane words: the lane bins and run sums run as die-wide
