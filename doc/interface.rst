@@ -102,7 +102,8 @@ Address       Name                      Access  Domain   Content
                                                          PROMPT_D0_MAX (25:16),
                                                          PROMPT_KAPPA_MAX (12:0)
 0x0001_0018   PROMPT_Z0                 R/W     clk120   PROMPT_Z0_MAX (9:0)
-0x0001_001C   ENGINE_SETTINGS           R/W     clk120   Z_WINDOW (23:16), MIN_DPHI (10:0)
+0x0001_001C   ENGINE_SETTINGS           R/W     clk120   Z_WINDOW (23:16), MIN_DPHI (10:0),
+                                                         a MIN_DPHI below 41 is stored as 41
 0x0002_0000   EVENTS                    R/C     clk40    frames sent
 0x0002_0010   CRC_ERRORS[l]             R/C     clk40    per link, at 0x0002_0010 + 4 l
 0x0002_0020   ALIGN_LOSSES[l]           R/C     clk40    per link

@@ -48,6 +48,17 @@ module mgmt_settings (
 
     localparam int PACKED = 7 + 4 + 8 + 32 + 32 + 10 + 32;
 
+    // The engines need a MIN_DPHI of at least 41 (Pair Engine Arithmetic), so
+    // a lower value is stored as 41 and read back as such
+    localparam logic [10:0] MIN_DPHI_FLOOR = 11'd41;
+
+    function automatic logic [31:0] engine_word(input logic [31:0] value);
+        logic [31:0] word;
+        word = value & ENGINE_FIELDS;
+        if (word[10:0] < MIN_DPHI_FLOOR) word[10:0] = MIN_DPHI_FLOOR;
+        return word;
+    endfunction
+
     // ========================================================================
     // Joint reset of the handshake
     // ========================================================================
@@ -95,7 +106,7 @@ module mgmt_settings (
                 CAND_CUTS:       shadow_cand_cuts       <= write_value & CUTS_FIELDS;
                 PROMPT_CUTS:     shadow_prompt_cuts     <= write_value & CUTS_FIELDS;
                 PROMPT_Z0:       shadow_prompt_z0_max   <= write_value[9:0];
-                ENGINE_SETTINGS: shadow_engine_settings <= write_value & ENGINE_FIELDS;
+                ENGINE_SETTINGS: shadow_engine_settings <= engine_word(write_value);
                 default: ;
             endcase
         end

@@ -27,9 +27,14 @@ DOMAIN_RESET     = 0x0000_0014
 SESSION          = 0x0000_0018
 MDIO_DATA        = 0x0000_0024
 LINK_ENABLE      = 0x0001_0004
+ENGINE_SETTINGS  = 0x0001_001C
 EVENTS           = 0x0002_0000
 UNMAPPED         = 0x0000_0040
 MAC_DOMAIN_BIT   = 1 << 8
+
+ENGINE_FIELDS    = 0x00FF_07FF
+MIN_DPHI_MASK    = 0x0000_07FF
+MIN_DPHI_FLOOR   = 41
 
 
 # ---- Frames -------------------------------------------------------------------
@@ -74,7 +79,7 @@ def answer_frame(payload: bytes) -> bytes:
 class BoardBus:
     def __init__(self):
         self.registers = {BOARD_ID: 0x4C31_5654, MDIO_DATA: 0, LINK_ENABLE: 0xF,
-                          DOMAIN_RESET: 0, EVENTS: 0}
+                          ENGINE_SETTINGS: 0x0010_0029, DOMAIN_RESET: 0, EVENTS: 0}
         self.engine = None
         self.clk40_running = True
 
@@ -96,6 +101,10 @@ class BoardBus:
             value = 0
         if address == MDIO_DATA:
             value &= 0xFFFF
+        if address == ENGINE_SETTINGS:
+            value &= ENGINE_FIELDS
+            if (value & MIN_DPHI_MASK) < MIN_DPHI_FLOOR:
+                value = (value & ~MIN_DPHI_MASK) | MIN_DPHI_FLOOR
         self.registers[address] = value
         return True
 
@@ -168,6 +177,19 @@ def build() -> Scenario:
     s.step("wrap 0 0 event_wrap")
     s.step("check_link_enable 5 0 after_wrap")
     s.request(READ, LINK_ENABLE, note="read_link_enable")
+
+    # MIN_DPHI floor
+    # The first write sets bits 15:11 as well, so its low half is far above 41 and
+    # only a compare on MIN_DPHI alone raises it to the floor.
+    floor_cases = ((0xA530_F805, 0x0030_0029, "5"),
+                   (0x0031_0028, 0x0031_0029, "40"),
+                   (0x0032_0029, 0x0032_0029, "41"),
+                   (0xC033_F400, 0x0033_0400, "1024"),
+                   (0x0010_0029, 0x0010_0029, "reset"))
+    for value, stored, label in floor_cases:
+        s.request(WRITE, ENGINE_SETTINGS, value, note=f"write_min_dphi_{label}")
+        _, outcome = s.request(READ, ENGINE_SETTINGS, note=f"read_min_dphi_{label}")
+        assert outcome.data == stored
 
     last, outcome = s.request(READ, BOARD_ID, note="read_board_id")
     assert outcome.data == 0x4C31_5654

@@ -208,7 +208,9 @@ word in one stage (``settings_sync0``) and returns an acknowledge toggle. The ca
 applied at the next ``event_wrap`` that is not also its arrival cycle, and the LINK_REALIGN bits
 are pulsed on ``link_realign`` one cycle after arrival. A reset of either side of the handshake
 marks the shadow dirty, so a clk120 reset, which returns the applied settings to their reset
-values, is followed by the shadow again at the next wrap.
+values, is followed by the shadow again at the next wrap. A write to ENGINE_SETTINGS stores a
+``MIN_DPHI`` below 41 as 41 (Pair Engine Arithmetic), so the shadow never holds a value that the
+engines cannot use.
 
 The reset values are listed below.
 

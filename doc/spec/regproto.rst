@@ -48,7 +48,7 @@ The opcodes and the data that their answers carry are listed below.
 Code    Name     Action and answer data
 ======  =======  ==============================================================================
 0x01    READ     reads the register, the answer carries its value
-0x02    WRITE    writes the data, the answer carries the data written
+0x02    WRITE    writes the data, the answer carries the data of the request
 0x03    RMW      writes ``(old & ~mask) | (data & mask)``, the answer carries the old value
 0x04    HELLO    opens a new session, the answer carries it in the session field
 ======  =======  ==============================================================================

@@ -108,25 +108,23 @@ row says otherwise they hold at the commit that last changed this file.
     window cannot all be accepted, since no per-link arrival delay is built (R3-4).
 12. **Not built:** the input-frame spy buffers (reads answer `BUS_ERROR`), ICMP echo, and the
     second MET sum, which follows release 1 on the same pins and clocks.
-13. **MIN_DPHI below 41 is not refused.** The engine needs at least 41, and the register accepts
-    lower values.
-14. **Clustering after a lost result** takes every later result one event late until the next
+13. **Clustering after a lost result** takes every later result one event late until the next
     grid-invalid event; this only follows a `cluster_error`.
-15. **Block RAM behaviour taken from synthesis.** The grid banks rely on the synchronous output
+14. **Block RAM behaviour taken from synthesis.** The grid banks rely on the synchronous output
     reset and the NORMAL write mode of DP16KD as yosys maps them, and no simulation model of
     DP16KD is run, so these are checked only in RTL simulation.
-16. **Admission relies on tight bounds.** A bank queue flags `staging_error` at level 15 and the
+15. **Admission relies on tight bounds.** A bank queue flags `staging_error` at level 15 and the
     derived worst level is 14 (Vote Grid, Queue Bound), which depends on the RAM 0 read count
     meeting its routed bound. A bank that stalls now overflows its queue. Its eight-way selects are
     LUT4, PFUMX and L6MUX21 cells written out by hand, checked against models of the cells for
     all inputs but not simulated as a netlist.
-17. **Decoder queue corner.** After the flip-flop cut a full decoder queue overflows one push
+16. **Decoder queue corner.** After the flip-flop cut a full decoder queue overflows one push
     earlier than before; no bench fills a queue.
-18. **Release runs not yet done:** four-seed timing with hold, line coverage, the smoke test on
+17. **Release runs not yet done:** four-seed timing with hold, line coverage, the smoke test on
     the synthesized netlist, the four-state Icarus run of the top level (Icarus does not yet parse
     `link_receiver`, `met_accumulator` and `grid_bank`), and the bitstream of the full design.
-19. **Assumed figures.** Track-finder resolutions, the timing command format, PHY delays, DELAYF
+18. **Assumed figures.** Track-finder resolutions, the timing command format, PHY delays, DELAYF
     step, IDDRX2F bit order and the I/O timing figures are assumed and marked so in the
     specification.
-20. **nextpnr prints hold results only when it finds a violation**, so the hold check reads the
+19. **nextpnr prints hold results only when it finds a violation**, so the hold check reads the
     absence of that line together with a completed routing.
