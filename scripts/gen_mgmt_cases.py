@@ -11,7 +11,9 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 
-from l1vtx import regproto  # noqa: E402
+import random  # noqa: E402
+
+from l1vtx import outframe, regproto  # noqa: E402
 from l1vtx.regproto import HELLO, READ, RMW, WRITE, Request  # noqa: E402
 
 # ---- Addresses ----------------------------------------------------------------
@@ -23,14 +25,23 @@ CLIENT_IP   = bytes([192, 168, 1, 10])
 CLIENT_PORT = 40001
 
 BOARD_ID         = 0x0000_0000
+FIRMWARE_VERSION = 0x0000_0004
 DOMAIN_RESET     = 0x0000_0014
 SESSION          = 0x0000_0018
 MDIO_DATA        = 0x0000_0024
+FLASH_ADDRESS    = 0x0000_0034
 LINK_ENABLE      = 0x0001_0004
 ENGINE_SETTINGS  = 0x0001_001C
 EVENTS           = 0x0002_0000
+SPY_CONTROL      = 0x0010_0000
+SPY_LINK         = 0x0011_0000
+SPY_OUTPUT       = 0x0012_0000
 UNMAPPED         = 0x0000_0040
 MAC_DOMAIN_BIT   = 1 << 8
+
+SPY_ARM          = 1 << 4
+SPY_DONE         = 1 << 12
+SPY_REGISTERS    = 2 * outframe.FRAME_WORDS
 
 ENGINE_FIELDS    = 0x00FF_07FF
 MIN_DPHI_MASK    = 0x0000_07FF
@@ -78,10 +89,14 @@ def answer_frame(payload: bytes) -> bytes:
 # ---- Register space seen by the engine ----------------------------------------
 class BoardBus:
     def __init__(self):
-        self.registers = {BOARD_ID: 0x4C31_5654, MDIO_DATA: 0, LINK_ENABLE: 0xF,
-                          ENGINE_SETTINGS: 0x0010_0029, DOMAIN_RESET: 0, EVENTS: 0}
+        self.registers = {BOARD_ID: 0x4C31_5654, FIRMWARE_VERSION: 0x0001_0000, MDIO_DATA: 0,
+                          FLASH_ADDRESS: 0, LINK_ENABLE: 0xF, ENGINE_SETTINGS: 0x0010_0029,
+                          DOMAIN_RESET: 0, EVENTS: 0}
         self.engine = None
         self.clk40_running = True
+        self.spy_armed = False
+        self.spy_done = False
+        self.spy_words = None
 
     def read(self, address):
         if address == SESSION:
@@ -90,10 +105,26 @@ class BoardBus:
             return None
         if address == DOMAIN_RESET:
             return 0
+        if address == SPY_CONTROL:
+            # The done bit is not defined while a second capture is armed
+            if self.spy_armed and self.spy_done:
+                raise ValueError("SPY_CONTROL read while a later capture is armed")
+            return (SPY_ARM if self.spy_armed else 0) | (SPY_DONE if self.spy_done else 0)
+        if SPY_OUTPUT <= address < SPY_OUTPUT + 4 * SPY_REGISTERS:
+            if self.spy_armed:
+                return None
+            if self.spy_words is None:
+                raise ValueError("SPY_OUTPUT read before any capture")
+            word = self.spy_words[(address - SPY_OUTPUT) // 8]
+            return word >> 32 if address & 4 else word & 0xFFFF_FFFF
         return self.registers.get(address)
 
     def write(self, address, value):
-        if address in (BOARD_ID, SESSION) or address not in self.registers:
+        if address == SPY_CONTROL:
+            if value & SPY_ARM:
+                self.spy_armed = True
+            return True
+        if address in (BOARD_ID, FIRMWARE_VERSION, SESSION) or address not in self.registers:
             return False
         if address == EVENTS:
             if not self.clk40_running:
@@ -101,6 +132,8 @@ class BoardBus:
             value = 0
         if address == MDIO_DATA:
             value &= 0xFFFF
+        if address == FLASH_ADDRESS:
+            value &= 0x00FF_FFFF
         if address == ENGINE_SETTINGS:
             value &= ENGINE_FIELDS
             if (value & MIN_DPHI_MASK) < MIN_DPHI_FLOOR:
@@ -110,6 +143,13 @@ class BoardBus:
 
     def resets_engine(self, address, value):
         return address == DOMAIN_RESET and bool(value & MAC_DOMAIN_BIT)
+
+    # A frame that was already running when the arm arrived is never captured
+    def spy_frame(self, words, started_before_arm=False):
+        if self.spy_armed and not started_before_arm:
+            self.spy_words = list(words)
+            self.spy_armed = False
+            self.spy_done = True
 
 
 # ---- Scenario -----------------------------------------------------------------
@@ -123,6 +163,7 @@ class Scenario:
         self.rx = bytearray()
         self.expect = bytearray()
         self.steps = []
+        self.spy_words = []
 
     def send(self, frame: bytes, note: str):
         self.steps.append(f"send {len(self.rx)} {len(frame)} {note}")
@@ -156,6 +197,54 @@ class Scenario:
         answer = self.exchange(payload, note)
         outcome = self.client.accept(answer)
         return payload, outcome
+
+    # Requests leave with the minimum gap, and the answers are checked after the
+    # last one. An opcode of None repeats the request before it.
+    def burst(self, requests):
+        answers = []
+        payload = None
+        for opcode, address, data, mask, note in requests:
+            if opcode is not None:
+                payload = self.client.request(opcode, address, data, mask)
+            self.send(request_frame(payload), note)
+            answer = self.engine.receive((CLIENT_IP, CLIENT_PORT), payload)
+            assert answer is not None
+            self.engine.transmitted()
+            self.client.accept(answer)
+            answers.append((answer, note))
+        for answer, note in answers:
+            self.expect_frame(answer_frame(answer), note)
+        return [regproto.decode_response(answer) for answer, _ in answers]
+
+    def add_spy_frame(self, words) -> int:
+        self.spy_words += words
+        return len(self.spy_words) // outframe.FRAME_WORDS - 1
+
+    def spy_frame(self, index, note):
+        self.step(f"spy_frame {index} 0 {note}")
+        self.bus.spy_frame(self.spy_frame_words(index))
+
+    def spy_frame_words(self, index):
+        first = index * outframe.FRAME_WORDS
+        return self.spy_words[first:first + outframe.FRAME_WORDS]
+
+    def read_spy_output(self, note):
+        requests = [(READ, SPY_OUTPUT + 4 * index, 0, 0, f"{note}_{index}")
+                    for index in range(SPY_REGISTERS)]
+        return [answer.data for answer in self.burst(requests)]
+
+
+# ---- Spy frames ---------------------------------------------------------------
+def random_frame(rng: random.Random) -> list[int]:
+    flags = outframe.ErrorFlags(crc=rng.getrandbits(4), window=rng.getrandbits(4),
+                                dropcount=rng.randrange(256), outside=rng.randrange(256))
+    return outframe.frame(rng.getrandbits(24), rng.getrandbits(4), rng.randrange(33), False,
+                          rng.getrandbits(16), rng.getrandbits(13), rng.getrandbits(16), flags,
+                          [rng.getrandbits(72) for _ in range(4)], rng.getrandbits(48))
+
+
+def split_words(words):
+    return [half for word in words for half in (word & 0xFFFF_FFFF, word >> 32)]
 
 
 def build() -> Scenario:
@@ -234,12 +323,64 @@ def build() -> Scenario:
     s.client.accept(s.exchange(s.client.hello(), "hello_3"))
     assert s.client.session == 3
     s.request(READ, LINK_ENABLE, note="settings_kept")
+
+    # Back-to-back local accesses
+    # The RMW is sent twice in a row, so its copy reaches LK while the first is in
+    # EX and must be replayed, not executed again.
+    burst = s.burst([
+        (WRITE, MDIO_DATA,        0x1357,      0,      "burst_write_mdio_data"),
+        (READ,  MDIO_DATA,        0,           0,      "burst_read_mdio_data"),
+        (WRITE, FLASH_ADDRESS,    0xA5C3_1234, 0,      "burst_write_flash_address"),
+        (READ,  FLASH_ADDRESS,    0,           0,      "burst_read_flash_address"),
+        (RMW,   MDIO_DATA,        0xFFFF,      0x00F0, "burst_rmw_mdio_data"),
+        (None,  0,                0,           0,      "burst_rmw_repeated"),
+        (READ,  MDIO_DATA,        0,           0,      "burst_read_after_rmw"),
+        (WRITE, FIRMWARE_VERSION, 0x1234_5678, 0,      "burst_write_firmware_version"),
+        (READ,  FIRMWARE_VERSION, 0,           0,      "burst_read_firmware_version"),
+        (READ,  SPY_LINK,         0,           0,      "burst_read_spy_link"),
+        (READ,  SESSION,          0,           0,      "burst_read_session"),
+        (READ,  BOARD_ID,         0,           0,      "burst_read_board_id"),
+    ])
+    assert [answer.data for answer in burst[:7]] == [0x1357, 0x1357, 0xA5C3_1234, 0x00C3_1234,
+                                                      0x1357, 0x1357, 0x13F7]
+    assert [answer.status for answer in burst[7:10]] == [regproto.BUS_ERROR, regproto.OK,
+                                                         regproto.BUS_ERROR]
+
+    # Output spy
+    rng = random.Random(5)
+    frames = [s.add_spy_frame(random_frame(rng)) for _ in range(5)]
+
+    s.spy_frame(frames[0], "spy_before_arm")
+    s.request(WRITE, SPY_CONTROL, SPY_ARM, note="spy_arm")
+    _, outcome = s.request(READ, SPY_CONTROL, note="spy_control_armed")
+    assert outcome.data == SPY_ARM
+    _, outcome = s.request(READ, SPY_OUTPUT, note="spy_output_armed")
+    assert outcome.status == regproto.BUS_ERROR
+    s.spy_frame(frames[1], "spy_captured")
+    _, outcome = s.request(READ, SPY_CONTROL, note="spy_control_done")
+    assert outcome.data == SPY_DONE
+    s.spy_frame(frames[2], "spy_after_done")
+    captured = s.read_spy_output("spy_output")
+    assert captured == split_words(s.spy_frame_words(frames[1]))
+
+    # Frame 3 starts ten byte times before the end of the arm request, so it is
+    # already running when the arm arrives and frame 4 is the one captured.
+    s.step(f"spy_during {frames[3]} 10 spy_arm_mid_frame")
+    s.request(WRITE, SPY_CONTROL, SPY_ARM, note="spy_arm_mid_frame")
+    s.bus.spy_frame(s.spy_frame_words(frames[3]), started_before_arm=True)
+    _, outcome = s.request(READ, SPY_OUTPUT + 8, note="spy_output_rearmed")
+    assert outcome.status == regproto.BUS_ERROR
+    s.spy_frame(frames[4], "spy_next_whole_frame")
+    _, outcome = s.request(READ, SPY_CONTROL, note="spy_control_done_again")
+    assert outcome.data == SPY_DONE
+    captured = s.read_spy_output("spy_output_again")
+    assert captured == split_words(s.spy_frame_words(frames[4]))
     return s
 
 
-def write_hex(path: Path, data: bytes, source: str):
+def write_hex(path: Path, values, source: str, digits=2):
     lines = [f"// Generated by scripts/gen_mgmt_cases.py ({source})"]
-    lines += [f"{value:02x}" for value in data]
+    lines += [f"{value:0{digits}x}" for value in values]
     path.write_text("\n".join(lines) + "\n")
 
 
@@ -253,6 +394,7 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     write_hex(out / "rx.hex", scenario.rx, "frames driven into RGMII receive")
     write_hex(out / "expect.hex", scenario.expect, "frames expected from RGMII transmit")
+    write_hex(out / "spy.hex", scenario.spy_words, "output frame words driven on clk120", 12)
     (out / "steps.txt").write_text("\n".join(scenario.steps) + "\nend 0 0 done\n")
 
 

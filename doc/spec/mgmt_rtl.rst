@@ -406,6 +406,14 @@ HELLO                    session 1, 2 and 3 in turn, the session survives mac_cl
 WRITE, READ, RMW         LINK_ENABLE and MDIO_DATA, old value returned by RMW
 settings                 LINK_ENABLE unchanged on clk120 before the wrap, applied after it,
                          kept through a mac_clk reset and a self reset
+MIN_DPHI floor           ENGINE_SETTINGS writes of MIN_DPHI 5, 40, 41 and 1024 read back as
+                         41, 41, 41 and 1024 with Z_WINDOW kept
+back-to-back requests    twelve requests at the least frame gap, a duplicate RMW replayed,
+                         BUS_ERROR for a read-only and an unbuilt register
+output spy               a frame before arming not captured, BUS_ERROR during a capture,
+                         SPY_CONTROL armed and done, all 22 SPY_OUTPUT words read back to
+                         back, a later frame not written over the capture, an arm in
+                         mid-frame taking the next whole frame
 duplicate                the last request is replayed byte for byte
 old duplicate            OUT_OF_ORDER
 unmapped address         BUS_ERROR
@@ -427,5 +435,9 @@ register-protocol write of its command register, so the cases fail when a master
 fields of the previous command. The bench reads busy as clear a fixed time after the last clock
 edge of a transfer, since the specification gives no bound for it.
 
-The spy buffer, clk120 and clk40 domain resets, receive FIFO overflow, the 4,096-cycle limit and
-the phy_rx_clk reset are not covered by the testbench.
+The output spy is driven on the cycles of the event builder, one frame at a time, so a capture at
+the full event cadence and a SPY_OUTPUT read with either side of the spy in reset are not covered.
+Back-to-back requests go only to registers that the slave answers within four cycles of
+``bus_valid``, so a request spends at most five cycles in EX and the limit of 83 cycles is not
+approached. The clk120 and clk40 domain resets, receive FIFO overflow, the 4,096-cycle limit and
+the phy_rx_clk reset are not covered by the testbench either.

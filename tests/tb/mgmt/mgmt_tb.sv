@@ -86,6 +86,9 @@ module mgmt_tb;
     logic [9:0]  prompt_z0_max;
     logic [31:0] engine_settings;
     logic        count_event = 1'b0;
+    logic        spy_word_load  = 1'b0;
+    logic [47:0] spy_word_data  = 48'h0;
+    logic        spy_frame_busy = 1'b0;
 
     mgmt_top #(
         .PHY_RESET_LOG2 (4)
@@ -128,9 +131,9 @@ module mgmt_tb;
         .prompt_cuts              (prompt_cuts),
         .prompt_z0_max            (prompt_z0_max),
         .engine_settings          (engine_settings),
-        .spy_word_load            (1'b0),
-        .spy_word_data            (48'h0),
-        .spy_frame_busy           (1'b0),
+        .spy_word_load            (spy_word_load),
+        .spy_word_data            (spy_word_data),
+        .spy_frame_busy           (spy_frame_busy),
         .count_event              (count_event),
         .count_crc_error          (4'h0),
         .count_align_loss         (4'h0),
@@ -166,8 +169,9 @@ module mgmt_tb;
     );
 
     // ---- Cases -------------------------------------------------------------------------
-    logic [7:0]  rx_bytes     [8192];
-    logic [7:0]  expect_bytes [8192];
+    logic [7:0]  rx_bytes     [16384];
+    logic [7:0]  expect_bytes [16384];
+    logic [47:0] spy_words    [64];
     logic [31:0] mdio_expect  [64];
     logic [7:0]  spi_expect   [1024];
     int          errors = 0;
@@ -205,6 +209,30 @@ module mgmt_tb;
         rgmii_rxd    = 4'h0;
         rgmii_rx_ctl = 1'b0;
         repeat (12) @(posedge rgmii_rxc);
+    endtask
+
+    // ---- Output frame drive ---------------------------------------------------------------
+    // Same cycles as the event builder: frame_busy from S + 1, word w loaded on
+    // S + 3 + 4w, and the last load in the first cycle with frame_busy low. Inputs
+    // move 1 ns after the clk120 edge, as from a register.
+    task automatic clk120_cycles(input int count);
+        repeat (count) @(posedge clk120);
+        #1000;
+    endtask
+
+    task automatic drive_spy_frame(input int index);
+        clk120_cycles(1);
+        spy_frame_busy = 1'b1;
+        for (int w = 0; w < 11; w++) begin
+            clk120_cycles(w == 0 ? 2 : 3);
+            spy_word_load = 1'b1;
+            spy_word_data = spy_words[11 * index + w];
+            if (w == 10)
+                spy_frame_busy = 1'b0;
+            clk120_cycles(1);
+            spy_word_load = 1'b0;
+        end
+        clk120_cycles(28);
     endtask
 
     // ---- RGMII transmit monitor ---------------------------------------------------------
@@ -383,6 +411,8 @@ module mgmt_tb;
         int    second;
         int    file;
         int    resets_before;
+        int    spy_during_frame = -1;
+        int    spy_during_bytes = 0;
         string line;
 
         if (!$value$plusargs("cases=%s", cases))
@@ -396,6 +426,11 @@ module mgmt_tb;
             $fclose(file);
             $readmemh({cases, "/mdio.hex"}, mdio_expect);
             $readmemh({cases, "/spi.hex"}, spi_expect);
+        end
+        file = $fopen({cases, "/spy.hex"}, "r");
+        if (file != 0) begin
+            $fclose(file);
+            $readmemh({cases, "/spy.hex"}, spy_words);
         end
         file = $fopen({cases, "/steps.txt"}, "r");
         if (file == 0) begin
@@ -420,8 +455,27 @@ module mgmt_tb;
             end
             $display("%0t: %s %s", $realtime, operation, note);
             case (operation)
+                // A spy_during frame starts its given byte count before the end
+                // of the next request frame.
                 "send":
-                    send_frame(first, second);
+                    if (spy_during_frame < 0)
+                        send_frame(first, second);
+                    else begin
+                        fork
+                            send_frame(first, second);
+                            begin
+                                repeat (8 + second - spy_during_bytes) @(posedge rgmii_rxc);
+                                drive_spy_frame(spy_during_frame);
+                            end
+                        join
+                        spy_during_frame = -1;
+                    end
+                "spy_frame":
+                    drive_spy_frame(first);
+                "spy_during": begin
+                    spy_during_frame = first;
+                    spy_during_bytes = second;
+                end
                 "expect":
                     check_frame(first, second, note);
                 "quiet": begin

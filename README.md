@@ -88,10 +88,11 @@ row says otherwise they hold at the commit that last changed this file.
    only by harnesses outside the repository. The engine's shared carry chains rely on yosys
    keeping a chain whole across a bit with non-constant inputs, which only the cell count shows
    (area, not function, depends on it).
-5. **Management bench gaps.** The management bench sends no requests back to back and makes no
-   spy access, so the extra cycle of a SPY_OUTPUT read is not simulated, and the receive parser
+5. **Management bench gaps.** The management bench now sends requests back to back and reads the
+   output spy, but its back-to-back requests spend at most five cycles in EX (the limit is 83),
+   no capture runs at the full event cadence or meets a spy reset, and the receive parser
    rewritten for timing is checked only by the bench's frames (ARP, requests, a bad FCS, a frame
-   for another address).
+   for another address, the burst).
 6. **Engine residual for opposite charges.** The single curvature correction leaves up to 10 mm
    at |sin dphi| 0.1 for two 2 GeV tracks of opposite charge, against the 2 mm of its design
    target. Four spec-derived tests stay in as strict expected failures.
