@@ -336,8 +336,14 @@ Module             Function                                      Cells a bit
 =================  ============================================  =================================
 
 A LUT4 that feeds a PFUMX must drive nothing else, because nextpnr then cannot place it in the
-PFUMX's slice and the router cannot reach the PFUMX input. The testbenches simulate the
-behavioural code, so the cells are checked by simulating the synthesized netlists.
+PFUMX's slice and the router cannot reach the PFUMX input.
+
+The bank, grid, clustering and vertex detail testbenches also run with ``SYNTHESIS`` defined, on
+the same cases and against the same model output. That build takes the cell models of the
+installed yosys (``ecp5/cells_sim.v`` in its data directory) in place of ``rtl/slice_cells.sv``,
+so it simulates the hand-placed cells of vote admission, ``grid_bank``, ``vote_grid``,
+``cluster`` and ``vertex_detail``. The clk80 phase run, the four-state runs and the chain
+testbench of grid, clustering and vertex detail use the behavioural code only.
 
 Resources
 ---------

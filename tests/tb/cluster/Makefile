@@ -14,9 +14,10 @@ CHAIN := $(RTL) $(ROOT)/rtl/delay_ram.sv $(wildcard $(ROOT)/rtl/admission_*.sv) 
 VLT   := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style
 
 .PHONY: all cases check-cases run run-nsum run-phase run-detail run-chain run-chain-nsum \
-        four-state fault clean
+        four-state fault run-cells fault-cells clean
 
-all: check-cases run run-nsum run-phase run-detail run-chain run-chain-nsum four-state fault
+all: check-cases run run-nsum run-phase run-detail run-chain run-chain-nsum four-state fault \
+     run-cells fault-cells
 
 # ---- Stimulus -----------------------------------------------------------------
 cases:
@@ -111,6 +112,41 @@ fault: $(BUILD)/peak/cluster_tb $(BUILD)/detail/vertex_detail_tb $(BUILD)/chain_
 	grep -q "^vertex_detail_tb: unknown" $(BUILD)/icarus/detail_fault.log
 	! grep -q "^vertex_detail_tb: PASSED" $(BUILD)/icarus/detail_fault.log
 	@echo "fault: every planted fault was caught"
+
+# ---- Slice cell branches ------------------------------------------------------
+# SYNTHESIS selects the hand-placed LUT4, PFUMX, L6MUX21 and CCU2C branches, and
+# the cell models come from the installed yosys in place of the blackboxes.
+# NO_INCLUDES stops common_sim.vh from including the flip-flop and I/O cells a
+# second time. The C++ is built without optimisation because the runs take
+# under a second and the build is most of the time.
+CELLS_LIB := $(shell yosys-config --datdir)/ecp5
+CELLS_SIM := $(CELLS_LIB)/cells_sim.v
+CELLS_VLT := $(VLT) -Wno-SPECIFYIGN -j 4 -DSYNTHESIS -DNO_INCLUDES -I$(CELLS_LIB) \
+             -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0
+
+$(BUILD)/cells_peak/cluster_tb: cluster_tb.sv $(RTL) $(CELLS_SIM)
+	mkdir -p $(@D)
+	$(CELLS_VLT) --top-module cluster_tb -GCOUNT_FIRST=0 -GRANK_BY_NSUM=0 \
+	    -Mdir $(@D) -o cluster_tb cluster_tb.sv $(RTL) $(CELLS_SIM)
+
+$(BUILD)/cells_nsum/cluster_tb: cluster_tb.sv $(RTL) $(CELLS_SIM)
+	mkdir -p $(@D)
+	$(CELLS_VLT) --top-module cluster_tb -GCOUNT_FIRST=1 -GRANK_BY_NSUM=1 \
+	    -Mdir $(@D) -o cluster_tb cluster_tb.sv $(RTL) $(CELLS_SIM)
+
+$(BUILD)/cells_detail/vertex_detail_tb: vertex_detail_tb.sv $(ROOT)/rtl/vertex_detail.sv $(CELLS_SIM)
+	mkdir -p $(@D)
+	$(CELLS_VLT) --top-module vertex_detail_tb -Mdir $(@D) -o vertex_detail_tb \
+	    vertex_detail_tb.sv $(ROOT)/rtl/vertex_detail.sv $(CELLS_SIM)
+
+run-cells: $(BUILD)/cells_peak/cluster_tb $(BUILD)/cells_nsum/cluster_tb $(BUILD)/cells_detail/vertex_detail_tb
+	$(BUILD)/cells_peak/cluster_tb +cases=$(CASES)/quality_peak
+	$(BUILD)/cells_nsum/cluster_tb +cases=$(CASES)/count_nsum
+	$(BUILD)/cells_detail/vertex_detail_tb +cases=$(CASES)/detail
+
+fault-cells: $(BUILD)/cells_peak/cluster_tb $(BUILD)/cells_detail/vertex_detail_tb
+	! $(BUILD)/cells_peak/cluster_tb +cases=$(CASES)/quality_peak +fault_expect
+	! $(BUILD)/cells_detail/vertex_detail_tb +cases=$(CASES)/detail +fault_expect
 
 clean:
 	rm -rf $(BUILD)

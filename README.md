@@ -26,7 +26,7 @@ what it needs and calls it.
 | Target | What it does |
 |---|---|
 | `make release` | every recorded result from the committed files: CI, model check, efficiency, skeleton, full-length cases, full-size run and its record |
-| `make full` | whole design synthesized, placed and routed on four seeds, timing and crossing checks, bitstream |
+| `make full` | whole design synthesized, placed with every multiplier and block RAM on its floorplan site and routed on four seeds, timing and crossing checks, bitstream |
 | `make full-record` | copies the figures of the last `make full` into `runs/full/` |
 | `make skeleton` | I/O skeleton that froze the pin plan, and the failing split-bank variant |
 | `make model` | Murphi models of the register protocol (apt package rumur) |
@@ -56,22 +56,25 @@ row says otherwise they hold at the commit that last changed this file.
 | Top-level bench, full-length cases | 19 of 19 pass at 8fdfdca, f19f500, 6cd7c38 and b722ac5 (`runs/tb_top`) |
 | Latency | 2,956.6 ns on time, at most 2,973.2 ns, fixed per event (`doc/spec/top.rst`); 2,942.9 to 2,968.0 ns measured at the pins at f19f500 and b722ac5, every frame ending 3,487.8 ns after its event's nominal start |
 | Out-of-context timing | every unit meets its clock plus a third on every seed run, vote admission since 6714e33 and the management unit since 3c1579b; margins thin on admission clk120 and the grid's clk80 (`runs/ooc/README.md`) |
-| Full-size implementation | synthesized and packed at b722ac5: 68,239 logic cells (81.6 %), 53,975 flip-flops (64.5 %), 206 of 208 EBR, 146 of 156 multipliers; placed on the static and HeAP placers, no routing completed: router2 stalls near 86,000 to 92,000 overused wires (`runs/full`, runs 5 and 6) |
+| Full-size implementation | synthesized and packed at b722ac5 and 8d64216: 68,239 logic cells (81.6 %), 53,975 flip-flops (64.5 %), 206 of 208 EBR, 146 of 156 multipliers; every multiplier and block RAM on a fixed site (`flow/floorplan.py`, 77e741a); placed on the static and HeAP placers, no routing completed: router2 stalls near 51,000 overused wires with the floorplan, down from about 89,000 without it (`runs/full`, runs 5 to 9) |
 
 ## Known issues
 
-1. **Full-size routing and timing.** The design packs at 81.6 % of the logic cells (b722ac5)
+1. **Full-size routing and timing.** The design packs at 81.6 % of the logic cells (8d64216)
    with 206 of 208 EBR and places on both placers, but no routing has completed, so no clock of
    the full design is met, hold is unchecked, the crossing delays are not checked in context
-   (review row R2-5), and no full-design bitstream exists. router2 stalls after three or four
-   passes at 86,000 to 92,000 overused wires, with or without timing weights or router2's
-   alternate weights, and router1 leaves most arcs unrouted after an hour. The short wires are
-   close to full across the die and about twice as congested in the middle, where admission fans
-   its lane words out to the sixteen banks, and the placement puts the eight engines in the left
-   third and admission and the grid over the rest (`runs/full`, runs 5 and 6). Cutting 5,900 logic cells lowered the overuse by only about
-   10 %, so the vote path needs a smaller structure before the design can route. The placer's
-   estimates after placement were clk120 70.8 MHz, clk80 83.2 MHz, clk240 129.1 MHz and mac_clk
-   141.3 MHz, so closure of clk120 and clk240 needs large further work once the design routes.
+   (review row R2-5), and no full-design bitstream exists. Fixing every multiplier and block RAM
+   to a floorplan (`flow/floorplan.py`) cut the level at which router2 stalls from about 89,000
+   to about 51,000 overused wires, after the fifth pass. Copies of admission's lane words for each
+   group of four banks, running without timing weights, the HeAP placer and nextpnr's parallel
+   refinement did not lower it further. A router2 heatmap puts about two thirds of the overuse in
+   the vote path (admission, the grid, clustering and details), which holds about 46 % of the
+   logic cells at about twice the wire demand per tile of the engines, in the lower third of the
+   die where the grid's block RAM rows are; the device has no free block RAM to spread the banks
+   further (`runs/full`, runs 7 to 9). The vote path needs markedly fewer logic cells, or the
+   design fewer in all, before it can route. The placer's estimates with the floorplan were
+   clk120 74 to 76 MHz, clk80 70 to 80 MHz, clk240 129 to 134 MHz and mac_clk 117 to 126 MHz, so
+   closure of clk120, clk240 and mac_clk needs large further work once the design routes.
 2. **Resources far above the plan's estimates.** The image needs about 64,000 LUTs with its
    distributed RAM before packing against the requirement's total of about 51,000, and 206 of 208
    EBR. Vote admission (about 16,000 logic cells, 7,300 of them lane selects) has no line in the
@@ -82,12 +85,14 @@ row says otherwise they hold at the commit that last changed this file.
 3. **Thin out-of-context margins.** Vote admission meets 160 MHz on clk120 by 0.6 % on seed 1,
    and the grid meets 107 MHz on clk80 by 1.8 % on seed 2 (`runs/ooc/README.md`). The whole device
    is expected to take that margin back.
-4. **Hand-built cells and tool-dependent chains.** The top-four chains of `grid_bank` and the
-   neighbourhood select of `vote_grid` are LUT4, PFUMX and CCU2C cells written out for synthesis,
-   and the benches simulate their behavioural branch; the synthesis branch was compared with it
-   only by harnesses outside the repository. The engine's shared carry chains rely on yosys
-   keeping a chain whole across a bit with non-constant inputs, which only the cell count shows
-   (area, not function, depends on it).
+4. **Hand-built cells and tool-dependent chains.** The grid and clustering benches now also run
+   the hand-built LUT4, PFUMX, L6MUX21 and CCU2C branches with the cell models of the installed
+   yosys (admission's selects, the grid bank chains, the neighbourhood select, the clustering heads
+   and the five places in vertex details), each shown to fail on one wrong INIT value. The
+   grid-to-details chain bench, the clk80 phase run and the four-state runs stay behavioural, and
+   the engine's MULT18X18D branch is not run with these models (yosys has none for it). The
+   engine's shared carry chains rely on yosys keeping a chain whole across a bit with non-constant
+   inputs, which only the cell count shows (area, not function, depends on it).
 5. **Management bench gaps.** The management bench now sends requests back to back and reads the
    output spy, but its back-to-back requests spend at most five cycles in EX (the limit is 83),
    no capture runs at the full event cadence or meets a spy reset, and the receive parser
@@ -117,8 +122,8 @@ row says otherwise they hold at the commit that last changed this file.
 15. **Admission relies on tight bounds.** A bank queue flags `staging_error` at level 15 and the
     derived worst level is 14 (Vote Grid, Queue Bound), which depends on the RAM 0 read count
     meeting its routed bound. A bank that stalls now overflows its queue. Its eight-way selects are
-    LUT4, PFUMX and L6MUX21 cells written out by hand, checked against models of the cells for
-    all inputs but not simulated as a netlist.
+    LUT4, PFUMX and L6MUX21 cells written out by hand, simulated with yosys's cell models in the
+    grid bench but not as a synthesized netlist.
 16. **Decoder queue corner.** After the flip-flop cut a full decoder queue overflows one push
     earlier than before; no bench fills a queue.
 17. **Release runs not yet done:** four-seed timing with hold, line coverage, the smoke test on
