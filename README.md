@@ -46,17 +46,17 @@ row says otherwise they hold at the commit that last changed this file.
 |---|---|
 | Specification, interface, review table | written; review rows DR-01 to DR-11, R2-1 to R2-5 and R3-1 to R3-13 |
 | Pin and bank plan | frozen; I/O skeleton packed, placed and routed on four seeds with every clock met (`runs/skeleton`) |
-| Bit-exact model | every unit; 540 model and script tests pass, 4 listed misses run as strict expected failures |
+| Bit-exact model | every unit; 545 model and script tests pass, 4 listed misses run as strict expected failures |
 | Vertex efficiency | 97.65 % within two bins at 80 tracks an event, quality ranked ahead of count (`runs/efficiency`) |
 | Register protocol model check | both Murphi models pass at e0909f2, with the registered lookup compares; seven planted protocol faults caught (`runs/model`) |
 | RTL | every unit of the event path and the management unit, at full size |
 | Unit benches | every unit against the model, each shown to fail on a planted fault; MDIO and flash decoded at the pins |
 | Planted-fault table | eight active rows caught (one in the constraints), five shown equivalent or not building and replaced (`tests/mutants/table.tsv`) |
 | Top-level bench, short cases (CI) | 7 of 7 match the model bit for bit at the pins |
-| Top-level bench, full-length cases | 19 of 19 pass at 8fdfdca, f19f500, 6cd7c38 and b722ac5 (`runs/tb_top`) |
-| Latency | 2,956.6 ns on time, at most 2,973.2 ns, fixed per event (`doc/spec/top.rst`); 2,942.9 to 2,968.0 ns measured at the pins at f19f500 and b722ac5, every frame ending 3,487.8 ns after its event's nominal start |
+| Top-level bench, full-length cases | 19 of 19 pass at 8fdfdca, f19f500, 6cd7c38, b722ac5 and 5d7f8d8 (`runs/tb_top`) |
+| Latency | 2,956.6 ns on time, at most 2,973.2 ns, fixed per event (`doc/spec/top.rst`); 2,942.9 to 2,968.0 ns measured at the pins at f19f500, b722ac5 and 5d7f8d8, every frame ending 3,487.8 ns after its event's nominal start |
 | Out-of-context timing | every unit meets its clock plus a third on every seed run, vote admission since 6714e33 and the management unit since 3c1579b; margins thin on admission clk120 and the grid's clk80 (`runs/ooc/README.md`) |
-| Full-size implementation | synthesized and packed at b722ac5 and 8d64216: 68,239 logic cells (81.6 %), 53,975 flip-flops (64.5 %), 206 of 208 EBR, 146 of 156 multipliers; every multiplier and block RAM on a fixed site (`flow/floorplan.py`, 77e741a); placed on the static and HeAP placers, no routing completed: router2 stalls near 51,000 overused wires with the floorplan, down from about 89,000 without it (`runs/full`, runs 5 to 9) |
+| Full-size implementation | synthesized and packed at e879ac3: 68,188 logic cells (81.5 %), 53,975 flip-flops (64.5 %), 206 of 208 EBR, 146 of 156 multipliers; every multiplier and block RAM on a fixed site (`flow/floorplan.py`, 77e741a); placed on the static and HeAP placers, no routing completed: router2 stalls near 51,000 overused wires with the floorplan, down from about 89,000 without it (`runs/full`, runs 5 to 9) |
 
 ## Known issues
 

@@ -350,3 +350,27 @@ the logic cells and sit in the lower third of the die and along admission's lane
 about twice the wire demand per tile of the engines, and the device has no free block RAM to
 spread the grid banks further. The design needs a vote path with markedly fewer logic cells, or
 fewer logic cells in all, before router2 can finish.
+
+## Run 9, commit 8d64216 with the version 2 floorplan: placer settings
+
+Two placer settings were tried on the run 7 netlist and floorplan, to see whether a less dense
+vote path would route. HeAP was run on seed 1 with `--placer-heap-beta` 0.85 and with the default
+0.9, and the lane-copy netlist of run 8 was placed again on seed 2 with `--parallel-refine`.
+
+| Placement | Pass 1 | Pass 2 | Pass 3 | Pass 4 | Pass 5 | Pass 6 | Pass 7 |
+|---|---|---|---|---|---|---|---|
+| HeAP, seed 1, beta 0.85 | 115,557 | 80,037 | 63,025 | 55,571 | 52,762 | 53,164 | 55,128 |
+| HeAP, seed 1, beta 0.9 | 115,557 | 80,037 | 63,025 | stopped | | | |
+
+Both HeAP runs reported the same estimates and the same overuse pass for pass, so the density
+limit did not change this placement, and `--parallel-refine` gave the same overuse as run 8's
+seed 2 for the three passes it ran. HeAP stalls at the level of the static placer (about 52,800
+after the fifth pass). Its estimates were clk120 74.84 MHz, clk80 64.31 MHz, clk240 155.11 MHz
+and mac_clk 129.05 MHz.
+
+The placement picture (`placement.png`) and `pnr_utilization.txt` now come from a static
+placement of e879ac3 (the sources of 8d64216 with the MIN_DPHI floor of the settings register) on
+seed 1 with the version 2 floorplan, run with `--no-route`. That netlist packs at 68,188 logic
+cells (81.5 %) and 53,975 flip-flops, and the placer's estimates were clk120 69.58 MHz, clk80
+69.12 MHz, clk240 134.43 MHz and mac_clk 120.55 MHz. In the picture the engines sit as compact
+blocks along the three multiplier rows and the vote path fills the lower third of the die.

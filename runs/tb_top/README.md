@@ -114,3 +114,8 @@ in the engines, the grid, clustering and the detail pass, the long set ran in 7 
 19 cases passed with the same check counts. The latency at the pins again ranged from 2,942.9 ns
 to 2,968.0 ns (2,955.4 to 2,955.5 ns over the 300 events of long_run), and every output frame
 ended 3,487.8 ns after its event's nominal start.
+
+At 5d7f8d8, after the MIN_DPHI floor of the settings register, the long set ran in 5 minutes 20
+seconds and all 19 cases passed with the same check counts. The latency at the pins ranged from
+2,942.9 ns to 2,968.0 ns (2,955.4 to 2,955.5 ns over the 300 events of long_run), and every output
+frame ended 3,487.8 ns after its event's nominal start.
