@@ -8,6 +8,8 @@ import json
 import pathlib
 import subprocess
 
+import pytest
+
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 SCRIPT = ROOT / "flow" / "floorplan.py"
 
@@ -87,33 +89,33 @@ def test_image_is_placed_on_the_plan(tmp_path):
     assert len(set(sites.values())) == len(sites)
 
 
-def test_extra_engine_ram_fails(tmp_path):
-    cells = image_cells()
+def extra_engine_ram(cells):
     cells["g_engine[1].engine.records_odd.0.2"] = "DP16KD"
-    result, _ = place(tmp_path, cells)
-    assert result.returncode != 0
-    assert "floorplan: engine 1 RAMs has 15 DP16KD cells for 14 sites" in result.stdout + result.stderr
+    return cells
 
 
-def test_block_ram_outside_the_plan_fails(tmp_path):
-    cells = image_cells()
+def ram_outside_the_plan(cells):
     cells["builder.spare_ram.0.0"] = "DP16KD"
-    result, _ = place(tmp_path, cells)
-    assert result.returncode != 0
-    assert "floorplan: no site for 1 cells, the first builder.spare_ram.0.0" in result.stdout + result.stderr
+    return cells
 
 
-def test_unknown_engine_ram_fails(tmp_path):
-    cells = image_cells()
+def unknown_engine_ram(cells):
     del cells["g_engine[2].engine.math.sec_table.0.0"]
     cells["g_engine[2].engine.math.tan_table.0.0"] = "DP16KD"
-    result, _ = place(tmp_path, cells)
-    assert result.returncode != 0
-    assert "floorplan: a cell of engine 2 RAMs is in none of the expected memories" in result.stdout + result.stderr
+    return cells
 
 
-def test_missing_grid_fails(tmp_path):
-    cells = {name: kind for name, kind in image_cells().items() if not name.startswith("grid.")}
-    result, _ = place(tmp_path, cells)
+def missing_grid(cells):
+    return {name: kind for name, kind in cells.items() if not name.startswith("grid.")}
+
+
+@pytest.mark.parametrize("change, message", [
+    (extra_engine_ram, "floorplan: engine 1 RAMs has 15 DP16KD cells for 14 sites"),
+    (ram_outside_the_plan, "floorplan: no site for 1 cells, the first builder.spare_ram.0.0"),
+    (unknown_engine_ram, "floorplan: a cell of engine 2 RAMs is in none of the expected memories"),
+    (missing_grid, "floorplan: no DP16KD cells for grid bank 0 RAMs"),
+])
+def test_bad_netlist_fails(tmp_path, change, message):
+    result, _ = place(tmp_path, change(image_cells()))
     assert result.returncode != 0
-    assert "floorplan: no DP16KD cells for grid bank 0 RAMs" in result.stdout + result.stderr
+    assert message in result.stdout + result.stderr
