@@ -150,7 +150,9 @@ behind the frame's last track as a marker. Entries of link 0 leave the queue onl
 most, so the fixed uses of each multiplier and table port by one track never meet those of the next,
 and the two links write the commit RAM on different cycles. Tracks arrive at up to three in eight
 cycles, so a frame of 20 tracks that all need products leaves at most about eight cycles of backlog.
-The deepest queue seen by the testbenches was 4 entries.
+The random and worst-case testbench cases reach 4 entries. Two further cases push the tracks of a
+link on consecutive cycles, one until the queue holds 16 entries, which must not overflow, and one
+until a push meets 16 entries, which must set ``queue_overflow``.
 
 The cycles of a track are counted from the cycle after it leaves the queue and are listed below.
 

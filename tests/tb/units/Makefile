@@ -11,6 +11,7 @@ SIM_LIB  := $(ROOT)/tests/tb/sim_lib/ecp5_io_models.sv
 ET_CASES := et_basic et_resync et_orbit
 
 TD_CASES := td_random td_worst
+TD_QUEUE := fill overflow
 CS_CASES := cs_distribution cs_overflow
 
 .PHONY: all event-timing event-builder track-decoder candidate-store met-accumulator clean
@@ -46,6 +47,7 @@ $(BUILD)/track_decoder/track_decoder_tb: track_decoder_tb.sv $(TD_RTL)
 
 track-decoder: $(BUILD)/track_decoder/track_decoder_tb
 	cd $(ROOT) && for c in $(TD_CASES); do $< +case=$$c || exit 1; done
+	cd $(ROOT) && for q in $(TD_QUEUE); do $< +case=td_random +queue=$$q || exit 1; done
 	cd $(ROOT) && ! $< +case=td_random +fault
 
 # ---- Candidate store ----------------------------------------------------------

@@ -124,8 +124,11 @@ row says otherwise they hold at the commit that last changed this file.
     meeting its routed bound. A bank that stalls now overflows its queue. Its eight-way selects are
     LUT4, PFUMX and L6MUX21 cells written out by hand, simulated with yosys's cell models in the
     grid bench but not as a synthesized netlist.
-16. **Decoder queue corner.** After the flip-flop cut a full decoder queue overflows one push
-    earlier than before; no bench fills a queue.
+16. **Decoder queue corner.** The decoder bench now fills a link queue to its 16 entries without
+    an overflow and sets `queue_overflow` on the next push, so the flip-flop cut did not shorten
+    the queue. The specification does not say which cycle of the free-running count is 0 modulo 3,
+    whether a push and a leave on one cycle at 16 entries overflow, or what becomes of the track
+    that meets a full queue, and the bench checks none of these.
 17. **Release runs not yet done:** four-seed timing with hold, line coverage, the smoke test on
     the synthesized netlist, the four-state Icarus run of the top level (Icarus does not yet parse
     `link_receiver`, `met_accumulator` and `grid_bank`), and the bitstream of the full design.
