@@ -196,16 +196,22 @@ module mgmt_tb;
         #2000;
     endtask
 
+    // rx_driven counts the bytes after the SFD whose drive has begun, and is -1
+    // while no frame is on the wire.
+    int rx_driven = -1;
+
     task automatic send_frame(input int offset, input int length);
         @(negedge rgmii_rxc);
         #2000;
         for (int i = 0; i < 8 + length; i++) begin
             logic [7:0] value;
             value        = i < 7 ? 8'h55 : i == 7 ? 8'hD5 : rx_bytes[offset + i - 8];
+            rx_driven    = i < 8 ? 0 : i - 7;
             rgmii_rxd    = value[3:0];
             rgmii_rx_ctl = 1'b1;
             drive_byte(value, 1'b1);
         end
+        rx_driven    = -1;
         rgmii_rxd    = 4'h0;
         rgmii_rx_ctl = 1'b0;
         repeat (12) @(posedge rgmii_rxc);
@@ -402,6 +408,47 @@ module mgmt_tb;
         repeat (64) @(posedge mac_clk);
     endtask
 
+    // ---- Receive reset watch ---------------------------------------------------------------
+    // rx_taken counts the bytes of the open frame that the stack has taken on
+    // mac_clk, read on the nets between the MAC and the stack because no port
+    // shows them. It is sampled at the falling edge, so a byte counts from the
+    // cycle in which it is offered and taken.
+    int rx_taken       = 0;
+    int phy_rx_resets  = 0;
+    int cut_driven     = -1;
+    int cut_taken      = -1;
+
+    always @(negedge mac_clk)
+        if (rst_mac)
+            rx_taken = 0;
+        else if (dut.core.rx_valid && dut.core.rx_take)
+            rx_taken = dut.core.rx_end ? 0 : rx_taken + 1;
+
+    always @(posedge rst_phy_rx) begin
+        phy_rx_resets++;
+        cut_driven = rx_driven;
+        cut_taken  = rx_taken;
+    end
+
+    task automatic check_cut(input int resets_before, input int length, input int least_taken,
+                             input string note);
+        if (phy_rx_resets != resets_before + 1) begin
+            $display("ERROR: %s: %0d phy_rx_clk resets during the frame, expected 1", note,
+                     phy_rx_resets - resets_before);
+            errors++;
+        end else if (cut_driven < 1 || cut_driven >= length) begin
+            $display("ERROR: %s: phy_rx_clk reset outside the frame (%0d of %0d bytes driven)",
+                     note, cut_driven, length);
+            errors++;
+        end else if (cut_taken < least_taken) begin
+            $display("ERROR: %s: phy_rx_clk reset after %0d bytes taken on mac_clk, %s", note,
+                     cut_taken, $sformatf("expected %0d or more", least_taken));
+            errors++;
+        end else
+            $display("%s: phy_rx_clk reset with %0d of %0d bytes driven, %0d taken on mac_clk",
+                     note, cut_driven, length, cut_taken);
+    endtask
+
     // ---- Steps ---------------------------------------------------------------------------
     initial begin
         string cases;
@@ -413,6 +460,8 @@ module mgmt_tb;
         int    resets_before;
         int    spy_during_frame = -1;
         int    spy_during_bytes = 0;
+        int    cut_least_taken  = -1;
+        int    cut_resets_before;
         string line;
 
         if (!$value$plusargs("cases=%s", cases))
@@ -458,7 +507,12 @@ module mgmt_tb;
                 // A spy_during frame starts its given byte count before the end
                 // of the next request frame.
                 "send":
-                    if (spy_during_frame < 0)
+                    if (cut_least_taken >= 0) begin
+                        cut_resets_before = phy_rx_resets;
+                        send_frame(first, second);
+                        check_cut(cut_resets_before, second, cut_least_taken, note);
+                        cut_least_taken = -1;
+                    end else if (spy_during_frame < 0)
                         send_frame(first, second);
                     else begin
                         fork
@@ -476,6 +530,10 @@ module mgmt_tb;
                     spy_during_frame = first;
                     spy_during_bytes = second;
                 end
+                // The phy_rx_clk reset must assert while the next frame is on the
+                // wire, after the stack has taken the given number of its bytes.
+                "rx_reset_during":
+                    cut_least_taken = first;
                 "expect":
                     check_frame(first, second, note);
                 "quiet": begin
@@ -579,7 +637,7 @@ module mgmt_tb;
     end
 
     initial begin
-        #200000000;
+        #500000000;
         $display("FAIL: time-out");
         $fatal(1);
     end
