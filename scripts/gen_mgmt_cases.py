@@ -38,6 +38,7 @@ SPY_LINK         = 0x0011_0000
 SPY_OUTPUT       = 0x0012_0000
 UNMAPPED         = 0x0000_0040
 MAC_DOMAIN_BIT   = 1 << 8
+PHY_RX_BIT       = 1 << 9
 
 SPY_ARM          = 1 << 4
 SPY_DONE         = 1 << 12
@@ -46,6 +47,9 @@ SPY_REGISTERS    = 2 * outframe.FRAME_WORDS
 ENGINE_FIELDS    = 0x00FF_07FF
 MIN_DPHI_MASK    = 0x0000_07FF
 MIN_DPHI_FLOOR   = 41
+
+# Least bytes of the cut frame taken on mac_clk before the phy_rx_clk reset
+CUT_TAKEN        = 8
 
 
 # ---- Frames -------------------------------------------------------------------
@@ -247,11 +251,19 @@ def split_words(words):
     return [half for word in words for half in (word & 0xFFFF_FFFF, word >> 32)]
 
 
+def arp_request() -> bytes:
+    return arp_frame(1, CLIENT_MAC, CLIENT_IP, bytes(6), BOARD_IP, b"\xff" * 6)
+
+
+def arp_reply() -> bytes:
+    return arp_frame(2, BOARD_MAC, BOARD_IP, CLIENT_MAC, CLIENT_IP, CLIENT_MAC)
+
+
 def build() -> Scenario:
     s = Scenario()
 
-    s.send(arp_frame(1, CLIENT_MAC, CLIENT_IP, bytes(6), BOARD_IP, b"\xff" * 6), "arp_request")
-    s.expect_frame(arp_frame(2, BOARD_MAC, BOARD_IP, CLIENT_MAC, CLIENT_IP, CLIENT_MAC), "arp_reply")
+    s.send(arp_request(), "arp_request")
+    s.expect_frame(arp_reply(), "arp_reply")
 
     # Another board's address is not answered
     s.send(arp_frame(1, CLIENT_MAC, CLIENT_IP, bytes(6), bytes([192, 168, 1, 99]), b"\xff" * 6),
@@ -375,6 +387,27 @@ def build() -> Scenario:
     assert outcome.data == SPY_DONE
     captured = s.read_spy_output("spy_output_again")
     assert captured == split_words(s.spy_frame_words(frames[4]))
+
+    # phy_rx_clk reset in mid-frame
+    # The ARP request follows the reset write at the least frame gap. The bench fails
+    # unless the reset asserts while that request is on the wire and after the stack
+    # has taken at least CUT_TAKEN of its bytes. Only the cut request may be lost.
+    s.client.accept(s.exchange(s.client.hello(), "hello_4"))
+    assert s.client.session == 4
+    payload = s.client.request(WRITE, DOMAIN_RESET, PHY_RX_BIT)
+    s.send(request_frame(payload), "phy_rx_reset")
+    answer = s.engine.receive((CLIENT_IP, CLIENT_PORT), payload)
+    s.engine.transmitted()
+    assert s.client.accept(answer).status == regproto.OK
+    s.step(f"rx_reset_during {CUT_TAKEN} 0 arp_cut")
+    s.send(arp_request(), "arp_cut")
+    s.expect_frame(answer_frame(answer), "phy_rx_reset")
+    s.step("quiet 2500 0 arp_cut")
+    s.send(arp_request(), "arp_after_rx_reset")
+    s.expect_frame(arp_reply(), "arp_after_rx_reset")
+    s.step("quiet 2500 0 arp_after_rx_reset")
+    _, outcome = s.request(READ, SESSION, note="session_after_rx_reset")
+    assert outcome.data == 4
     return s
 
 

@@ -394,7 +394,8 @@ answers come from ``scripts/gen_mgmt_cases.py``, which runs the protocol model w
 space that stands for the one of this unit. Every transmitted frame is compared byte for byte
 with its expected frame, and its preamble, FCS and IPv4 header checksum are checked on their own.
 ``make -C tests/tb/mgmt all`` checks that the committed cases match the generator, runs the
-cases and runs them again with one wrong expected byte, which must fail.
+cases, and runs them again with one wrong expected byte and with a cut frame that must have
+passed more bytes than it holds. Each of these runs must fail with its own error.
 
 The cases are listed below.
 
@@ -423,6 +424,10 @@ clk40 counter            EVENTS reads 3 after three pulses, BUS_ERROR with clk40
 mac_clk reset            the retry of a request is refused with STALE_SESSION and session 0
 self reset               the answer leaves before the reset, mac_clk is reset, the next
                          request is refused with STALE_SESSION and session 0
+phy_rx_clk reset         the reset asserts while an ARP request is received, after the stack
+                         has taken at least 8 of its bytes, which the bench checks. That
+                         request gets no reply, and an ARP request 20 us later and a READ
+                         20 us after it are answered in the open session
 MDIO write and read      every field of both clause 22 frames at the pins, MDC timing, busy
                          while the frame runs, read data in MDIO_DATA
 flash read and write     opcode, address, byte count and data at the pins, a read in two
@@ -439,5 +444,5 @@ The output spy is driven on the cycles of the event builder, one frame at a time
 the full event cadence and a SPY_OUTPUT read with either side of the spy in reset are not covered.
 Back-to-back requests go only to registers that the slave answers within four cycles of
 ``bus_valid``, so a request spends at most five cycles in EX and the limit of 83 cycles is not
-approached. The clk120 and clk40 domain resets, receive FIFO overflow, the 4,096-cycle limit and
-the phy_rx_clk reset are not covered by the testbench either.
+approached. The clk120 and clk40 domain resets, receive FIFO overflow and the 4,096-cycle limit
+are not covered by the testbench either.
