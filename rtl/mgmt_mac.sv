@@ -94,7 +94,9 @@ module mgmt_mac #(
 
     // A frame that meets a full FIFO loses its tail and is closed with a bad
     // verdict. The end entry waits for space, and frames that start meanwhile
-    // are not written at all.
+    // are not written at all. A restart also leaves a bad end entry pending,
+    // because the joint reset empties the FIFO while the mac_clk side may still
+    // hold the head of a cut frame, and only an end entry closes it there.
     always_ff @(posedge phy_rx_clk or posedge phy_rx_reset) begin
         if (phy_rx_reset) begin
             rx_state    <= RX_IDLE;
@@ -102,7 +104,7 @@ module mgmt_mac #(
             rx_length   <= '0;
             rx_error    <= 1'b0;
             rx_lost     <= 1'b0;
-            end_pending <= 1'b0;
+            end_pending <= 1'b1;
             end_good    <= 1'b0;
         end else begin
             if (end_pending && !fifo_full)

@@ -108,7 +108,9 @@ mac_clk        The MAC, the register protocol engine and the management register
                open session is closed, so a retried request is refused rather than executed
                again, and the next HELLO opens a new session (Register Protocol). The event path
                keeps its settings.
-phy_rx_clk     The receive side of the MAC restarts and a frame in reception is dropped.
+phy_rx_clk     The receive side of the MAC restarts. A frame that has not wholly left the receive FIFO
+               is dropped, and so is a frame that starts before the FIFO has left its joint reset.
+               The next frame is received whole.
 =============  =======================================================================================
 
 Two resets together have the union of their effects. A clk120 and a clk80 reset that overlap

@@ -59,6 +59,13 @@ request or ARP slot is occupied, so a frame is lost only when the next one arriv
 stop. The read side keeps a three-entry buffer in front of the stack, so that the FIFO read
 depends on registered levels only while one byte a cycle flows.
 
+A phy_rx_clk reset empties both sides of the FIFO through its joint reset, while the stack may
+already hold the head of the frame that was cut. The receive side therefore leaves reset with a
+pending end entry that carries a bad verdict. The entry is written in the first cycle in which the
+FIFO accepts a write and closes the cut frame on mac_clk, so the stack drops it. It has no effect
+when no frame is open on mac_clk. As with any pending end entry, a frame that starts before it is
+written is not written.
+
 The transmit side sends 7 bytes of 0x55 and the SFD, the bytes of the stack without gaps, zero
 padding up to 60 bytes, the FCS and a gap of 12 byte times. ``tx_frame_end`` is asserted for one
 cycle in the first cycle of the gap, after the last FCS byte has been launched.
