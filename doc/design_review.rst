@@ -73,9 +73,11 @@ its severity, the fix taken in the specification and the test or run that covers
        and a clk120 reset clears one side of a vote FIFO so the other replays stale entries.
      - A reset of either side of a crossing resets and holds both halves. A clk80 reset is
        followed by a sweep of all three copies, with the grid-invalid flag on the events it
-       touches.
+       touches. The MAC's receive side leaves reset with a bad end entry pending, so a frame cut
+       by a phy_rx_clk reset is closed and dropped on mac_clk.
      - Grid unit case and top-level cases: clk120 and clk80 reset alone in mid-traffic, then an
-       access in the first cycle after release.
+       access in the first cycle after release. Management testbench: phy_rx_clk reset while a
+       frame is received, then a request that must be answered.
    * - DR-08
      - major
      - With the crossing clock absent, management on clk40 is unreachable. A mac_clk reset loses

@@ -50,7 +50,7 @@ row says otherwise they hold at the commit that last changed this file.
 | Vertex efficiency | 97.65 % within two bins at 80 tracks an event, quality ranked ahead of count (`runs/efficiency`) |
 | Register protocol model check | both Murphi models pass at e0909f2, with the registered lookup compares; seven planted protocol faults caught (`runs/model`) |
 | RTL | every unit of the event path and the management unit, at full size |
-| Unit benches | every unit against the model, each shown to fail on a planted fault; MDIO and flash decoded at the pins; the management bench fails its phy_rx_clk reset case (known issue 20) |
+| Unit benches | every unit against the model, each shown to fail on a planted fault; MDIO and flash decoded at the pins; the management bench resets phy_rx_clk in mid-frame and answers the next request |
 | Planted-fault table | eight active rows caught (one in the constraints), five shown equivalent or not building and replaced (`tests/mutants/table.tsv`) |
 | Top-level bench, short cases (CI) | 7 of 7 match the model bit for bit at the pins |
 | Top-level bench, full-length cases | 19 of 19 pass at 8fdfdca, f19f500, 6cd7c38, b722ac5 and 5d7f8d8 (`runs/tb_top`) |
@@ -97,7 +97,7 @@ row says otherwise they hold at the commit that last changed this file.
    output spy, but its back-to-back requests spend at most five cycles in EX (the limit is 83),
    no capture runs at the full event cadence or meets a spy reset, and the receive parser
    rewritten for timing is checked only by the bench's frames (ARP, requests, a bad FCS, a frame
-   for another address, the burst).
+   for another address, the burst, a phy_rx_clk reset in mid-frame).
 6. **Engine residual for opposite charges.** The single curvature correction leaves up to 10 mm
    at |sin dphi| 0.1 for two 2 GeV tracks of opposite charge, against the 2 mm of its design
    target. Four spec-derived tests stay in as strict expected failures.
@@ -137,11 +137,3 @@ row says otherwise they hold at the commit that last changed this file.
     specification.
 19. **nextpnr prints hold results only when it finds a violation**, so the hold check reads the
     absence of that line together with a completed routing.
-20. **A phy_rx_clk reset in mid-frame loses the next frame as well.** The management bench resets
-    phy_rx_clk while an ARP request is received, after the stack has taken 15 of its bytes, and
-    the ARP request sent 20 us later gets no reply, so `make tb-unit-mgmt` fails. The reset table
-    allows only the cut frame to be lost (Clocks and Resets). The joint reset clears both sides of
-    the receive FIFO, so the end entry of the cut frame never reaches mac_clk, while the read
-    buffer in front of the stack and the stack's parser are cleared only by a mac_clk reset or an
-    end entry. They keep the cut frame open and take the next frame as its tail. The READ that
-    follows is answered.
