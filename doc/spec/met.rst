@@ -50,8 +50,24 @@ The constant 39797 is ``2^16`` divided by the CORDIC gain of 1.64676, and the sh
 removes it with the guard bits. The angle accumulator is 21 bits signed, and ``x`` and ``y`` are
 28 bits signed with the guard bits, so neither overflows.
 
-The magnitude is within 1 LSB of the exact value. The angle is within 0.7 steps of 2 pi / 8192
-for a MET of 16 GeV and more and within 1.3 steps above 2 GeV.
+The errors against the exact values are listed below, with the magnitude taken below its
+saturation.
+
+=============================  ============
+Result                         Error within
+=============================  ============
+magnitude                      1.01 LSB
+angle, MET above 2 GeV         1.28 steps
+angle, MET of 16 GeV or more   0.74 steps
+angle, MET of 128 GeV or more  0.68 steps
+=============================  ============
+
+These bounds come from ``scripts/met_cordic_bounds.py``. It runs every sum vector up to 1,024 GeV
+through the model's CORDIC and bounds the longer ones from the decision paths of the iterations.
+The first four iterations shift out only zero guard bits, so the truncation of the last ten moves
+the magnitude by less than 0.03 LSB, and the gain constant times the CORDIC gain is 1.8 ppm above
+one. The largest errors found are a magnitude 1.0089 LSB low for the sums (-44, 959) and an angle
+0.7382 steps off for (-12, -155), a MET of 19.4 GeV.
 
 Output
 ------
