@@ -52,8 +52,12 @@ has no port.
 Output Behaviour
 ================
 
-After power-up the output link sends idle words until the core PLL is locked, the event path has
-left reset and a RESYNC has been decoded. From then on it sends one frame every event period,
+While the clk240 domain is in reset, the ODDRX1F reset holds every data lane and the forwarded
+clock low. This includes the power-up hold, which lasts until the core PLL is locked and at least
+1,024 osc_clk cycles have passed, and a clk240 reset requested through DOMAIN_RESET holds them
+for about 650 ns. From the end of that reset the link sends the forwarded clock and idle words
+until the first frame, which follows once the event path has left reset and a RESYNC has been
+decoded. From then on it sends one frame every event period,
 starting on a fixed event phase, and it never skips a frame. A frame whose event was affected by
 a link fault, a resync or a grid reset carries the matching flags (Link Formats, error flag
 word). The latency from the last input word of an event to the last output word of its frame is
@@ -79,8 +83,13 @@ Address       Name                      Access  Domain   Content
 0x0000_0008   STATUS                    R       mac_clk  bit 0 core PLL locked, bit 1 top PLL
                                                          locked, bits 11:2 domains in reset in
                                                          the order of DOMAIN_RESET
-0x0000_000C   CORE_LOCK_LOSSES          R/C     mac_clk  core PLL losses of lock
-0x0000_0010   TOP_LOCK_LOSSES           R/C     mac_clk  top PLL losses of lock
+0x0000_000C   CORE_LOCK_LOSSES          R/C     mac_clk  core PLL losses of lock since the last
+                                                         clear, bits 15:0, read as a 16-bit count
+                                                         since configuration less its value at
+                                                         the clear. That count stops at 65,535 and
+                                                         is kept through every reset.
+0x0000_0010   TOP_LOCK_LOSSES           R/C     mac_clk  top PLL losses of lock, as
+                                                         CORE_LOCK_LOSSES
 0x0000_0014   DOMAIN_RESET              W       mac_clk  write one to reset a domain alone: bit 0
                                                          clk120, 1 clk80, 2 clk240, 3 clk40, 7:4
                                                          rx_clk 3 to 0, 8 mac_clk, 9 phy_rx_clk
@@ -90,12 +99,16 @@ Address       Name                      Access  Domain   Content
 0x0000_0030   FLASH_COMMAND             R/W     mac_clk  SPI opcode, length, start, busy
 0x0000_0034   FLASH_ADDRESS             R/W     mac_clk  flash byte address
 0x0000_0038   FLASH_DATA                R/W     mac_clk  data window of 4 bytes
-0x0001_0000   RESYNC_OFFSET             R/W     clk120   event phase loaded by RESYNC, 0 to 71,
-                                                         reset 0
+0x0001_0000   RESYNC_OFFSET             R/W     clk120   event phase loaded by RESYNC (bits 6:0),
+                                                         a value of 72 or more is taken modulo 72,
+                                                         reset 0. BC0 is checked only with an
+                                                         offset of the form 3n + 1, and with any
+                                                         other offset every BC0 is counted in
+                                                         BC0_ERRORS.
 0x0001_0004   LINK_ENABLE               R/W     clk120   links taken into the event, reset 0xF
 0x0001_0008   LINK_REALIGN              W       clk120   write one to realign a link alone
-0x0001_000C   UNMASK_FRAMES             R/W     clk120   good frames before a link is unmasked,
-                                                         reset 8
+0x0001_000C   UNMASK_FRAMES             R/W     clk120   good frames before a link is unmasked
+                                                         (bits 7:0), reset 8
 0x0001_0010   CAND_CUTS                 R/W     clk120   CAND_QUALITY_MIN (bits 30:28),
                                                          CAND_D0_MIN (25:16), CAND_KAPPA_MAX (12:0)
 0x0001_0014   PROMPT_CUTS               R/W     clk120   PROMPT_QUALITY_MIN (30:28),
@@ -116,7 +129,11 @@ Address       Name                      Access  Domain   Content
                                                          sum of each event's ``dropcount``
 0x0002_006C   CANDIDATE_OVERFLOWS       R/C     clk40    events with more than 32 candidates
 0x0002_0070   GRID_INVALID_EVENTS       R/C     clk40    events flagged grid-invalid
-0x0010_0000   SPY_CONTROL               R/W     clk120   arm bits per link and output, done bits
+0x0010_0000   SPY_CONTROL               R/W     clk120   bit 4 arms the output spy (write) or shows
+                                                         a capture in progress (read), bit 12 is
+                                                         set from the end of a capture until the
+                                                         next arm, bits 3:0 (link spies, not
+                                                         built) read zero
 0x0011_0000   SPY_LINK[l]               R       clk120   reserved for the input frame spy of link
                                                          l, not built in release 1, so every read
                                                          is answered with ``BUS_ERROR``
@@ -124,9 +141,9 @@ Address       Name                      Access  Domain   Content
                                                          as 22 registers
 ============  ========================  ======  =======  ==========================================
 
-Access R/C is a counter that saturates at its maximum and is cleared by a write of any value.
-A clk40 reset clears the clk40 counters. The fields of SPY_CONTROL are given in the specification
-(Management Unit).
+Access R/C is a counter that is cleared by a write of any value. The clk40 counters are 32 bits
+wide and saturate at their maximum, and a clk40 reset clears them. The fields of SPY_CONTROL are
+given in the specification (Management Unit).
 The clk40 registers sit behind the register bridge, which answers at once with ``BUS_ERROR``
 when the crossing clock is absent or clk40 is in reset.
 
@@ -155,7 +172,12 @@ request to reset mac_clk itself          executed and answered before the reset 
 two domain resets together               union of their effects; the crossings between the two
                                          domains are released only when both have left reset
 RESYNC during a frame                    the frame in flight is sent whole; the event phase is
-                                         reloaded and the next frame carries the resync flag
+                                         reloaded, the first event released after the RESYNC
+                                         keeps the resync flag state from before it, and later
+                                         events are flagged until every enabled link is
+                                         accepted, so with every enabled link accepted no frame
+                                         carries the flag (specification, Event Phase and
+                                         Flags)
 LINK_REALIGN of a link while its frame   that link is masked with the align reason for the
 is being received                        event, the other links are not affected
 =======================================  ===================================================

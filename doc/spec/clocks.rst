@@ -98,8 +98,10 @@ clk80          The grid banks and clustering restart, and the bank queues are re
                EBR contents survive, so a sweep clears all three copies of every bank in 512 cycles.
                Every event whose admission overlaps the reset or the sweep carries the grid-invalid
                flag and has no vertex blocks. Admission credit is clk120 state and is kept.
-clk240         The output shift registers are cleared and the lanes send idle. The frame in flight
-               is cut, and the next frame is sent whole.
+clk240         The ODDRX1F reset holds every lane and the forwarded clock low until the reset ends,
+               about 650 ns for a request (16 osc_clk cycles and the bridge release). The shift
+               registers then restart with idle words. The frame in flight is cut, and the next
+               frame is sent whole.
 rx_clk[l]      Link ``l`` realigns. It is masked with the align reason until it has sent the set
                number of good frames. The other links and the output cadence are not affected.
 clk40          The crossing counter restarts and the register bridge answers every request with an

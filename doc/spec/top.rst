@@ -171,9 +171,11 @@ The builder sends the event whose record is exactly ``FRAME_DELAY`` cycles old o
 a change here leaves zero vertex words in the frame and counts in ``late_count``, which lights
 the error LED.
 
-The frame of event ``E`` is released at event phase 0 of period ``E + 5``, 287 cycles after the
-release of ``E``. Its first bit leaves the pins 2,441.0 ns after the acceptance window of ``E``
-closes, in crossing 1 of that period, and its last bit ends 2,806.9 ns after it, in crossing 16.
+The frame strobe of event ``E`` falls on event phase 0 of period ``E + 5``, 287 cycles after the
+release of ``E`` and 288 cycles after the acceptance window of ``E`` closes. The first bit leaves
+the pins 54.06 ns after the strobe (Event Path Units, Output Link), which is 2,449.3 ns after the
+window closes and in crossing 2 of that period. The last bit ends 2,815.2 ns after the window
+closes, in crossing 16.
 
 Latency
 -------

@@ -475,7 +475,7 @@ flops ``word_toggle_cdc_src`` and ``word_hold_cdc_src``, named ``toggle_sync0`` 
 for the routed-delay check. A lane shift register loads the captured word a cycle later and sends
 two bits a clk240 cycle through ``out_link_phy``, bit 15 on D0. When no load follows a word the
 lanes send idle, so a stopped clk120 side leaves the link idle. A clk240 reset clears the shift
-registers to idle.
+registers to idle, and the ODDRX1F reset holds the lane and clock pads low until it ends.
 
 The first bit of a frame leaves the pins 54.06 ns after the start of its strobe cycle, that is
 four clk120 cycles and five clk240 cycles. The frame of 11 words then takes 366 ns.
