@@ -16,11 +16,13 @@ clk120         120.24 MHz    core PLL CLKOP                        command decod
                                                                    candidate store, scheduler, pair engines,
                                                                    admission, vertex details, MET, event builder
 clk80          80.16 MHz     core PLL CLKOS                        grid banks, clustering
-clk40          40.08 MHz     core PLL CLKOS2                       crossing and orbit counters, register bridge
+clk40          40.08 MHz     core PLL CLKOS2                       event counters, clk40 half of the register
+                                                                   bridge
 clk240         240.48 MHz    core PLL CLKOS3                       output lane shift registers, ODDRX1F
 rx_clk[0:3]    120.24 MHz    CLKDIVF of each forwarded clock       IDDRX2F gearing, alignment, deframing, CRC,
                                                                    elastic buffer write side
-osc_clk        25.00 MHz     board oscillator                      power-up reset sequencer, PLL lock supervision
+osc_clk        25.00 MHz     board oscillator                      power-up reset sequencer, PLL lock supervision,
+                                                                   lock-loss counts, LEDs
 mac_clk        125.00 MHz    top PLL from the board oscillator     RGMII transmit, MAC, register protocol engine,
                                                                    management registers, MDIO, flash
 phy_rx_clk     125.00 MHz    PHY receive clock                     RGMII receive, MAC receive FIFO write side
@@ -51,24 +53,53 @@ Crossings
 
 Every other crossing is asynchronous and uses the crossing library (Clock-Domain Crossings),
 because nextpnr does not time paths between clock domains. Each crossing is listed below with the
-bound that the routed-delay check applies to its nets, clock-to-output included.
+bound of its nets under the rules of Routed-Delay Bounds, clock-to-output included.
 
-=============================  ===================  =================================  ================
-Crossing                       Type                 Contents                           Delay bound
-=============================  ===================  =================================  ================
-rx_clk[l] to clk120            Gray FIFO, 32 words  received link words and verdicts   8.32 ns
-rx_clk[l] to clk120            toggle monitor       forwarded clock activity           8.32 ns
-clk120 to rx_clk[l]            reset bridge         link realignment reset             8.32 ns
-clk120 to clk80                3 Gray FIFOs a bank  vote entries and tokens            8.32 ns
-clk80 to clk120                Gray FIFO            bank reports, vertex results       8.32 ns
-clk120 to clk240               phase-locked         output words                       4.16 ns
-clk40 to clk120                two-stage sync       crossing counter snapshot          8.32 ns
-mac_clk to clk40               handshake            register bridge                    8.00 ns
-clk40 to mac_clk               handshake            register bridge response           8.00 ns
-mac_clk to clk120              two-stage sync       static settings, with handshake    8.00 ns
-phy_rx_clk to mac_clk          Gray FIFO            received frames                    8.00 ns
-osc_clk to every domain        reset bridge         domain resets                      destination period
-=============================  ===================  =================================  ================
+=====================  ===============================  =========================================  ===============
+Crossing               Type                             Contents                                   Delay bound
+=====================  ===============================  =========================================  ===============
+rx_clk[l] to clk120    Gray FIFO, 32 words, EBR         received link words and verdicts           8.32 ns
+clk120 to rx_clk[l]    Gray pointer                     read pointer of that FIFO                  8.32 ns
+rx_clk[l] to clk120    two-stage sync, 8 bits           forwarded clock heartbeat toggle,          8.32 ns
+                                                        alignment and lane lock levels
+clk120 to rx_clk[l]    reset bridge                     link realignment reset                     none
+clk120 to clk80        3 Gray FIFOs a bank, LUT RAM     vote entries and tokens                    8.32 ns, data
+                                                                                                   24.95 ns
+clk80 to clk120        Gray pointer                     read count of each bank queue              8.32 ns
+clk80 to clk120        two-stage sync                   ``grid_ready`` after the reset sweep       8.32 ns
+clk80 to clk120        Gray FIFO, 4 words, EBR          vertex results, pointers both ways         8.32 ns
+clk120 to clk240       phase-locked                     output words                               4.16 ns
+clk120 to clk40        pulse crossing, one a counter    counter increments                         24.95 ns
+clk120 to clk40        Gray FIFO, 4 words, LUT RAM      vote drop counts                           8.32 ns, data
+                                                                                                   49.90 ns
+clk40 to clk120        Gray pointer                     read pointer of the vote drop FIFO         8.32 ns
+mac_clk to clk40       toggle, word captured in one     register bridge request (toggle), index    24.95 ns, word
+                       stage                            and write flag (word)                      8.00 ns
+clk40 to mac_clk       toggle, word captured in one     register bridge answer and value,          8.00 ns
+                       stage, heartbeat                 clock presence
+mac_clk to clk120      toggle, word captured in one     settings and LINK_REALIGN bits             8.32 ns, word
+                       stage                                                                       8.00 ns
+clk120 to mac_clk      toggle                           settings acknowledge                       8.00 ns
+mac_clk to clk120      toggle                           spy arm                                    8.32 ns
+clk120 to mac_clk      toggle, EBR                      spy done, spy buffer                       8.00 ns, EBR
+                                                                                                   none
+phy_rx_clk to mac_clk  Gray FIFO, 16 entries, EBR       received frame bytes                       8.00 ns
+mac_clk to phy_rx_clk  Gray pointer                     read pointer of that FIFO                  8.00 ns
+mac_clk to osc_clk     pulse crossing, one a domain     domain reset requests, self reset          40.00 ns
+osc_clk to mac_clk     two-stage sync, 16-bit Gray      core and top PLL lock-loss counts          8.00 ns
+                       count each
+osc_clk to mac_clk     two-stage sync, 10 bits          domain reset levels for STATUS             8.00 ns
+PLL lock to osc_clk    two-stage sync                   core and top PLL lock                      none
+and mac_clk
+clk120 to osc_clk      two-stage sync, one a flag       LED flags output link active, error seen   40.00 ns
+clk80 to osc_clk       two-stage sync                   LED flag grid error                        40.00 ns
+osc_clk to every       reset bridge                     domain resets                              none
+domain
+=====================  ===============================  =========================================  ===============
+
+Each joint reset of a crossing also passes a running flag in each direction, bounded by the
+destination period. A reset request and a PLL lock output have no source clock, so their delay is
+free (Routed-Delay Bounds).
 
 The bound of a Gray-coded pointer bit is the shorter of the source and destination periods. A
 pointer from clk120 can change every 8.32 ns, so a bit that takes up to a clk80 period (12.47 ns)
@@ -104,8 +135,9 @@ clk240         The ODDRX1F reset holds every lane and the forwarded clock low un
                frame is sent whole.
 rx_clk[l]      Link ``l`` realigns. It is masked with the align reason until it has sent the set
                number of good frames. The other links and the output cadence are not affected.
-clk40          The crossing counter restarts and the register bridge answers every request with an
-               error status until the reset ends. The event path is not affected.
+clk40          The event counters restart from zero and the register bridge answers every request
+               with an error status until the reset ends. Increments that arrive during the reset
+               are lost. The event path is not affected.
 mac_clk        The MAC, the register protocol engine and the management registers restart. The
                open session is closed, so a retried request is refused rather than executed
                again, and the next HELLO opens a new session (Register Protocol). The event path
