@@ -221,7 +221,9 @@ its severity, the fix taken in the specification and the test or run that covers
      - major
      - The orbit check was relative to the first BC0 in one section and to a fixed phase in the
        bench.
-     - The first BC0 after a RESYNC sets the reference.
+     - A BC0 is good only at event phase 0 or 36, and after a good one only at the other, so
+       it can pass only with a RESYNC_OFFSET of the form 3n + 1. The rule is stated once, in
+       Event Phase and Flags.
      - Top-level orbit case.
    * - R3-13
      - minor

@@ -25,13 +25,8 @@ released in lockstep at a fixed phase of period ``E+1``, so the cycle of every l
 on the event phase alone.
 
 Because an orbit of 3,564 crossings holds 148.5 events, successive BC0 commands decode at event
-phases that differ by 36 cycles (12 crossings), alternating from orbit to orbit. The first BC0
-decoded after a RESYNC sets the reference phase ``p0`` and is not checked. Every later BC0 must
-decode at phase ``p0 + 36`` when the previous one decoded at ``p0``, and at ``p0`` when the
-previous one decoded at ``p0 + 36`` (modulo 72). A BC0 at any other phase sets the orbit flag of
-the next frame and increments a counter, and the check then expects the phase after the one
-that was due, so one late BC0 is counted once. After a RESYNC the resync flag is set on every
-frame until an event in which every unmasked link was accepted.
+phases that differ by 36 cycles (12 crossings), alternating from orbit to orbit. The BC0 check,
+the orbit flag and the resync flag are given in Event Phase and Flags (Event Path Units).
 
 Internal Records
 ----------------

@@ -85,8 +85,11 @@ The command pair carries 40.08 Mb/s NRZ data synchronous to the crossing clock, 
 A command is a start bit (low) followed by seven code bits, most significant bit first, eight
 crossings in all. The board samples the stream on clk120, three samples a crossing, and decides
 each bit on the sample in the middle of the bit, the phase being found from the first start bit
-after a clk120 reset. The codes are listed below. The timing system's own format was not
-available to the project, so this format is assumed.
+after a clk120 reset. The first command after that reset is decoded only when the line was high
+for at least eight crossings from the end of the reset to its start bit, or when seven ones in a
+row were decided before it. Later commands may follow each other without idle bits (Command
+Decoder). The codes are listed below. The timing system's own format was not available to the
+project, so this format is assumed.
 
 ======  ===========  ==========================================================
 Code    Name         Action

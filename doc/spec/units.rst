@@ -52,9 +52,16 @@ The command pair (Timing Command Stream) passes a two-stage synchronizer and is 
 every clk120 cycle, three samples a crossing. After a reset the first low sample is taken to lie
 in a start bit, and the sample after it is the middle of that bit whatever the edge position, so
 every later bit is decided on every third cycle from there. A reset released inside a command
-would otherwise decode a false code, so a start bit is accepted only after seven decided ones in
-a row, or when the line was high for 24 samples before its first low sample. ``command_valid``
-is asserted for one cycle after the seventh code bit is decided.
+would otherwise decode a false code, so the decoder takes no start bit until it is armed. It is
+armed when the line was high for 24 samples before its first low sample, or else after seven
+decided ones in a row, where the code bits of a cut command count as well. It stays armed until
+the next clk120 reset, so from then on the first low bit after the last code bit of a command
+starts the next one, and commands may follow each other without idle bits. ``command_valid`` is
+asserted for one cycle after the seventh code bit is decided.
+
+With the command line driven from the rising edge of the crossing clock, the cycle that takes
+phase ``RESYNC_OFFSET`` begins 26 clk120 cycles after the edge that begins the RESYNC's start
+bit.
 
 Codes act on the cycle of ``command_valid`` as listed below.
 
@@ -63,7 +70,9 @@ Code       Action at the end of the decode cycle
 =========  ====================================================================================
 RESYNC     the event phase is loaded with ``RESYNC_OFFSET`` modulo 72, the local event number is
            cleared, the resync flag is armed and the BC0 expectation is dropped
-EC0        the local event number is cleared
+EC0        the local event number is cleared, so the period that holds the cycle after the decode
+           carries the number 0 and the next period 1 (an EC0 decoded on phase 71 leaves its
+           own period its number)
 BC0        the event phase of the decode cycle is checked
 other      ``unknown_count`` is incremented, saturating at 65,535
 =========  ====================================================================================
@@ -79,13 +88,17 @@ The event phase counts 0 to 71, and the local event number is incremented on eve
 phase is arbitrary after a reset, so ``release_strobe`` and ``frame_strobe`` stay low until the
 first RESYNC. That RESYNC closes the period that began at the free phase, so the first frame after
 a reset carries the number counted since the reset and the resync flag, and event 0 follows it.
+The link mask and link flags of that frame, and with them its MET and vertex words, depend on
+where the link frames fell against the free phase, so they are free.
 ``release_strobe`` is high on phase ``RELEASE_PHASE`` (1) and ``frame_strobe`` on
 phase ``FRAME_PHASE``, and nothing else in the event path is timed from another clock.
 
 A BC0 is good at phase 0 or 36 when no BC0 is expected, and afterwards only at the other one of
 the two phases, because an orbit holds 148.5 events. A BC0 at any other phase, or at the phase of
-the previous one, increments ``bc0_error_count`` (saturating) and sets the orbit flag of the next
-record, and the next BC0 is again accepted at either phase. A RESYNC also drops the expectation.
+the previous one, increments ``bc0_error_count`` (saturating) and sets the orbit flag, and the
+next BC0 is again accepted at either phase. A RESYNC also drops the expectation. A bad BC0
+decoded on phase 0 or 1 flags the event released on phase 1 of that period, and one decoded on a
+later phase flags the event released in the next period.
 
 The resync flag is armed by a reset and by every RESYNC. The record of an event carries it
 unless every link enabled in ``link_enable`` was accepted for that event, and the first event
