@@ -190,7 +190,8 @@ zero        1:0     1              zero
 ==========  ======  =============  ======================================================
 
 The two tracks of a vertex are the tracks of the best-quality vote in its peak bin, the earlier
-vote in pair order winning a tie, with ``track_a`` the lower candidate number.
+vote in pair order winning a tie, with ``track_a`` the lower candidate number. A block without a
+vertex is all zero.
 
 The trailer word holds the CRC of words 0 to 9 in bits 47 to 16, with the same polynomial and
 settings as the input CRC, and ``0xF00D`` in bits 15 to 0.

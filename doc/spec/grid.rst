@@ -388,6 +388,9 @@ no result is read for it, while its admission credit, drops and flags are comput
 clk80 reset therefore flags every event in flight when it is asserted and every event that starts
 before ``grid_up`` returns, about 6.5 us (11 events) after the reset falls.
 
+An event that is not written to the grid still charges its accepted entries and its token to the
+admission credit, so a clk80 reset does not change the credit of the events after it.
+
 Memories
 --------
 

@@ -83,7 +83,8 @@ other frame is dropped without an answer.
 * The header checksum is correct and the destination is the board's IPv4 address.
 * The UDP destination port is 50000 and the UDP length is 28, so the payload is 20 bytes.
 
-The UDP checksum is not checked. An ARP request (operation 1, Ethernet and IPv4 address sizes)
+Bytes that follow the UDP datagram in the Ethernet frame, such as padding, are ignored. The UDP
+checksum is not checked. An ARP request (operation 1, Ethernet and IPv4 address sizes)
 for the board's IPv4 address, sent to the board or to the broadcast address, is answered with an
 ARP reply to the sender's hardware address. ICMP is not answered.
 
@@ -271,13 +272,15 @@ reset, and it may still be performed on clk40 when the clock returns.
 Spy Buffer
 ----------
 
-Writing bit 4 of SPY_CONTROL arms the output spy through a toggle to clk120. The capture starts
-with the first ``spy_word_load`` after a cycle in which ``spy_frame_busy`` was low and no word was
-loaded, so a capture armed in mid-frame waits for the next whole frame. The 11 words are written as
-22 words of 32 bits into one EBR (low 32 bits of word k at SPY_OUTPUT + 8 k, the top 16 bits at
-SPY_OUTPUT + 8 k + 4), which mac_clk reads through its own port. The EBR has no output register, so
-the slave registers the word once more and answers a read of SPY_OUTPUT four cycles after
-``bus_valid`` rises, one cycle later than a local register. The done toggle returns through
+Writing bit 4 of SPY_CONTROL arms the output spy through a toggle to clk120. The capture starts with
+the first ``spy_word_load`` after a cycle in which ``spy_frame_busy`` was low and no word was
+loaded, so a capture armed in mid-frame waits for the next whole frame. The capture therefore takes
+the first whole frame that starts after the arm has reached clk120, two to three clk120 cycles after
+the write is executed. An arm written while a capture is in progress is ignored. The 11 words are
+written as 22 words of 32 bits into one EBR (low 32 bits of word k at SPY_OUTPUT + 8 k, the top 16
+bits at SPY_OUTPUT + 8 k + 4), which mac_clk reads through its own port. The EBR has no output
+register, so the slave registers the word once more and answers a read of SPY_OUTPUT four cycles
+after ``bus_valid`` rises, one cycle later than a local register. The done toggle returns through
 ``cdc_sync``. A read of SPY_OUTPUT while a capture is in progress, or while either side of the spy
 is in reset, is answered with BUS_ERROR. The link spies are not built.
 
@@ -291,11 +294,15 @@ through two flops at the last mac_clk cycle before the rising edge, 392 ns after
 The flash master runs SPI mode 0 at mac_clk / 8 (15.6 MHz) through USRMCLK. It registers its shift
 word from the command fields in every cycle and starts two cycles after the write that sets the
 start bit, one cycle later than the MDIO master. MOSI changes 32 ns ahead of the rising SCK edge,
-and MISO is registered and taken at the end of the high half of SCK. A command sends the opcode and
-the 24-bit address when asked, then up to 4 data bytes. With bit 11 set the flash stays selected,
-so a page program or a long read is sent in 4-byte pieces with commands that send neither opcode
-nor address. A command of zero length without bit 11 deselects the flash. The opcodes below are
-those of a generic 3-byte-address SPI NOR flash and are assumed until the flash is chosen.
+and MISO is registered and taken at the end of the high half of SCK. When the flash is not already
+selected, ``flash_cs_n`` falls one mac_clk cycle (8 ns) before the first MOSI bit is driven, which
+is 40 ns before the first rising SCK edge. After the last bit it rises on the edge that takes SCK
+low, 24 ns after the last rising edge and 56 ns after the last bit was driven, unless bit 11 keeps
+the flash selected. MOSI holds the last bit until the next command. A command sends the opcode and
+the 24-bit address when asked, then up to 4 data bytes. With bit 11 set the flash stays selected, so
+a page program or a long read is sent in 4-byte pieces with commands that send neither opcode nor
+address. A command of zero length without bit 11 deselects the flash. The opcodes below are those of
+a generic 3-byte-address SPI NOR flash and are assumed until the flash is chosen.
 
 =======  ===================  ==================================================
 Opcode   Command              FLASH_COMMAND use

@@ -13,14 +13,15 @@ session, so a request that was sent before the reset can never be executed after
 Packet Formats
 --------------
 
-All fields are big-endian. A request is exactly 20 bytes long and is laid out as follows.
+All fields are big-endian. A request is exactly 20 bytes long and is laid out as follows. Bytes
+that follow the UDP datagram in the Ethernet frame are ignored.
 
 ========  ======  ============  =================================================================
 Bytes     Width   Field         Content
 ========  ======  ============  =================================================================
 0         8       opcode        request type (see the opcode table)
 1         8       reserved      zero
-2 to 3    16      session       session number from the HELLO answer, zero in a HELLO
+2 to 3    16      session       session number from the HELLO answer, ignored by HELLO
 4 to 5    16      sequence      client sequence number
 6 to 7    16      reserved      zero
 8 to 11   32      address       register byte address, ignored by HELLO
@@ -39,7 +40,9 @@ Bytes     Width   Field         Content
 4 to 5    16      sequence      sequence number of the request
 6 to 7    16      reserved      zero
 8 to 11   32      address       address of the request
-12 to 15  32      data          result data, zero unless the opcode table gives it
+12 to 15  32      data          result data of an OK answer as the opcode table gives it, and
+                                  zero in every other answer, a BUS_ERROR answer included
+                                  whatever the opcode
 ========  ======  ============  =================================================================
 
 The opcodes and the data that their answers carry are listed below.
