@@ -231,6 +231,7 @@ its severity, the fix taken in the specification and the test or run that covers
        engine, output pin state in reset, credit text, VOTE_DROPS on clear, link spies, the
        MIN_DPHI floor, masked-link candidates, reset values, the command input phase, the
        second MET sum budget and an omitted section.
-     - Masked-link candidates, VOTE_DROPS, link spies, reset values and the omitted section are
-       settled in the documents. The rest are listed as known issues.
+     - Masked-link candidates, VOTE_DROPS, link spies, reset values, the output pin state in
+       reset and the omitted section are settled in the documents. The rest are listed as known
+       issues.
      - Interface and specification text.
