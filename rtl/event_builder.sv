@@ -1,5 +1,5 @@
 // ============================================================================
-// event_builder.sv  Output frame assembly at the fixed frame phase
+// event_builder.sv  Output frame assembly at a fixed event age
 // ============================================================================
 
 module event_builder #(
@@ -44,8 +44,6 @@ module event_builder #(
     input  logic        met2_valid,
     input  logic [2:0]  met2_tag,
     input  logic [47:0] met2_word,
-
-    input  logic        frame_strobe,
 
     output logic        word_load,
     output logic [47:0] word_data,
@@ -116,9 +114,10 @@ module event_builder #(
     end
 
     // ---- Frame selection -------------------------------------------------------
-    // The frame sent at the strobe is the event whose record is exactly
-    // FRAME_DELAY cycles old. Events in flight across a RESYNC reach that age
-    // away from a strobe and expire unsent, so later events keep their latency.
+    // A frame starts when its record is exactly FRAME_DELAY cycles old, so an
+    // event released before a RESYNC keeps the schedule of its own release.
+    // An event that comes due while the previous frame still holds the link
+    // expires unsent, because a delayed frame would miss its fixed latency.
     // The age test is registered a cycle ahead.
     logic [SLOTS-1:0] due;
     logic             due_any;
@@ -142,7 +141,7 @@ module event_builder #(
         end
     end
 
-    assign start = due_any && frame_strobe && !frame_busy;
+    assign start = due_any && !frame_busy;
 
     // ---- Sequencer -------------------------------------------------------------
     logic [2:0]  send_slot;
@@ -205,13 +204,17 @@ module event_builder #(
                 if (late_q)
                     frame_late <= 1'b1;
                 if (word_index == 4'd10) begin
-                    frame_busy <= 1'b0;
                     if (frame_count != 16'hffff)
                         frame_count <= frame_count + 16'd1;
                     if ((frame_late || late_q) && late_count != 16'hffff)
                         late_count <= late_count + 16'd1;
                 end
             end
+
+            // The link holds the trailer for four cycles, so the next frame
+            // may start 44 cycles after this one and no earlier.
+            if (frame_busy && word_index == 4'd11)
+                frame_busy <= 1'b0;
 
             // slot bookkeeping
             if (record_valid) begin

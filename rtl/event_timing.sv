@@ -3,8 +3,7 @@
 // ============================================================================
 
 module event_timing #(
-    parameter int RELEASE_PHASE = 1,
-    parameter int FRAME_PHASE   = 0
+    parameter int RELEASE_PHASE = 1
 ) (
     input  logic        clk120,
     input  logic        reset120,
@@ -18,7 +17,6 @@ module event_timing #(
     output logic [6:0]  event_phase,
     output logic [23:0] event_number,
     output logic        release_strobe,
-    output logic        frame_strobe,
 
     output logic        record_valid,
     output logic [2:0]  record_tag,
@@ -157,8 +155,8 @@ module event_timing #(
             phase_next = event_phase + 7'd1;
     end
 
-    // The phase is arbitrary after a reset, so no event is released and no
-    // frame is sent before the first RESYNC.
+    // The phase is arbitrary after a reset, so no event is released before
+    // the first RESYNC.
     logic [23:0] previous_event;
     logic        phase_valid;
 
@@ -169,12 +167,10 @@ module event_timing #(
             previous_event <= '0;
             phase_valid    <= 1'b0;
             release_strobe <= 1'b0;
-            frame_strobe   <= 1'b0;
         end else begin
             event_phase    <= phase_next;
             phase_valid    <= phase_valid || is_resync;
             release_strobe <= (phase_valid || is_resync) && phase_next == 7'(RELEASE_PHASE);
-            frame_strobe   <= (phase_valid || is_resync) && phase_next == 7'(FRAME_PHASE);
 
             // A RESYNC closes the running period like a wrap, so the event
             // released next is the one that ended and no number repeats.

@@ -52,7 +52,6 @@ module l1vtx_top (
     // the frame and counts in late_count.
     localparam int PERIOD         = 72;
     localparam int RELEASE_PHASE  = 1;
-    localparam int RECORD_PHASE   = RELEASE_PHASE + 1;
     localparam int ROW_AGE        = 26;
     localparam int ENGINE_LATENCY = 29;
     localparam int RESULT_CYCLE   = 185;
@@ -60,7 +59,6 @@ module l1vtx_top (
     localparam int WORD3_READ     = 12;
     localparam int FRAME_DELAY    = ROW_AGE + ENGINE_LATENCY + RESULT_CYCLE + BLOCK_DELAY + 1
                                   - WORD3_READ;
-    localparam int FRAME_PHASE    = (RECORD_PHASE + FRAME_DELAY) % PERIOD;
 
     // ========================================================================
     // Clocks and resets
@@ -195,7 +193,6 @@ module l1vtx_top (
     logic [6:0]  event_phase;
     logic [23:0] event_number;
     logic        release_strobe;
-    logic        frame_strobe;
     logic        record_valid;
     logic [2:0]  record_tag;
     logic [23:0] record_event;
@@ -208,8 +205,7 @@ module l1vtx_top (
     logic [15:0] unknown_count;
 
     event_timing #(
-        .RELEASE_PHASE (RELEASE_PHASE),
-        .FRAME_PHASE   (FRAME_PHASE)
+        .RELEASE_PHASE (RELEASE_PHASE)
     ) timing (
         .clk120          (clk120),
         .reset120        (reset120),
@@ -220,7 +216,6 @@ module l1vtx_top (
         .event_phase     (event_phase),
         .event_number    (event_number),
         .release_strobe  (release_strobe),
-        .frame_strobe    (frame_strobe),
         .record_valid    (record_valid),
         .record_tag      (record_tag),
         .record_event    (record_event),
@@ -698,7 +693,8 @@ module l1vtx_top (
     // Each event keeps its builder tag, outside count and drop figures from
     // its first vote row to its result. The result comes a fixed number of
     // cycles after event_start, so every entry counts down to it instead of
-    // being matched by order, and an event cut short by a RESYNC expires.
+    // being matched by order or by event phase, and an event released before
+    // a RESYNC keeps its own schedule.
     typedef struct packed {
         logic [2:0] tag;
         logic [7:0] outside;
@@ -884,7 +880,6 @@ module l1vtx_top (
         .met2_valid    (1'b0),
         .met2_tag      (3'd0),
         .met2_word     (48'd0),
-        .frame_strobe  (frame_strobe),
         .word_load     (word_load),
         .word_data     (word_data),
         .frame_busy    (frame_busy),

@@ -30,7 +30,6 @@ def write_hex(path, lines, comment=""):
 # a register, and step() computes the values it holds after one clk120 edge.
 PERIOD = 72
 RELEASE_PHASE = 1
-FRAME_PHASE = 0
 CODE_BC0, CODE_RESYNC, CODE_EC0 = 0x01, 0x02, 0x03
 
 
@@ -52,7 +51,6 @@ class EventTiming:
         self.previous_event = 0
         self.phase_valid = 0
         self.release = 0
-        self.frame = 0
         self.expect_valid = 0
         self.expect_half = 0
         self.bc0_errors = 0
@@ -124,7 +122,6 @@ class EventTiming:
         valid = old.phase_valid or is_resync
         self.phase_valid = int(valid)
         self.release = int(valid and phase_next == RELEASE_PHASE)
-        self.frame = int(valid and phase_next == FRAME_PHASE)
         if wrap or is_resync:
             self.previous_event = old.event
         if is_resync or is_ec0:
@@ -183,8 +180,6 @@ def observe(state, cycle):
                      | (state.record_orbit << 28) | state.record_event))
     if state.release:
         seen.append((3, cycle, (state.phase << 24) | state.event))
-    if state.frame:
-        seen.append((4, cycle, (state.phase << 24) | state.event))
     return seen
 
 
@@ -338,19 +333,21 @@ def write_timing(directory):
         expect.append(f"f_{case.cycle:05x}_{final.bc0_errors:04x}{final.unknowns:04x}"
                       f"{final.locked:02x}")
         write_hex(os.path.join(directory, f"{name}_expect.hex"), expect,
-                  "type cycle payload: 1 command, 2 record, 3 release, 4 frame, f final")
+                  "type cycle payload: 1 command, 2 record, 3 release, f final")
 
 
 # ---- Event builder and output link -------------------------------------------
 # Each event line packs the builder inputs, their delivery delays after the
 # record and the expected frame, most significant field first.
-FRAME_DELAY = 142           # record at phase 2, frame strobe at phase 0 two periods later
+FRAME_DELAY = 142           # record at phase 2, frame start at phase 0 two periods later
+FRAME_CYCLES = 44           # a frame holds the link this long after its start
+FIRST_RECORD = 72 * 4 + 2
 BUILD_FIELDS = (("expect", 1), ("late", 1), ("event", 24), ("resync", 1), ("orbit", 1), ("accept", 4),
                 ("flags", 20), ("ncand", 6), ("overflow", 1), ("met", 16), ("phi", 13),
                 ("sumpt", 16), ("gridinvalid", 1), ("votedrop", 1), ("dropcount", 8),
                 ("outside", 8), ("vertices", 288), ("met2", 48), ("count_at", 10),
                 ("met_at", 10), ("stats_at", 10), ("vertex_at", 10), ("met2_at", 10),
-                ("words", 528))
+                ("record_at", 14), ("words", 528))
 BUILD_BITS = 1152
 
 
@@ -421,13 +418,57 @@ def pack_fields(item, fields, total):
     return value << (total - used)
 
 
+def part_cycles(item):
+    """Cycles on which each builder input carries the event."""
+    record = item["record_at"]
+    used = {("verdict", record - 1), ("record", record), ("count", record + item["count_at"]),
+            ("met", record + item["met_at"]), ("stats", record + item["stats_at"]),
+            ("met2", record + item["met2_at"])}
+    used |= {("vertex", record + item["vertex_at"] + block) for block in range(4)}
+    return used
+
+
+def schedule(rng, numbers, gaps):
+    """Events with records the given gaps apart. A frame starts when its record
+    is FRAME_DELAY cycles old, unless it would start less than FRAME_CYCLES
+    after the last frame sent, and then it is not sent at all. Inputs of
+    events close together are drawn again until no two share a cycle."""
+    events = []
+    used = set()
+    record = FIRST_RECORD
+    last_start = None
+    for number, gap in zip(numbers, [0] + list(gaps)):
+        record += gap
+        while True:
+            item = build_event(rng, number)
+            item["record_at"] = record
+            cycles = part_cycles(item)
+            if not cycles & used:
+                break
+        used |= cycles
+        start = record + FRAME_DELAY
+        if last_start is not None and start - last_start < FRAME_CYCLES:
+            item["expect"], item["late"], item["words"] = 0, 0, 0
+        else:
+            last_start = start
+        events.append(item)
+    return events
+
+
 def builder_cases():
     rng = random.Random(4711)
     events = [build_event(rng, 0x100 + number) for number in range(6)]
     events.append(build_event(rng, 0x200, late_vertex=True))
     events.append(build_event(rng, 0x201, late_met=True))
     events += [build_event(rng, 0xABCDE0 + number) for number in range(4)]
-    return {"eb_frames": events}
+    for index, item in enumerate(events):
+        item["record_at"] = FIRST_RECORD + 72 * index
+
+    # Phase moves of +1, +2, -1 and -2 cycles, then moves that bring a frame
+    # start 43, 44, 1 and 50 cycles after the previous one.
+    gaps = (72, 72, 71, 72, 70, 72, 73, 72, 74, 72, 43, 72, 44, 72, 1, 72, 72, 50, 72)
+    moved = schedule(rng, range(0x300, 0x300 + len(gaps) + 1), gaps)
+    return {"eb_frames": events, "eb_resync": moved}
 
 
 def write_builder(directory):
@@ -436,8 +477,9 @@ def write_builder(directory):
                  for item in events]
         lines.append("f" * (BUILD_BITS // 4))
         late = sum(item["late"] for item in events)
+        unsent = sum(1 - item["expect"] for item in events)
         write_hex(os.path.join(directory, f"{name}.hex"), lines,
-                  f"one event a line, {late} late, all ones ends the file")
+                  f"one event a line, {late} late, {unsent} not sent, all ones ends the file")
 
 
 # ---- Track decoder ----------------------------------------------------------------

@@ -9,6 +9,7 @@ VFLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 -I$(ROOT)/rtl -
 SIM_LIB  := $(ROOT)/tests/tb/sim_lib/ecp5_io_models.sv
 
 ET_CASES := et_basic et_resync et_orbit
+EB_CASES := eb_frames eb_resync
 
 TD_CASES := td_random td_worst
 TD_QUEUE := fill overflow
@@ -35,7 +36,7 @@ $(BUILD)/event_builder/event_builder_tb: event_builder_tb.sv $(EB_RTL) $(SIM_LIB
 	verilator $(VFLAGS) --top-module event_builder_tb -Mdir $(@D) -o $(@F) $^
 
 event-builder: $(BUILD)/event_builder/event_builder_tb
-	cd $(ROOT) && $< +case=eb_frames
+	cd $(ROOT) && for c in $(EB_CASES); do $< +case=$$c || exit 1; done
 	cd $(ROOT) && ! $< +case=eb_frames +fault
 
 # ---- Track decoder ----------------------------------------------------------

@@ -7,7 +7,6 @@
 module event_builder_tb;
 
     localparam int FRAME_DELAY  = 142;
-    localparam int FRAME_PHASE  = 0;
     localparam int MAX_EVENTS   = 64;
     localparam int MAX_CYCLES   = 8192;
     localparam int BITS         = 1152;
@@ -56,7 +55,6 @@ module event_builder_tb;
     logic             met2_valid = 1'b0;
     logic [2:0]       met2_tag = '0;
     logic [47:0]      met2_word = '0;
-    logic             frame_strobe = 1'b0;
     logic             word_load;
     logic [47:0]      word_data;
     logic             frame_busy;
@@ -106,13 +104,16 @@ module event_builder_tb;
         logic [9:0]   stats_at;
         logic [9:0]   vertex_at;
         logic [9:0]   met2_at;
+        logic [13:0]  record_at;
         logic [527:0] words;
-        logic [115:0] spare;
+        logic [101:0] spare;
     } event_line_t;
 
     logic [BITS-1:0] lines [MAX_EVENTS];
     event_line_t     events [MAX_EVENTS];
     int              event_total;
+    int              sent_total;
+    int              sent_index [MAX_EVENTS];
     int              errors = 0;
 
     // per-cycle delivery schedule, -1 when free
@@ -123,7 +124,7 @@ module event_builder_tb;
     int met2_at   [MAX_CYCLES];
     int record_at [MAX_CYCLES];
     int verdict_at[MAX_CYCLES];
-    int strobe_at [MAX_CYCLES];
+    int start_at  [MAX_CYCLES];
 
     task automatic place(inout int slots [MAX_CYCLES], input int cycle, input int owner,
                          input string port);
@@ -136,10 +137,9 @@ module event_builder_tb;
 
     // ---- Stimulus --------------------------------------------------------------
     int        cycle = 0;
-    int        first_period = 4;
     int        stray_cycle;
     logic [2:0] event_tag [MAX_EVENTS];
-    realtime   strobe_time [MAX_EVENTS];
+    realtime   start_time [MAX_EVENTS];
 
     initial begin
         string name;
@@ -162,15 +162,19 @@ module event_builder_tb;
         for (int index = 0; index < MAX_CYCLES; index++) begin
             count_at[index] = -1; met_at[index] = -1; stats_at[index] = -1;
             vertex_at[index] = -1; met2_at[index] = -1; record_at[index] = -1;
-            verdict_at[index] = -1; strobe_at[index] = -1;
+            verdict_at[index] = -1; start_at[index] = -1;
         end
+        for (int index = 0; index < MAX_EVENTS; index++)
+            start_time[index] = -1.0;
 
-        // event k is released in period first_period + k, record on phase 2
+        // Every frame that is sent starts FRAME_DELAY cycles after its record.
         tag = 0;
+        sent_total = 0;
+        last_cycle = 0;
         for (int index = 0; index < event_total; index++) begin
             int record_cycle;
             events[index] = event_line_t'(lines[index]);
-            record_cycle = 72 * (first_period + index) + 2;
+            record_cycle = int'(events[index].record_at);
             tag = (tag + 1) % 8;
             event_tag[index] = 3'(tag);
             place(verdict_at, record_cycle - 1, index, "verdict");
@@ -182,14 +186,18 @@ module event_builder_tb;
                 place(vertex_at, record_cycle + int'(events[index].vertex_at) + block, index,
                       "vertex");
             place(met2_at, record_cycle + int'(events[index].met2_at), index, "met2");
-            place(strobe_at, record_cycle + FRAME_DELAY, index, "strobe");
-            // a stray record between events 2 and 3 ages off the strobe and is skipped
+            if (events[index].expect_frame) begin
+                place(start_at, record_cycle + FRAME_DELAY, sent_total, "start");
+                sent_index[sent_total] = index;
+                sent_total++;
+            end
+            // a stray record 38 cycles after event 2 comes due inside its frame
             if (index == 2) begin
                 stray_cycle = record_cycle + 38;
                 tag = (tag + 1) % 8;
             end
+            last_cycle = record_cycle + FRAME_DELAY + 3 * 72;
         end
-        last_cycle = 72 * (first_period + event_total + 3);
 
         // the planted fault flips one bit of the expected MET word of frame 5
         if ($test$plusargs("fault"))
@@ -208,7 +216,6 @@ module event_builder_tb;
             stats_valid   = 1'b0;
             vertex_valid  = 1'b0;
             met2_valid    = 1'b0;
-            frame_strobe  = (cycle % 72) == FRAME_PHASE;
 
             owner = verdict_at[cycle];
             if (owner >= 0) begin
@@ -256,7 +263,7 @@ module event_builder_tb;
             owner = vertex_at[cycle];
             if (owner >= 0) begin
                 int block;
-                block = cycle - (72 * (first_period + owner) + 2) - int'(events[owner].vertex_at);
+                block = cycle - int'(events[owner].record_at) - int'(events[owner].vertex_at);
                 vertex_valid = 1'b1;
                 vertex_tag   = event_tag[owner];
                 vertex_index = 2'(block);
@@ -268,28 +275,29 @@ module event_builder_tb;
                 met2_tag   = event_tag[owner];
                 met2_word  = events[owner].met2;
             end
-            owner = strobe_at[cycle];
+            owner = start_at[cycle];
             if (owner >= 0)
-                strobe_time[owner] = $realtime - 500;
+                start_time[owner] = $realtime - 500;
 
             @(posedge clk120);
             #500;
         end
 
         // ---- Summary -----------------------------------------------------------
-        if (frames_seen != event_total) begin
-            $display("MISMATCH %0d frames seen, %0d expected", frames_seen, event_total);
+        if (frames_seen != sent_total || next_frame != sent_total) begin
+            $display("MISMATCH %0d frames seen, %0d expected", frames_seen, sent_total);
             errors++;
         end
-        if (int'(frame_count) != event_total || int'(skip_count) != 1
+        if (int'(frame_count) != sent_total || int'(skip_count) != 1 + event_total - sent_total
             || int'(late_count) != expected_late()) begin
-            $display("MISMATCH counters: frames %0d skips %0d late %0d, expected %0d 1 %0d",
-                     frame_count, skip_count, late_count, event_total, expected_late());
+            $display("MISMATCH counters: frames %0d skips %0d late %0d, expected %0d %0d %0d",
+                     frame_count, skip_count, late_count, sent_total,
+                     1 + event_total - sent_total, expected_late());
             errors++;
         end
         if (errors == 0)
-            $display("PASS %s: %0d frames bit-compared at the pins, cadence and latency held",
-                     name, frames_seen);
+            $display("PASS %s: %0d frames bit-compared at the pins, %0d not sent, start times held",
+                     name, frames_seen, event_total - sent_total);
         else
             $display("FAIL %s: %0d errors", name, errors);
         if (errors != 0)
@@ -306,14 +314,23 @@ module event_builder_tb;
 
     // ---- Pin receiver ----------------------------------------------------------
     // D0 is on the pin from a clk240 rising edge and D1 from the falling edge.
+    // Words are taken on the alignment of the idle words, found after reset and
+    // again after a wrong word, and every expected frame realigns them at its
+    // first bit, because a frame on a moved phase cuts the idle word before it.
     logic [15:0] lane_bits [3];
     realtime     bit_time [16];
     int          bit_count = 0;
     int          word_phase = -1;
     int          frames_seen = 0;
+    int          next_frame = 0;
     int          frame_word = -1;
-    int          words_since_frame = 0;
     logic [47:0] received [11];
+
+    function automatic realtime first_bit_due();
+        if (next_frame >= sent_total || start_time[next_frame] < 0.0)
+            return -1.0;
+        return start_time[next_frame] + realtime'(LATENCY_PS);
+    endfunction
 
     task automatic take_bit();
         for (int lane = 0; lane < 3; lane++)
@@ -327,30 +344,31 @@ module event_builder_tb;
             if (bit_count > 64 && lane_bits[0] == 16'hF628 && lane_bits[1] == 16'hF628
                 && lane_bits[2] == 16'hF628)
                 word_phase = bit_count % 16;
-        end else if (bit_count % 16 == word_phase) begin
-            take_word({lane_bits[2], lane_bits[1], lane_bits[0]}, bit_time[15]);
+        end else begin
+            if (frame_word < 0 && bit_time[0] == first_bit_due())
+                word_phase = (bit_count + 15) % 16;
+            if (bit_count % 16 == word_phase)
+                take_word({lane_bits[2], lane_bits[1], lane_bits[0]}, bit_time[15]);
         end
     endtask
 
     task automatic take_word(input logic [47:0] word, input realtime first_bit);
-        words_since_frame++;
-        if (frame_word < 0 && word[47:40] == 8'hBC) begin
-            if (frames_seen > 0 && words_since_frame != 18) begin
-                $display("MISMATCH frame %0d starts %0d words after the previous one",
-                         frames_seen, words_since_frame);
+        if (frame_word < 0) begin
+            if (first_bit == first_bit_due()) begin
+                if (word[47:40] == 8'hBC) begin
+                    frame_word = 0;
+                end else begin
+                    $display("MISMATCH frame %0d is not on the pins %0d ps after its start",
+                             next_frame, LATENCY_PS);
+                    errors++;
+                    next_frame++;
+                    word_phase = -1;
+                end
+            end else if (word != IDLE_WORD) begin
+                $display("MISMATCH word %h at %0t between frames is not idle", word, first_bit);
                 errors++;
+                word_phase = -1;
             end
-            if (frames_seen < event_total
-                && first_bit - strobe_time[frames_seen] != realtime'(LATENCY_PS)) begin
-                $display("MISMATCH frame %0d: first bit %0t after its strobe, expected %0d ps",
-                         frames_seen, first_bit - strobe_time[frames_seen], LATENCY_PS);
-                errors++;
-            end
-            words_since_frame = 0;
-            frame_word = 0;
-        end else if (frame_word < 0 && word != IDLE_WORD) begin
-            $display("MISMATCH word %h between frames is not idle", word);
-            errors++;
         end
 
         if (frame_word >= 0) begin
@@ -365,20 +383,16 @@ module event_builder_tb;
 
     task automatic check_frame();
         logic [47:0] expected;
-        if (frames_seen >= event_total) begin
-            $display("MISMATCH frame %0d was not expected", frames_seen);
-            errors++;
-        end else begin
-            for (int word = 0; word < 11; word++) begin
-                expected = events[frames_seen].words[48 * (10 - word) +: 48];
-                if (received[word] !== expected) begin
-                    $display("MISMATCH frame %0d word %0d: %h, model %h", frames_seen, word,
-                             received[word], expected);
-                    errors++;
-                end
+        for (int word = 0; word < 11; word++) begin
+            expected = events[sent_index[next_frame]].words[48 * (10 - word) +: 48];
+            if (received[word] !== expected) begin
+                $display("MISMATCH frame %0d word %0d: %h, model %h", next_frame, word,
+                         received[word], expected);
+                errors++;
             end
         end
         frames_seen++;
+        next_frame++;
     endtask
 
     always @(posedge clk240) begin

@@ -21,7 +21,6 @@ module event_timing_tb;
     logic [6:0]  event_phase;
     logic [23:0] event_number;
     logic        release_strobe;
-    logic        frame_strobe;
     logic        record_valid;
     logic [2:0]  record_tag;
     logic [23:0] record_event;
@@ -103,8 +102,6 @@ module event_timing_tb;
                                         4'd0, record_event});
             if (release_strobe)
                 check(4'h3, cycle + 1, {8'd0, 1'b0, event_phase, event_number});
-            if (frame_strobe)
-                check(4'h4, cycle + 1, {8'd0, 1'b0, event_phase, event_number});
         end
 
         check(4'hf, end_cycle, {bc0_error_count, unknown_count, 7'd0, command_locked});
