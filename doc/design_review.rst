@@ -203,9 +203,17 @@ its severity, the fix taken in the specification and the test or run that covers
      - Top-level latency case.
    * - R3-9
      - major
-     - A RESYNC that moves the event phase while events are in flight is undefined.
-     - Open, known issue.
-     - None yet.
+     - A RESYNC that moves the event phase while events are in flight. A frame start matched to
+       the new phase loses the frames of the events released before the RESYNC, and a move can
+       bring two frame starts closer than one frame.
+     - Every frame starts when its record is ``FRAME_DELAY`` cycles old, whatever the phase, and
+       the result list counts from each event's own row 0, so every event keeps the schedule of
+       its release. A frame that would start less than 44 cycles after the one before is not
+       sent and is counted, and no frame is delayed (Event Builder, Phase Moves). The first event
+       after a RESYNC that shortens the cut period still loses its data in the candidate store,
+       which is a known issue.
+     - Builder unit case with records 70, 71, 73 and 74 cycles apart and frame starts 1, 43, 44
+       and 50 cycles apart. The top-level bench has no RESYNC move case yet.
    * - R3-10
      - major
      - DELAYF is held fixed and the edge-clock insertion delay is unknown, so the sampling point

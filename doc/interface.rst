@@ -57,12 +57,22 @@ clock low. This includes the power-up hold, which lasts until the core PLL is lo
 1,024 osc_clk cycles have passed, and a clk240 reset requested through DOMAIN_RESET holds them
 for about 650 ns. From the end of that reset the link sends the forwarded clock and idle words
 until the first frame, which follows once the event path has left reset and a RESYNC has been
-decoded. From then on it sends one frame every event period,
-starting on a fixed event phase, and it never skips a frame. A frame whose event was affected by
-a link fault, a resync or a grid reset carries the matching flags (Link Formats, error flag
-word). The latency from the last input word of an event to the last output word of its frame is
-a constant given in the specification (Latency), the same for every event whatever its track
-count.
+decoded. From then on it sends one frame for every event, a fixed time after the event's
+release, so the frames follow one another every event period on a fixed event phase. A frame
+whose event was affected by a link fault, a resync or a grid reset carries the matching flags
+(Link Formats, error flag word). The latency from the last input word of an event to the last
+output word of its frame is a constant given in the specification (Latency), the same for every
+event whatever its track count.
+
+A RESYNC that moves the event phase leaves the frames of the events released before it at their
+own times, and the frames of later events follow the new phase, so one interval between frame
+starts differs from an event period. When that interval would be shorter than one frame (44
+clk120 cycles, 366 ns), the earlier frame is sent whole and on time, and the later one, which
+belongs to the first event released after the RESYNC, is not sent. No frame is ever delayed. The
+missing frame is not counted in EVENTS and nothing in the next frame marks it. That frame carries
+the resync flag by the rule of the specification (Event Builder, Phase Moves). When the interval
+is 44 to 71 cycles, the later frame is sent on time with its header and link fields and zero in
+every other field, and the error LED lights.
 
 Registers
 =========
@@ -171,7 +181,9 @@ domain is reset                          mac_clk reset: the session is closed an
 request to reset mac_clk itself          executed and answered before the reset takes effect
 two domain resets together               union of their effects; the crossings between the two
                                          domains are released only when both have left reset
-RESYNC during a frame                    the frame in flight is sent whole; the event phase is
+RESYNC during a frame                    the frame in flight is sent whole, and so are the
+                                         frames of the events released before the RESYNC, at
+                                         their own times (Output Behaviour); the event phase is
                                          reloaded, the first event released after the RESYNC
                                          keeps the resync flag state from before it, and later
                                          events are flagged until every enabled link is

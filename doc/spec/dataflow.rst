@@ -11,10 +11,14 @@ local event number is cleared by RESYNC and by EC0 and is incremented on every w
 phase from 71 to 0. A RESYNC closes the running period as a wrap would, so the event that was
 running is released next under its own number, and the period that the RESYNC starts is event 0.
 A RESYNC that arrives in phase (decoded on phase 71 with an offset of 0) therefore leaves the
-cadence unchanged. One that moves the phase shortens the closed period, so two releases can come
-closer than 72 cycles, and the event path does not yet handle that case. Because the timing command stream is sampled on clk120 and the event phase
-lives on clk120, the event path has no crossing from clk40, and every cycle named below is a
-fixed clk120 cycle of the event phase.
+cadence unchanged. One that moves the phase changes the time from the last release before it to
+the first release after it. Every later step of an event, its output frame included, is timed
+from its own release, so the events released before the RESYNC leave at their fixed latency and
+the events after it follow the new phase. A frame that would start less than 44 cycles after the
+previous one is not sent, and no frame is delayed (Event Builder, Phase Moves). Because the
+timing command stream is sampled on clk120 and the event phase lives on clk120, the event path
+has no crossing from clk40, and every cycle named below is a fixed clk120 cycle of the event
+phase.
 
 The acceptance window of event ``E`` is the last six cycles of period ``E`` (phases 66 to 71,
 two crossings). A link's frame is accepted for event ``E`` when its CRC verdict reaches clk120

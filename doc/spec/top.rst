@@ -19,8 +19,8 @@ clock_gen           clocks                  1      core and management PLLs
 resets              reset_ctrl              1      power-up hold and domain resets on osc_clk
 g_link[l]           link_rx_phy,            4      link cells and receiver of link ``l``
                     link_receiver
-timing              event_timing            1      command decoder, event phase, release and
-                                                   frame strobes, event records
+timing              event_timing            1      command decoder, event phase, release
+                                                   strobe, event records
 g_side[s]           track_decoder           2      decoder of links ``2s`` and ``2s + 1``
 store               candidate_store         1      numbering, broadcast and pair rows
 met                 met_accumulator         1      MET sums and CORDIC
@@ -104,8 +104,7 @@ R + 117  46     votes of row 61
 R + 127  56     ``event_done``, drop figures of admission
 R + 241  26     ``result_due`` (``RESULT_CYCLE`` 185 after ``event_start``)
 R + 242  27     ``result_strobe``, statistics to the builder, start of the detail pass
-R + 287  0      ``frame_strobe``, the builder starts the frame (``FRAME_DELAY`` after the
-                record)
+R + 287  0      the builder starts the frame (``FRAME_DELAY`` after the record)
 R + 289  2      word 0 loaded into ``output_link``, word ``n`` on ``R + 289 + 4n``
 R + 298  11     vertex block 0 (``BLOCK_DELAY`` 57 after ``result_due``), block ``k`` on
                 ``R + 298 + k``
@@ -142,8 +141,9 @@ by ``event_start`` with the tag of the store's last ``count_valid``, collects th
 over rows 0 to 61 and the drop figures of ``event_done``, and counts down to ``RESULT_CYCLE``. On
 ``result_due`` the entry that reaches zero gives the tag, the statistics and ``result_event``,
 which are presented on the next cycle together with ``result_strobe``. Because the entries are
-matched by time and not by order, an event cut short by a RESYNC expires without taking the
-place of the next one. A ``result_due`` without an entry sets ``flight_error`` until reset.
+matched by time from the event's own row 0, and not by order or by event phase, every event keeps
+the schedule of its own release across a RESYNC. A ``result_due`` without an entry sets
+``flight_error`` until reset.
 
 The outside count is the number of ``vote_outside`` bits of the eight engines over the 62 rows,
 saturated at 255.
@@ -153,7 +153,7 @@ Frame Release
 
 The frame of an event is started on the first cycle that lets ``event_builder`` read vertex
 block 0 for word 3. The builder reads the parts of word ``n`` into registers on cycle
-``S + 4n`` after its strobe ``S``, and a part must be written by then, so block 0 on cycle
+``S + 4n`` after its start ``S``, and a part must be written by then, so block 0 on cycle
 ``R + 298`` sets ``S + 12 >= R + 299``. Every other part is ready earlier, the last one (block 3
 for word 7) by 13 cycles. ``FRAME_DELAY`` counts from the record, as the builder does. The
 settings that follow are listed below.
@@ -163,13 +163,12 @@ Parameter        Derivation                                              Value
 ===============  ======================================================  =======
 FRAME_DELAY      ROW_AGE + ENGINE_LATENCY + RESULT_CYCLE + BLOCK_DELAY   286
                  + 1 - WORD3_READ
-FRAME_PHASE      (RECORD_PHASE + FRAME_DELAY) mod 72                     0
 ===============  ======================================================  =======
 
-The builder sends the event whose record is exactly ``FRAME_DELAY`` cycles old on a cycle of
-``frame_strobe``, so both values must satisfy this relation. A unit that becomes slower without
-a change here leaves zero vertex words in the frame and counts in ``late_count``, which lights
-the error LED.
+The builder starts the frame of an event when its record is exactly ``FRAME_DELAY`` cycles old,
+whatever the event phase is then (Event Builder). A unit that becomes slower without a change
+here leaves zero vertex words in the frame and counts in ``late_count``, which lights the error
+LED.
 
 The frame strobe of event ``E`` falls on event phase 0 of period ``E + 5``, 287 cycles after the
 release of ``E`` and 288 cycles after the acceptance window of ``E`` closes. The first bit leaves
@@ -196,18 +195,19 @@ release to row 0 on the engine ports                               27        224
 engine pipeline to ``event_start``                                 29        241.2
 admission, grid, clustering and result crossing to ``result_due``  185       1,538.6
 ``result_due`` to vertex block 0                                   57        474.1
-block 0 to the frame strobe, ``FRAME_DELAY`` less the above        -11       -91.5
-strobe to the end of the word 10 load cycle (word 0 loads on the   44        365.9
-third cycle after the strobe)
+block 0 to the frame start, ``FRAME_DELAY`` less the above         -11       -91.5
+start to the end of the word 10 load cycle (word 0 loads on the    44        365.9
+third cycle after the start)
 word 10 through the clk240 toggle, shift register and ODDRX1F                54.1
 to the end of its last bit (13 clk240 periods)
 total                                                              349       2,956.6
 =================================================================  ========  =========
 
-The output frame is fixed to the event phase, so the latency of a link depends only on where its
-frame ends in the acceptance window. The figures are listed below. A frame one link word late
-(the most the model allows) ends four cycles later and has 33.3 ns less latency. The buffer
-crossing of the receiver may add one cycle to the 12 of the bench, which gives the last row.
+The output frame is fixed to the release of its event, which is fixed to the event phase, so the
+latency of a link depends only on where its frame ends in the acceptance window. The figures are
+listed below. A frame one link word late (the most the model allows) ends four cycles later and
+has 33.3 ns less latency. The buffer crossing of the receiver may add one cycle to the 12 of the
+bench, which gives the last row.
 
 =========================  =====================  ============
 ``frame_end`` phase        Receive path (cycles)  Latency (ns)

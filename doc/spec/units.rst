@@ -85,13 +85,13 @@ Event Phase and Flags
 ~~~~~~~~~~~~~~~~~~~~~
 
 The event phase counts 0 to 71, and the local event number is incremented on every wrap. The
-phase is arbitrary after a reset, so ``release_strobe`` and ``frame_strobe`` stay low until the
-first RESYNC. That RESYNC closes the period that began at the free phase, so the first frame after
-a reset carries the number counted since the reset and the resync flag, and event 0 follows it.
+phase is arbitrary after a reset, so ``release_strobe`` stays low until the first RESYNC. That
+RESYNC closes the period that began at the free phase, so the first frame after a reset carries
+the number counted since the reset and the resync flag, and event 0 follows it.
 The link mask and link flags of that frame, and with them its MET and vertex words, depend on
 where the link frames fell against the free phase, so they are free.
-``release_strobe`` is high on phase ``RELEASE_PHASE`` (1) and ``frame_strobe`` on
-phase ``FRAME_PHASE``, and nothing else in the event path is timed from another clock.
+``release_strobe`` is high on phase ``RELEASE_PHASE`` (1). Every later step of an event is timed
+from its own release, and nothing in the event path is timed from another clock.
 
 A BC0 is good at phase 0 or 36 when no BC0 is expected, and afterwards only at the other one of
 the two phases, because an orbit holds 148.5 events. A BC0 at any other phase, or at the phase of
@@ -132,7 +132,6 @@ Port                 Dir    Width  Function
 ``event_phase``      out    7      event phase, 0 to 71
 ``event_number``     out    24     local event number
 ``release_strobe``   out    1      release cycle
-``frame_strobe``     out    1      output frame start cycle
 ``record_*``         out    30     record of the released event, with ``record_valid``
 ``command_locked``   out    1      the bit phase has been found
 ``command_valid``    out    1      a command was decoded, with ``command_code``
@@ -407,14 +406,39 @@ header fields, with the link verdicts captured one cycle earlier, and clears the
 parts, so every part must arrive after the record. The count, the MET word, the vote statistics,
 the four vertex blocks and the second MET word arrive with their own tags.
 
-At ``frame_strobe`` the builder starts the frame of the event whose record is exactly
-``FRAME_DELAY`` cycles old. An event in flight across a RESYNC reaches that age away from a
-strobe, expires unsent and is counted in ``skip_count``, while later events keep their latency.
+The builder starts the frame of an event on the cycle on which the event's record is exactly
+``FRAME_DELAY`` cycles old, whatever the event phase is then. Every frame is therefore tied to the
+release of its own event and leaves at the fixed latency of Top Level. A frame holds the link for
+44 cycles, and the next frame may start on the 44th cycle after its start.
+
+Phase Moves
+~~~~~~~~~~~
+
+A RESYNC that moves the event phase changes the time from the last release before it to the first
+release after it. The events released before the RESYNC keep the frame times of their own
+releases, and the events released after it follow the new phase. When two frame starts come
+closer than 44 cycles, the following rule applies:
+
+* the earlier frame is sent whole and on time,
+* the frame that would start inside it is not sent, and its event expires unsent and is counted
+  in ``skip_count``,
+* no frame is delayed, so every frame that leaves does so at its fixed latency.
+
+Only the first event released after a RESYNC can be lost in this way, when its release follows
+the one before by less than 44 cycles, and no frame is lost when it follows by 44 cycles or more.
+Nothing in the next frame marks the loss. That frame belongs to the second event released after
+the RESYNC and carries the resync flag by the rule of Event Phase and Flags. A bad BC0 that only
+the lost record reported appears in no frame and is still counted in ``bc0_error_count``.
+
+The candidate store also skips a record that comes less than 72 cycles after the one before
+(Candidate Store). When the first release after a RESYNC follows the one before by 44 to 71
+cycles, its frame is therefore sent on time with only its header and link fields. Every other
+part is sent as zero, and the frame is counted in ``late_count``.
 
 Frame
 ~~~~~
 
-Word ``w`` of the frame forms on cycle ``S + 2 + 4w``, where ``S`` is the strobe cycle, and is
+Word ``w`` of the frame forms on cycle ``S + 2 + 4w``, where ``S`` is the start cycle, and is
 passed to ``output_link`` on the next cycle. The slot is read into registers every cycle and each
 word is selected from them a cycle before it forms, so a part must be written three cycles
 before the first word that carries it forms. The deadlines are listed below.
@@ -436,13 +460,12 @@ A part that misses its deadline is sent as zero and the frame is counted in ``la
 CRC of words 0 to 9 is folded 16 bits a cycle from the cycle each word is loaded, so it is
 complete on the cycle the trailer forms, and the trailer alone is formed on that cycle.
 
-Frame Phase
+Frame Delay
 ~~~~~~~~~~~
 
-Vertex block 0 is the part that decides the frame phase, because it is the last to arrive before
-its deadline. ``FRAME_DELAY`` is the number of cycles from the record to the strobe that lets
-block 0 meet ``S + 11``, and ``FRAME_PHASE`` is the event phase of that strobe, the record phase
-plus ``FRAME_DELAY`` modulo 72. The top level derives both from the cycle of block 0 (Top Level).
+Vertex block 0 is the part that decides the frame start, because it is the last to arrive before
+its deadline. ``FRAME_DELAY`` is the number of cycles from the record to the start ``S`` that lets
+block 0 meet ``S + 11``. The top level derives it from the cycle of block 0 (Top Level).
 
 Ports
 ~~~~~
@@ -461,9 +484,9 @@ Port                    Dir    Width     Function
                                          ``drop_count`` and ``outside_count``
 ``vertex_valid``        in     1         with ``vertex_tag``, ``vertex_index``, ``vertex_block``
 ``met2_valid``          in     1         with ``met2_tag`` and ``met2_word``, unused in release 1
-``frame_strobe``        in     1         from ``event_timing``
 ``word_load``           out    1         a frame word, with ``word_data`` (48)
-``frame_busy``          out    1         a frame is being sent
+``frame_busy``          out    1         a frame holds the link, from the cycle after its start
+                                         to the 43rd
 ``frame_count``         out    16        frames sent
 ``late_count``          out    16        frames with a part sent as zero
 ``skip_count``          out    16        events that expired unsent
@@ -478,8 +501,8 @@ Output Link
 ``output_link`` loads a clk120 hold register with a frame word on ``word_load``, and with the
 idle word on every fourth cycle between frames. A load from the builder restarts that count, so
 the idle words keep the cadence of the last frame, and every later frame, 72 cycles on, starts on
-it. Only the first frame after a reset or a RESYNC can cut one idle word, and every frame word
-stays whole. Every load flips a toggle flop.
+it. Only the first frame on a new event phase, after a reset or a RESYNC that moves the phase, can
+cut one idle word, and every frame word stays whole. Every load flips a toggle flop.
 
 The clk240 side is the phase-locked crossing of Clocks and Resets. The toggle is captured one
 clk240 period after the clk120 edge that launched it, and the held word is captured two clk240
@@ -490,7 +513,7 @@ two bits a clk240 cycle through ``out_link_phy``, bit 15 on D0. When no load fol
 lanes send idle, so a stopped clk120 side leaves the link idle. A clk240 reset clears the shift
 registers to idle, and the ODDRX1F reset holds the lane and clock pads low until it ends.
 
-The first bit of a frame leaves the pins 54.06 ns after the start of its strobe cycle, that is
+The first bit of a frame leaves the pins 54.06 ns after the beginning of its cycle ``S``, that is
 four clk120 cycles and five clk240 cycles. The frame of 11 words then takes 366 ns.
 
 The ports of ``output_link`` are listed below.
@@ -546,9 +569,12 @@ Bench                      Cases
                            bad phases, EC0, an unknown code, a reset inside a command, the three
                            crossing phases, resync flag with a link left out of ``link_enable``,
                            against a cycle reference in the generator
-``event_builder_tb``       builder and output link, 12 frames bit-compared at the pins with
-                           ``outframe.frame``, 18-word cadence, 54.06 ns strobe to pin, a late
-                           vertex and a late MET word sent as zero, a stray record skipped
+``event_builder_tb``       builder and output link, frames bit-compared at the pins with
+                           ``outframe.frame``, each 54.06 ns from its start cycle to the pin, a
+                           late vertex and a late MET word sent as zero, a stray record skipped,
+                           records 71, 70, 73 and 74 cycles apart (phase moves of 1 and 2 cycles)
+                           and frame starts 43, 44, 1 and 50 cycles apart, where the starts 43 and
+                           1 cycles after a frame are not sent
 ``track_decoder_tb``       one side against ``decoder.decode`` with generated and random tracks,
                            overlapping cuts, bad frames, rejected links, 20 candidates a link
                            closing at phase 71, reads at the store's cycles, sums

@@ -103,8 +103,18 @@ row says otherwise they hold at the commit that last changed this file.
    target. Four spec-derived tests stay in as strict expected failures.
 7. **Settings can change inside an event.** The engine pipeline spans the event phase wrap, so a
    setting written during an event can apply to part of its rows (R3-5).
-8. **A RESYNC that moves the event phase** shortens the running period, and the event path does
-   not handle two releases closer than 72 cycles (R3-9).
+8. **A RESYNC that moves the event phase** keeps the frames of the events released before it at
+   their fixed latency, and a frame that would start inside the previous one is not sent
+   (Event Builder, Phase Moves). The first event released after the RESYNC can still lose its
+   data. When it follows the previous release by less than 72 cycles, which every move that
+   shortens the cut period gives, the candidate store skips it because the decoder read ports
+   are fully booked, so its frame carries only its header and link fields. A RESYNC that loads
+   phase 1 (`RESYNC_OFFSET` 1) from any phase but 0 skips phase 0, so the link decision of the
+   cut period is not taken. Its frame then carries the verdicts of the event before, and every
+   link of the next event is masked with the window reason. With `RESYNC_OFFSET` 2 or more the phase wraps before
+   the next release, so the event that the RESYNC cut is not released under its own number as
+   Event Path (Event Timing) says, and the next release carries number 0. The top-level bench
+   has no RESYNC move case (R3-9).
 9. **The first frame after a reset** closes the period that began at the free phase before the
    first RESYNC. It carries the resync flag and a number counted since the reset, and the
    specification now says so (Event Timing Unit).
