@@ -541,11 +541,11 @@ three seeds.
 ==========================  ===========  ======  ===  ======  ==============================
 Unit                        Logic cells  FF      EBR  MULT18  Fmax, MHz
 ==========================  ===========  ======  ===  ======  ==============================
-``event_timing``            203          156     0    0       224.8 to 238.7
+``event_timing``            201          157     0    0       229.3 to 244.1
 ``track_decoder``, a side   1,957        2,373   7    4       170.9 to 179.4
 ``candidate_store``         1,677        2,114   0    0       193.3 to 198.3
 ``met_accumulator``         2,444        1,344   2    2       181.5 to 184.2
-``event_builder``           1,704        864     0    0       165.7 to 177.9
+``event_builder``           1,706        864     0    0       165.3 to 176.9
 ``output_link``             106          154     0    0       432.7 to 495.1, clk240 372.4
                                                               to 414.3
 ==========================  ===========  ======  ===  ======  ==============================

@@ -238,3 +238,29 @@ Not checked: no full-design run was made, so neither the legalisation nor the ti
 copy driving two engines across the die is known. The decoder was not compared in lockstep with
 the old side, and no bench fills a queue, where link 1 may now overflow a cycle earlier than
 before. Hold was not checked separately.
+
+## Frame start on the event age
+
+At 88dc090 the builder starts a frame when its record is `FRAME_DELAY` cycles old, with no frame
+strobe, and keeps `frame_busy` one cycle longer, so a start less than 44 cycles after the
+previous one is not sent. `event_timing` no longer makes the strobe. Both units were run through
+`make ooc` with `BUILD=build/ooc_s<seed>` on seeds 1 to 3, beside seed 1 of the netlists of
+1bbf810. LUT4, CCU2C and FF are from synthesis, COMB (TRELLIS_COMB) from packing.
+
+| Netlist                | LUT4 | CCU2C | COMB  | FF  | Seed 1 | Seed 2 | Seed 3 |
+|------------------------|------|-------|-------|-----|--------|--------|--------|
+| event_timing, before   | 111  | 35    | 203   | 158 | 248.82 |        |        |
+| event_timing, after    | 109  | 35    | 201   | 157 | 244.08 | 242.95 | 229.31 |
+| event_builder, before  | 894  | 42    | 1,704 | 864 | 176.24 |        |        |
+| event_builder, after   | 896  | 42    | 1,706 | 864 | 176.90 | 170.01 | 165.29 |
+
+```
+Info: Max frequency for clock 'clk120': 229.31 MHz (PASS at 160.00 MHz)   event_timing
+Info: Max frequency for clock 'clk120': 165.29 MHz (PASS at 160.00 MHz)   event_builder
+```
+
+The event_timing netlist of 1bbf810 has 158 flip-flops against the 156 of the Results table,
+which came from an earlier netlist. Whole design, `make synth pack`: 68,188 logic cells and
+53,975 flip-flops at 1bbf810, 68,220 and 53,974 at 88dc090.
+
+Not checked: seeds 2 and 3 of the netlists before, and no full-design place and route.
