@@ -87,9 +87,9 @@ Event Phase and Flags
 The event phase counts 0 to 71, and the local event number is incremented on every wrap. The
 phase is arbitrary after a reset, so ``release_strobe`` stays low until the first RESYNC. That
 RESYNC closes the period that began at the free phase, so the first frame after a reset carries
-the number counted since the reset and the resync flag, and event 0 follows it.
-The link mask and link flags of that frame, and with them its MET and vertex words, depend on
-where the link frames fell against the free phase, so they are free.
+the number counted since the reset, and event 0 follows it. The link mask, the link flags and the
+resync flag of that frame, and with them its MET and vertex words, depend on where the link frames
+fell against the free phase, so they are free.
 ``release_strobe`` is high on phase ``RELEASE_PHASE`` (1). Every later step of an event is timed
 from its own release, and nothing in the event path is timed from another clock.
 

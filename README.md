@@ -116,8 +116,9 @@ row says otherwise they hold at the commit that last changed this file.
    Event Path (Event Timing) says, and the next release carries number 0. The top-level bench
    has no RESYNC move case (R3-9).
 9. **The first frame after a reset** closes the period that began at the free phase before the
-   first RESYNC. It carries the resync flag and a number counted since the reset, and the
-   specification now says so (Event Timing Unit).
+   first RESYNC. It carries a number counted since the reset, and its link fields, resync flag
+   and content depend on where the link frames fell against the free phase, as the specification
+   says (Event Phase and Flags).
 10. **No eye centring.** DELAYF is held at a fixed value and the edge-clock insertion delay is
    not modelled, so the sampling point of an input lane is not proven (R3-10).
 11. **One RESYNC_OFFSET for four links.** Links whose cables differ by more than the acceptance
