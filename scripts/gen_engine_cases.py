@@ -320,18 +320,63 @@ def event_records(rng, count):
     return records[:count]
 
 
-def engine_stream(rng, events):
-    """Cycle-by-cycle stimulus of one engine, with the vote expected for each row."""
-    settings = engine.DEFAULT
+# Events of the stream alternate between two settings. An engine takes MIN_DPHI
+# from its port 4 cycles and Z_WINDOW 25 cycles after a row (Pair Engine
+# Implementation), so each event's values are presented from those cycles after
+# its row 0, as the top level does.
+STREAM_SETTINGS = (engine.EngineSettings(min_dphi=41, z_window=4),
+                   engine.EngineSettings(min_dphi=400, z_window=40))
+SWITCH_CYCLES   = (4, 25)
+
+
+def votes_with(cand_i, cand_j, settings):
+    return engine.intersect(cand_i, cand_j, settings).vote
+
+
+def marker_pair(rng, settings, other):
+    """A pair that votes with settings and loses its vote when one field is taken
+    from other, so a row that meets the other event's value shows it."""
+    mixed = (engine.EngineSettings(other.min_dphi, settings.z_window),
+             engine.EngineSettings(settings.min_dphi, other.z_window))
+    for _ in range(20000):
+        cand_i, cand_j = vertex_pair(rng, rng.uniform(-50, 50), rng.uniform(-50, 50),
+                                     rng.uniform(-100, 100))
+        shift = rng.randrange(-12, 13)
+        cand_j = with_field(cand_j, z0=saturate(Candidate.unpack(cand_j).z0 + shift, 11))
+        if votes_with(cand_i, cand_j, settings) and not all(votes_with(cand_i, cand_j, each)
+                                                            for each in mixed):
+            return cand_i, cand_j
+    raise RuntimeError("no marker pair found for the engine stream")
+
+
+def engine_stream(rng, events, switch=SWITCH_CYCLES):
+    """Cycle-by-cycle stimulus of one engine, with the vote expected for each row.
+
+    Row 0 of each event and row 61 of a full one hold a marker pair. Events 1
+    and 2 of every four are full and followed at once by the next, so that their
+    last row and the next event's row 0 are one cycle apart.
+    """
     plan = []
     for number in range(events):
         kept = rng.choice((32, 32, 31, 24, 17, 8, 3, 2, 1, 0))
-        plan.append((number, kept, rng.randrange(8), event_records(rng, 32), rng.randrange(0, 9)))
+        gap = rng.randrange(0, 9)
+        if number % 4 in (1, 2):
+            kept, gap = 32, 0
+        settings = STREAM_SETTINGS[number % 2]
+        other = STREAM_SETTINGS[1 - number % 2]
+        lane = rng.randrange(8)
+        records = event_records(rng, 32)
+        for row in (0, 61):
+            i, j = pair_of(8 * row + lane)
+            if j < kept:
+                records[i], records[j] = marker_pair(rng, settings, other)
+        plan.append((number, kept, lane, records, gap, settings))
 
     cycles = {}
+    changes = []
 
     def line(cycle):
-        return cycles.setdefault(cycle, {"min_dphi": settings.min_dphi, "z_window": settings.z_window})
+        return cycles.setdefault(cycle, {})
 
     # Rows offered during reset must be ignored
     for cycle in range(4):
@@ -339,7 +384,7 @@ def engine_stream(rng, events):
 
     issue = 24
     write_free = 8
-    for number, kept, lane, records, gap in plan:
+    for number, kept, lane, records, gap, settings in plan:
         half = number % 2
         rows = []
         for row in range(62):
@@ -360,6 +405,8 @@ def engine_stream(rng, events):
             assert "cand_we" not in entry
             entry.update(cand_we=1, cand_addr=(half << 5) | n, cand_data=records[n])
 
+        changes.append((start + switch[0], "min_dphi", settings.min_dphi))
+        changes.append((start + switch[1], "z_window", settings.z_window))
         for row, i, j, valid in rows:
             entry = line(start + row)
             entry.update(row_issue=1, pair_valid=int(valid), pair_i=i, pair_j=j,
@@ -374,9 +421,17 @@ def engine_stream(rng, events):
                                  track_j=Candidate.unpack(records[j]).track)
         issue = start + 62 + gap
 
-    last = max(cycles)
-    return [cycles.get(cycle, {"min_dphi": settings.min_dphi, "z_window": settings.z_window})
-            for cycle in range(last + 1)]
+    # Settings on the ports, each held from its change to the next
+    last = max(max(cycles), max(cycle for cycle, _, _ in changes))
+    held = {"min_dphi": engine.DEFAULT.min_dphi, "z_window": engine.DEFAULT.z_window}
+    pending = sorted(changes)
+    stream = []
+    for cycle in range(last + 1):
+        while pending and pending[0][0] <= cycle:
+            _, name, value = pending.pop(0)
+            held[name] = value
+        stream.append({**cycles.get(cycle, {}), **held})
+    return stream
 
 
 # ---- Output ----------------------------------------------------------------------
@@ -391,11 +446,11 @@ def render(name, layout, entries, description):
     return "\n".join(lines) + "\n"
 
 
-def build(random_count, events, seed):
+def build(random_count, events, seed, switch=SWITCH_CYCLES):
     rng = random.Random(seed)
     math_text = render("math_cases.hex", MATH_LAYOUT, math_cases(rng, random_count),
                        "one pair a line with its settings and the model's PairResult")
-    stream_text = render("engine_stream.hex", STREAM_LAYOUT, engine_stream(rng, events),
+    stream_text = render("engine_stream.hex", STREAM_LAYOUT, engine_stream(rng, events, switch),
                          "one clk120 cycle a line, with the vote expected for the row issued on it")
     return {"math_cases.hex": math_text, "engine_stream.hex": stream_text}
 
@@ -433,13 +488,19 @@ def main() -> int:
                         help="compare with the files in --out instead of writing")
     parser.add_argument("--plant", type=pathlib.Path,
                         help="write copies of the files in --out with one expected value wrong")
+    parser.add_argument("--switch", default=",".join(map(str, SWITCH_CYCLES)),
+                        help="cycles after row 0 from which an event's MIN_DPHI and Z_WINDOW "
+                             "are presented, MIN,Z")
     args = parser.parse_args()
 
     if args.plant:
         plant(args.out, args.plant)
         return 0
 
-    files = build(args.random, args.events, args.seed)
+    switch = tuple(int(cycle) for cycle in args.switch.split(","))
+    if len(switch) != 2:
+        parser.error("--switch takes two cycles, MIN,Z")
+    files = build(args.random, args.events, args.seed, switch)
     stale = []
     for name, text in files.items():
         path = args.out / name

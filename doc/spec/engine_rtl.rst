@@ -45,8 +45,10 @@ record_odd_addr       in     7      slot and row pair ``m`` of row ``2m + 1``
 record_odd_data       out    48     record of row ``2m + 1``, three cycles after its address
 ====================  =====  =====  ================================================================
 
-The settings are sampled every cycle. A change of a setting applies to the pairs that reach the
-stage using it, so the settings are changed only while no rows are issued.
+The settings are registered every cycle. The arithmetic of a row uses ``MIN_DPHI`` as presented
+on the ports 4 cycles after the row and ``Z_WINDOW`` as presented 25 cycles after it, so a change
+presented exactly that many cycles after the first row of an event reaches every row of that
+event and no row before it, even with no gap between the rows of two events.
 
 Timing
 ------
@@ -305,6 +307,12 @@ angles at and around ``MIN_DPHI`` and around 1,024 and 2,048 steps, intersection
 at the grid edges of 64 mm, ``|dz|`` on both sides of ``Z_WINDOW``, saturated ``px`` and ``py`` with
 a saturated ``p2``, extreme ``kappa``, ``d0``, ``e`` and direction values, every pointing score and
 back-to-back events whose broadcast overlaps the rows of the event before.
+
+The events of the stream alternate between two settings (``MIN_DPHI`` 41 and ``Z_WINDOW`` 4, and
+400 and 40), each presented from cycles 4 and 25 after the event's row 0. Row 0 of every event,
+and row 61 of a full one, hold a pair that loses its vote when one field takes the other
+event's value, and some full events are followed by the next without a gap. The stream with either field
+presented one cycle early or late, or with both changed with row 44, must fail the testbench.
 
 The candidate records of these cases are written by the decoder model from quantized track
 words, with its candidate cuts opened, and raw random records reach every field value.

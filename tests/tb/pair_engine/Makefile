@@ -11,9 +11,10 @@ RTL    := $(ROOT)/rtl/isqrt.sv $(ROOT)/rtl/delay_ram.sv $(ROOT)/rtl/pair_math.sv
           $(ROOT)/rtl/pair_engine.sv
 FLAGS  := --binary --timing -Wno-fatal -Wno-lint -Wno-style
 
-.PHONY: all cases check-cases isqrt isqrt-fault run run-cell fault xcheck xcheck-fault soak clean
+.PHONY: all cases check-cases isqrt isqrt-fault run run-cell fault switch-fault xcheck xcheck-fault \
+        soak clean
 
-all: check-cases isqrt isqrt-fault run run-cell fault xcheck xcheck-fault
+all: check-cases isqrt isqrt-fault run run-cell fault switch-fault xcheck xcheck-fault
 
 # ---- Stimulus -----------------------------------------------------------------
 cases:
@@ -71,6 +72,20 @@ fault: $(BUILD)/engine/pair_engine_tb
 	    +math=$(OUT)/fault/math_cases.hex +stream=tests/cases/pair_engine/engine_stream.hex
 	cd $(ROOT) && ! $(OUT)/engine/pair_engine_tb \
 	    +math=tests/cases/pair_engine/math_cases.hex +stream=$(OUT)/fault/engine_stream.hex
+
+# Each event's settings presented a cycle early or late, for either field, or
+# changed at the event phase wrap in the middle of its rows, must fail.
+SWITCH_FAULTS := 3,25 5,25 4,24 4,26 44,44
+
+switch-fault: $(BUILD)/engine/pair_engine_tb
+	for switch in $(SWITCH_FAULTS); do \
+	    $(GEN) --out $(OUT)/switch/$$switch --switch $$switch || exit 1; \
+	    if (cd $(ROOT) && $(OUT)/engine/pair_engine_tb +math=tests/cases/pair_engine/math_cases.hex \
+	        +stream=$(OUT)/switch/$$switch/engine_stream.hex) > $(OUT)/switch/$$switch/run.log 2>&1; then \
+	        echo "switch-fault: settings presented on cycles $$switch passed"; exit 1; fi; \
+	    grep -q "pair engine testbench failed" $(OUT)/switch/$$switch/run.log || exit 1; \
+	done
+	@echo "switch-fault: every wrong settings cycle failed"
 
 # ---- Four-state controls after reset (Icarus) -------------------------------------
 xcheck: pair_engine_xcheck_tb.sv $(RTL)
