@@ -180,8 +180,13 @@ its severity, the fix taken in the specification and the test or run that covers
      - major
      - A setting written during an event reaches the engine pipeline, which spans the event
        phase wrap, so one event can see two values of MIN_DPHI or Z_WINDOW.
-     - Open. A settings snapshot carried with each row is not built.
-     - Known issue.
+     - Settings are applied on event phase 1, the release cycle, which falls between the
+       tracks of two events in the decoders. The top level keeps ENGINE_SETTINGS of each
+       released event and presents MIN_DPHI and Z_WINDOW to the engines with rows 3 and 24, the
+       cycles at which the engines use them, so every part of an event uses one value. A write
+       answered in period P is used from event P + 1 on.
+     - Engine bench with the settings changed from event to event, failing on each of five
+       wrong change cycles. No top-level case against the model yet (known issue).
    * - R3-6
      - major
      - After a clk120 or clk240 reset the clk240 load could fall on the edge at which the held

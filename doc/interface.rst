@@ -78,9 +78,14 @@ Registers
 =========
 
 Registers are 32 bits wide at byte addresses that are multiples of four. Unused bits read as
-zero and are ignored on write. An address that is not listed is answered with ``BUS_ERROR``. A
-write to an event-path setting takes effect at the next wrap of the event phase, so one event
-never sees two values of a setting.
+zero and are ignored on write. An address that is not listed is answered with ``BUS_ERROR``.
+
+A write to an event-path setting (RESYNC_OFFSET, LINK_ENABLE, UNMASK_FRAMES, CAND_CUTS,
+PROMPT_CUTS, PROMPT_Z0 or ENGINE_SETTINGS) whose answer has left the board by the end of event
+period ``P`` is used by event ``P + 1`` and every later event, and by every RESYNC decoded after
+event phase 1 of period ``P + 1``. Event period ``P`` is the period that ends with the acceptance
+window of event ``P``. Every event uses one value of each setting for all of its work, so an
+event before ``P + 1`` uses either the old or the new value.
 
 The register map is listed below. Reset values of the event-path settings are given where the
 settings are defined in the specification (Track Decoder, Pair Engine Arithmetic).
@@ -173,8 +178,8 @@ increment                                cycle is kept, so it reads 1 (VOTE_DROP
                                          dropcount of that event)
 read of a spy buffer while its capture   answered with ``BUS_ERROR``, no data
 is armed and not done
-write to an event-path setting during    the new value applies from the next event phase
-an event                                 wrap, the running event keeps the old value
+write to an event-path setting during    the event uses one value of the setting for all of
+an event                                 its work, the old or the new one (Registers)
 register request in flight when its      clk40 register: answered with ``BUS_ERROR``;
 domain is reset                          mac_clk reset: the session is closed and the retry is
                                          refused (Register Protocol)

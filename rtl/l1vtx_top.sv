@@ -517,7 +517,10 @@ module l1vtx_top (
     // ========================================================================
     // Pair engines
     // ========================================================================
+    logic             settings_release;
     logic [31:0]      engine_settings;
+    logic [10:0]      release_min_dphi;
+    logic [7:0]       release_z_window;
     logic [10:0]      min_dphi;
     logic [7:0]       z_window;
     logic [12:0]      unused_engine_bits;
@@ -532,9 +535,29 @@ module l1vtx_top (
     logic [7:0][47:0] record_even_data;
     logic [7:0][47:0] record_odd_data;
 
-    assign min_dphi           = engine_settings[10:0];
-    assign z_window           = engine_settings[23:16];
+    // ---- Settings of an event in the engines --------------------------------------
+    // The settings unit switches on the release cycle while the rows of the event
+    // released then run on into the next period, so its engine settings are kept
+    // from that cycle. An engine takes MIN_DPHI from its port 4 cycles and
+    // Z_WINDOW 25 cycles after a row, so they are loaded here a cycle ahead, with
+    // rows 3 and 24. Every row of an event then sees one value, even when the rows
+    // of two events follow without a gap.
+    localparam logic [5:0] MIN_DPHI_ROW = 6'd3;
+    localparam logic [5:0] Z_WINDOW_ROW = 6'd24;
+
+    assign settings_release   = event_phase == 7'(RELEASE_PHASE);
     assign unused_engine_bits = {engine_settings[31:24], engine_settings[15:11]};
+
+    always_ff @(posedge clk120) begin
+        if (settings_release) begin
+            release_min_dphi <= engine_settings[10:0];
+            release_z_window <= engine_settings[23:16];
+        end
+        if (row_issue[0] && pair_row[0] == MIN_DPHI_ROW)
+            min_dphi <= release_min_dphi;
+        if (row_issue[0] && pair_row[0] == Z_WINDOW_ROW)
+            z_window <= release_z_window;
+    end
 
     for (genvar e = 0; e < ENGINES; e++) begin : g_engine
         logic [10:0] unused_vote_z;
@@ -981,7 +1004,7 @@ module l1vtx_top (
         .flash_miso               (flash_miso),
         .flash_wp_n               (flash_wp_n),
         .flash_hold_n             (flash_hold_n),
-        .event_wrap               (event_phase == 7'(PERIOD - 1)),
+        .event_release            (settings_release),
         .resync_offset            (resync_offset),
         .link_enable              (link_enable),
         .link_realign             (link_realign),

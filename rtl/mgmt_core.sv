@@ -47,7 +47,7 @@ module mgmt_core #(
     input  logic        flash_miso,
 
     // ---- Event path, clk120 ----------------------------------------------------------
-    input  logic        event_wrap,
+    input  logic        event_release,
     output logic [6:0]  resync_offset,
     output logic [3:0]  link_enable,
     output logic [3:0]  link_realign,
@@ -258,7 +258,7 @@ module mgmt_core #(
         .flash_miso               (flash_miso),
         .clk120                   (clk120),
         .clk120_reset_request     (clk120_reset_request),
-        .event_wrap               (event_wrap),
+        .event_release            (event_release),
         .resync_offset            (resync_offset),
         .link_enable              (link_enable),
         .link_realign             (link_realign),

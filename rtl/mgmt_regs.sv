@@ -49,7 +49,7 @@ module mgmt_regs #(
     // ---- Event path, clk120 ----------------------------------------------------------
     input  logic        clk120,
     input  logic        clk120_reset_request,
-    input  logic        event_wrap,
+    input  logic        event_release,
     output logic [6:0]  resync_offset,
     output logic [3:0]  link_enable,
     output logic [3:0]  link_realign,
@@ -275,7 +275,7 @@ module mgmt_regs #(
         .read_value           (setting_value),
         .clk120               (clk120),
         .clk120_reset_request (clk120_reset_request),
-        .event_wrap           (event_wrap),
+        .event_release        (event_release),
         .resync_offset        (resync_offset),
         .link_enable          (link_enable),
         .link_realign         (link_realign),

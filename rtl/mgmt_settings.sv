@@ -15,7 +15,7 @@ module mgmt_settings (
     // ---- clk120 side -----------------------------------------------------------
     input  logic        clk120,
     input  logic        clk120_reset_request,
-    input  logic        event_wrap,
+    input  logic        event_release,
     output logic [6:0]  resync_offset,
     output logic [3:0]  link_enable,
     output logic [3:0]  link_realign,
@@ -210,7 +210,7 @@ module mgmt_settings (
                 realign_sync0       <= realign_cdc_src;
                 acknowledge_cdc_src <= !acknowledge_cdc_src;
                 pending             <= 1'b1;
-            end else if (event_wrap) begin
+            end else if (event_release) begin
                 pending <= 1'b0;
             end
             if (!arrived && realign_sync0 != '0) begin
@@ -220,7 +220,9 @@ module mgmt_settings (
         end
     end
 
-    // ---- Applied at the event phase wrap ----------------------------------------------
+    // ---- Applied on the release cycle -------------------------------------------------
+    // The event released on this cycle still takes the old values, and the
+    // tracks of the next event reach the decoders from event phase 6 on.
     always_ff @(posedge clk120 or posedge clk120_reset) begin
         if (clk120_reset) begin
             resync_offset   <= RESET_RESYNC_OFFSET;
@@ -230,7 +232,7 @@ module mgmt_settings (
             prompt_cuts     <= RESET_CUTS;
             prompt_z0_max   <= RESET_PROMPT_Z0;
             engine_settings <= RESET_ENGINE;
-        end else if (event_wrap && pending && !arrived) begin
+        end else if (event_release && pending && !arrived) begin
             {resync_offset, link_enable, unmask_frames, cand_cuts, prompt_cuts, prompt_z0_max,
              engine_settings} <= settings_sync0;
         end

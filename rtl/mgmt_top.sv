@@ -44,7 +44,7 @@ module mgmt_top #(
     output logic        flash_hold_n,
 
     // ---- Event path, clk120 ----------------------------------------------------------
-    input  logic        event_wrap,
+    input  logic        event_release,
     output logic [6:0]  resync_offset,
     output logic [3:0]  link_enable,
     output logic [3:0]  link_realign,

@@ -274,9 +274,9 @@ def build() -> Scenario:
     assert s.client.session == 1
 
     s.request(WRITE, LINK_ENABLE, 0x5, note="write_link_enable")
-    s.step("check_link_enable 15 0 before_wrap")
-    s.step("wrap 0 0 event_wrap")
-    s.step("check_link_enable 5 0 after_wrap")
+    s.step("check_link_enable 15 0 before_release")
+    s.step("release 0 0 event_release")
+    s.step("check_link_enable 5 0 after_release")
     s.request(READ, LINK_ENABLE, note="read_link_enable")
 
     # MIN_DPHI floor

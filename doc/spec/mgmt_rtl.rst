@@ -213,12 +213,13 @@ write marks the shadow dirty. When the handshake is idle and the shadow is dirty
 shadow (100 bits) and the pending LINK_REALIGN bits are loaded into ``settings_cdc_src`` and
 ``realign_cdc_src`` and a request toggle is inverted. clk120 synchronizes the toggle, captures the
 word in one stage (``settings_sync0``) and returns an acknowledge toggle. The captured word is
-applied at the next ``event_wrap`` that is not also its arrival cycle, and the LINK_REALIGN bits
-are pulsed on ``link_realign`` one cycle after arrival. A reset of either side of the handshake
+applied on the next ``event_release`` that is not also its arrival cycle, and the LINK_REALIGN
+bits are pulsed on ``link_realign`` one cycle after arrival. The top level drives
+``event_release`` on event phase 1 (Event-Path Settings). A reset of either side of the handshake
 marks the shadow dirty, so a clk120 reset, which returns the applied settings to their reset
-values, is followed by the shadow again at the next wrap. A write to ENGINE_SETTINGS stores a
-``MIN_DPHI`` below 41 as 41 (Pair Engine Arithmetic), so the shadow never holds a value that the
-engines cannot use.
+values, is followed by the shadow again on the next ``event_release``. A write to
+ENGINE_SETTINGS stores a ``MIN_DPHI`` below 41 as 41 (Pair Engine Arithmetic), so the shadow never
+holds a value that the engines cannot use.
 
 The reset values are listed below.
 
@@ -345,7 +346,7 @@ mdc, mdio                 pads                      MDIO
 flash_cs_n, flash_mosi,   pads                      configuration flash, ``flash_wp_n`` and
 flash_miso, flash_wp_n,                             ``flash_hold_n`` held high
 flash_hold_n
-event_wrap                in     1      clk120      one pulse at each wrap of the event phase
+event_release             in     1      clk120      one pulse on event phase 1 of every period
 resync_offset             out    7      clk120      RESYNC_OFFSET
 link_enable               out    4      clk120      LINK_ENABLE
 link_realign              out    4      clk120      one-cycle realignment request per link
@@ -419,8 +420,8 @@ Case                     Checked
 ARP                      reply to a request for the board, none for another address
 HELLO                    session 1, 2 and 3 in turn, the session survives mac_clk resets
 WRITE, READ, RMW         LINK_ENABLE and MDIO_DATA, old value returned by RMW
-settings                 LINK_ENABLE unchanged on clk120 before the wrap, applied after it,
-                         kept through a mac_clk reset and a self reset
+settings                 LINK_ENABLE unchanged on clk120 before ``event_release``, applied
+                         after it, kept through a mac_clk reset and a self reset
 MIN_DPHI floor           ENGINE_SETTINGS writes of MIN_DPHI 5, 40, 41 and 1024 read back as
                          41, 41, 41 and 1024 with Z_WINDOW kept
 back-to-back requests    twelve requests at the least frame gap, a duplicate RMW replayed,

@@ -148,6 +148,50 @@ the schedule of its own release across a RESYNC. A ``result_due`` without an ent
 The outside count is the number of ``vote_outside`` bits of the eight engines over the 62 rows,
 saturated at 255.
 
+Event-Path Settings
+-------------------
+
+The management unit applies new event-path settings on ``event_release``, the cycle of event
+phase 1. That cycle is the release ``R`` of the event whose window has just closed, which keeps
+the old values, and the event of the period then running takes the new ones. Every use of a
+setting by an event ``E`` falls between the release cycle before ``R`` and ``R`` itself, or is
+kept from ``R``, as listed below.
+
+======================  ===============================================  ====================
+Setting                 Use for event ``E``, released on ``R``           Cycles
+======================  ===============================================  ====================
+CAND_CUTS, PROMPT_CUTS  cuts of every track of ``E`` in the decoders     ``R - 67`` to
+and PROMPT_Z0                                                            ``R - 2``
+UNMASK_FRAMES           compared for the link decision                   ``R - 2``
+LINK_ENABLE             accept bits to the decoders and the builder,     ``R``
+                        resync flag of the record
+ENGINE_SETTINGS         MIN_DPHI and Z_WINDOW of rows 0 to 61, kept      ``R + 31`` to
+                        from ``R``                                       ``R + 113``
+======================  ===============================================  ====================
+
+The first track of a frame follows the frame end before it by at least 12 cycles (Link
+Receiver), so the tracks of a frame that ends in the window (phases 66 to 71) reach the decoders
+from phase 6 on, and all of them before its frame end. In the top-level bench cases they reached
+the decoders on phases 10 to 66. The decoders compare with the new cuts from phase 3.
+
+The rows of ``E`` run from ``R + 27`` to ``R + 88``, past the next release, so the top level
+keeps ``MIN_DPHI`` and ``Z_WINDOW`` from ``R``. An engine uses ``MIN_DPHI`` as presented 4 cycles
+after a row and ``Z_WINDOW`` as presented 25 cycles after it (Pair Engine Implementation), so the
+kept values are registered for the engines with rows 3 and 24 and reach their ports on
+``R + 31`` and ``R + 52``. Every row of ``E`` then meets its own values and no row of another
+event does, even when the rows of two events follow without a gap. The next release must come
+no earlier than ``R + 51``, the cycle of row 24.
+
+``LINK_ENABLE`` masks a link by clearing its accept bit on the way to the decoders and the
+builder, and the reason flags of a disabled link are sent as the receiver reports them. A RESYNC
+uses the ``RESYNC_OFFSET`` in force on its decode cycle.
+
+The settings reach clk120 less than 150 ns after a write of the management shadow, a transfer
+already in flight included, and the last bit of the write's answer leaves the board at least
+576 ns after it, the length of a minimum Ethernet frame with its preamble. A write whose answer
+has left by the end of period ``P`` is therefore applied on phase 1 of period ``P + 1`` at the
+latest, which gives the rule that the interface document states (Registers).
+
 Frame Release
 -------------
 
@@ -283,10 +327,6 @@ count_candidate_overflow  ``count_valid`` with ``cand_overflow``
 count_grid_invalid        ``result_due`` with ``result_gridinvalid``
 vote_drop_valid           ``event_done``, with ``event_dropcount`` as the count
 ========================  ====================================================================
-
-``event_wrap`` of the management unit is the cycle of event phase 71, so a setting takes effect
-from phase 0. ``LINK_ENABLE`` masks a link by clearing its accept bit on the way to the decoders
-and the builder. The reason flags of a disabled link are sent as the receiver reports them.
 
 Crossings
 ---------

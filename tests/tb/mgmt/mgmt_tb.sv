@@ -76,7 +76,7 @@ module mgmt_tb;
     logic        flash_miso;
     logic        flash_wp_n;
     logic        flash_hold_n;
-    logic        event_wrap = 1'b0;
+    logic        event_release = 1'b0;
     logic [6:0]  resync_offset;
     logic [3:0]  link_enable;
     logic [3:0]  link_realign;
@@ -122,7 +122,7 @@ module mgmt_tb;
         .flash_miso               (flash_miso),
         .flash_wp_n               (flash_wp_n),
         .flash_hold_n             (flash_hold_n),
-        .event_wrap               (event_wrap),
+        .event_release            (event_release),
         .resync_offset            (resync_offset),
         .link_enable              (link_enable),
         .link_realign             (link_realign),
@@ -551,11 +551,11 @@ module mgmt_tb;
                         errors++;
                     end
                 end
-                "wrap": begin
+                "release": begin
                     @(posedge clk120);
-                    event_wrap = 1'b1;
+                    event_release = 1'b1;
                     @(posedge clk120);
-                    event_wrap = 1'b0;
+                    event_release = 1'b0;
                 end
                 "count_events":
                     repeat (first) begin

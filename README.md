@@ -101,8 +101,10 @@ row says otherwise they hold at the commit that last changed this file.
 6. **Engine residual for opposite charges.** The single curvature correction leaves up to 10 mm
    at |sin dphi| 0.1 for two 2 GeV tracks of opposite charge, against the 2 mm of its design
    target. Four spec-derived tests stay in as strict expected failures.
-7. **Settings can change inside an event.** The engine pipeline spans the event phase wrap, so a
-   setting written during an event can apply to part of its rows (R3-5).
+7. **Settings written while events run.** Every event uses one value of each event-path setting
+   (Top Level, Event-Path Settings), and the engine bench checks the cycles at which the engines
+   take MIN_DPHI and Z_WINDOW, but no top-level case yet writes settings while events run and
+   compares the frames with the model (R3-5).
 8. **A RESYNC that moves the event phase** keeps the frames of the events released before it at
    their fixed latency, and a frame that would start inside the previous one is not sent
    (Event Builder, Phase Moves). The first event released after the RESYNC can still lose its
@@ -111,10 +113,10 @@ row says otherwise they hold at the commit that last changed this file.
    are fully booked, so its frame carries only its header and link fields. A RESYNC that loads
    phase 1 (`RESYNC_OFFSET` 1) from any phase but 0 skips phase 0, so the link decision of the
    cut period is not taken. Its frame then carries the verdicts of the event before, and every
-   link of the next event is masked with the window reason. With `RESYNC_OFFSET` 2 or more the phase wraps before
-   the next release, so the event that the RESYNC cut is not released under its own number as
-   Event Path (Event Timing) says, and the next release carries number 0. The top-level bench
-   has no RESYNC move case (R3-9).
+   link of the next event is masked with the window reason. With `RESYNC_OFFSET` 2 or more the
+   phase wraps before the next release, so the event that the RESYNC cut is not released under
+   its own number as Event Path (Event Timing) says, and the next release carries number 0. The
+   top-level bench has no RESYNC move case (R3-9).
 9. **The first frame after a reset** closes the period that began at the free phase before the
    first RESYNC. It carries a number counted since the reset, and its link fields, resync flag
    and content depend on where the link frames fell against the free phase, as the specification
