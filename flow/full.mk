@@ -5,11 +5,10 @@
 FULL_DIR   := $(BUILD)/full
 SEEDS      ?= 1 2 3 4
 SEED_MAIN  := 1
-# Missed clocks are reported by check_timing.py from the report, so nextpnr
-# is let through a miss and still writes its outputs. router1 stalls on the
-# congestion of the full design, so router2 is used on four threads. The
-# multipliers and block RAMs are fixed by flow/floorplan.py before placement.
-PNR_FLAGS  := --85k --package CABGA381 --speed 8 --placer static --timing-allow-fail \
+# router1 stalls on the congestion of the full design, so router2 is used on
+# four threads. The multipliers and block RAMs are fixed by flow/floorplan.py
+# before placement.
+PNR_FLAGS  := --85k --package CABGA381 --speed 8 --placer static \
               --router router2 --threads 4
 FLOORPLAN  := flow/floorplan.py
 
@@ -41,6 +40,9 @@ $(FULL_DIR)/pnr_inputs.sha: constraints/l1vtx.lpf $(FLOORPLAN) FORCE
 	@{ cat constraints/l1vtx.lpf $(FLOORPLAN); echo '$(PNR_FLAGS)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# nextpnr exits non-zero on a missed clock but still writes its report and
+# log. The exit code is kept beside them and the recipe goes on, so every
+# seed is routed before check_timing.py judges them all.
 $(FULL_DIR)/seed%/report.json: $(FULL_DIR)/l1vtx.json $(FULL_DIR)/pnr_inputs.sha
 	@mkdir -p $(FULL_DIR)/seed$*
 	nextpnr-ecp5 $(PNR_FLAGS) --seed $* --json $< --lpf constraints/l1vtx.lpf --pre-place $(FLOORPLAN) \

@@ -9,9 +9,11 @@ import pathlib
 import re
 import sys
 
+from clock_table import read_clocks
+
 
 # ---- One seed ---------------------------------------------------------------
-def read_seed(folder):
+def read_seed(folder, clocks):
     folder = pathlib.Path(folder)
     result = {"seed": folder.name, "clocks": {}, "errors": []}
     try:
@@ -22,13 +24,27 @@ def read_seed(folder):
         result["errors"].append(f"cannot read run output: {error}")
         return result
 
-    if "fmax" not in report or not report["fmax"]:
+    fmax = report.get("fmax") or {}
+    if not fmax:
         result["errors"].append("report has no fmax section")
-    for clock, figures in report.get("fmax", {}).items():
-        result["clocks"][clock] = (figures["achieved"], figures["constraint"])
+    for name, figures in fmax.items():
+        result["clocks"][name] = (figures["achieved"], figures["constraint"])
         if figures["achieved"] < figures["constraint"]:
-            result["errors"].append(f"setup: {clock} {figures['achieved']:.2f} MHz "
-                                    f"below {figures['constraint']:.2f} MHz")
+            result["errors"].append(f"setup: {name} {figures['achieved']:.2f} MHz "
+                                    f"below its report constraint {figures['constraint']:.2f} MHz")
+
+    # Every listed clock must be present and meet its own frequency
+    for clock in clocks:
+        if clock["name"] not in fmax:
+            result["errors"].append(f"{clock['label']} ({clock['name']}) missing from the report")
+            continue
+        achieved = fmax[clock["name"]]["achieved"]
+        if achieved < clock["mhz"]:
+            result["errors"].append(f"setup: {clock['label']} {achieved:.2f} MHz below {clock['mhz']:.2f} MHz")
+    listed = {clock["name"] for clock in clocks}
+    for name in sorted(set(fmax) - listed):
+        result["errors"].append(f"{name} is not in the clock table")
+
     holds = re.findall(r"(\d+) Hold/min time violations", log)
     if holds:
         result["errors"].append(f"hold: {holds[-1]} violations")
@@ -46,18 +62,20 @@ def main():
     parser.add_argument("--table", help="write the summary table here")
     arguments = parser.parse_args()
 
-    results = [read_seed(folder) for folder in arguments.seeds]
-    main_result = read_seed(arguments.main)
+    clocks = read_clocks()
+    results = [read_seed(folder, clocks) for folder in arguments.seeds]
+    main_result = read_seed(arguments.main, clocks)
 
-    clocks = sorted({clock for result in results for clock in result["clocks"]})
-    lines = ["seed      " + "  ".join(f"{clock[-24:]:>24s}" for clock in clocks) + "  status"]
-    for result in results:
+    # Achieved MHz of each listed clock, seeds across
+    lines = [f"{'clock':12s} {'MHz':>8s}  " + "".join(f" {result['seed']:>11s}" for result in results)]
+    for clock in clocks:
         cells = []
-        for clock in clocks:
-            achieved, constraint = result["clocks"].get(clock, (0.0, 0.0))
-            cells.append(f"{achieved:10.2f} / {constraint:9.2f}  ")
-        status = "met" if not result["errors"] else "MISSED"
-        lines.append(f"{result['seed']:10s}" + "".join(f"{cell:>26s}" for cell in cells) + status)
+        for result in results:
+            achieved = result["clocks"].get(clock["name"], (None, None))[0]
+            cells.append(f" {achieved:11.2f}" if achieved is not None else f" {'absent':>11s}")
+        lines.append(f"{clock['label']:12s} {clock['mhz']:8.2f}  " + "".join(cells))
+    for result in results:
+        lines.append(f"{result['seed']}: " + ("met" if not result["errors"] else "MISSED"))
         for error in result["errors"]:
             lines.append(f"    {error}")
     print("\n".join(lines))
@@ -65,7 +83,8 @@ def main():
         pathlib.Path(arguments.table).write_text("\n".join(lines) + "\n")
 
     others_met = [r for r in results if r["seed"] != main_result["seed"] and not r["errors"]]
-    failures = []
+    failures = [f"seed {r['seed']} has no readable run output" for r in results
+                if any(error.startswith("cannot read") for error in r["errors"])]
     if main_result["errors"]:
         failures.append(f"committed seed {main_result['seed']} misses timing")
     if not others_met:

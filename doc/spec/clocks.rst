@@ -149,3 +149,36 @@ phy_rx_clk     The receive side of the MAC restarts. A frame that has not wholly
 
 Two resets together have the union of their effects. A clk120 and a clk80 reset that overlap
 release the bank queues only when both domains have left reset.
+
+Timing Sign-Off
+---------------
+
+The full-size flow places and routes the image with nextpnr on seeds 1 to 4, of which seed 1 is
+the committed seed, with neither an allow-fail nor an allow-unconstrained option. The constraints
+are the LPF frequencies of the clock pins and the frequencies that nextpnr derives from them for
+the PLL and divider outputs. A run that misses a clock ends with a non-zero exit code but still
+writes its report and log, and the flow routes every seed before the timing check judges them.
+
+The sign-off clock table below names each domain as nextpnr reports it. Its frequencies are those
+of Clock Domains, and the flow keeps the table in ``flow/clocks.tsv``.
+
+=============  ========================================  ==========
+Domain         Name in the nextpnr report                Frequency
+=============  ========================================  ==========
+clk120         ``$glbnet$clk120``                        120.24 MHz
+clk80          ``$glbnet$clk80``                         80.16 MHz
+clk40          ``$glbnet$clk40``                         40.08 MHz
+clk240         ``$glbnet$clk240``                        240.48 MHz
+rx_clk[l]      ``$glbnet$g_link[l].rx_clk``, l = 0 to 3  120.24 MHz
+mac_clk        ``$glbnet$mac_clk``                       125.00 MHz
+phy_rx_clk     ``$glbnet$rgmii_rxc$TRELLIS_IO_IN``       125.00 MHz
+osc_clk        ``$glbnet$osc_clk$TRELLIS_IO_IN``         25.00 MHz
+=============  ========================================  ==========
+
+A seed passes when its report lists every clock of the table at no less than its frequency and
+at no less than the constraint that nextpnr reports for it, its log shows a completed routing and
+no hold violation, and nextpnr exited with code 0. A clock missing from the report, a reported
+clock that the table does not list, and a run whose report, log or exit code cannot be read each
+fail the seed. Timing is signed off when the committed seed and at least one other seed pass and
+the run output of every seed can be read. The summary gives the achieved frequency of every clock
+on every seed, failed seeds included.
