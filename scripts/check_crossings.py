@@ -9,7 +9,16 @@ import json
 import re
 import sys
 
+from clock_table import read_clocks
+
 CLOCK_TO_OUTPUT_NS = 0.395
+
+# Bounds in terms of the source period Ts and destination period Td
+FORMULAS = {
+    "min(Ts,Td)": lambda source, destination: min(source, destination),
+    "Td":         lambda source, destination: destination,
+    "2Td":        lambda source, destination: 2 * destination,
+}
 
 
 # ---- Rules ------------------------------------------------------------------
@@ -19,15 +28,23 @@ def read_rules(path):
         for number, row in enumerate(csv.reader(handle, delimiter="\t"), 1):
             if not row or row[0].startswith("#"):
                 continue
-            if len(row) != 6:
-                raise SystemExit(f"{path}:{number}: expected 6 columns, got {len(row)}")
-            source, destination, endpoint, driver, bound, name = row
+            if len(row) != 8:
+                raise SystemExit(f"{path}:{number}: expected 8 columns, got {len(row)}")
+            source, destination, driver_cell, endpoint_cell, endpoint_port, driver, bound, name = row
+            if bound not in FORMULAS and bound != "none":
+                try:
+                    bound = float(bound)
+                except ValueError:
+                    raise SystemExit(f"{path}:{number}: bound {bound!r} is neither a number, "
+                                     f"none nor one of {', '.join(FORMULAS)}")
             rules.append({
                 "source": re.compile(source),
                 "destination": re.compile(destination),
-                "endpoint": re.compile(endpoint),
+                "driver_cell": re.compile(driver_cell),
+                "endpoint_cell": re.compile(endpoint_cell),
+                "endpoint_port": re.compile(endpoint_port),
                 "driver": driver,
-                "bound": float(bound),
+                "bound": bound,
                 "name": name,
                 "hits": 0,
             })
@@ -41,8 +58,15 @@ def clock_of(event):
     return match.group(2) if match else None
 
 
+def matches(rule, source, destination, net, endpoint):
+    return (rule["source"].search(source) and rule["destination"].search(destination)
+            and rule["driver_cell"].search(net["driver"])
+            and rule["endpoint_cell"].search(endpoint["cell"])
+            and rule["endpoint_port"].search(endpoint.get("port", "")))
+
+
 # ---- Check ------------------------------------------------------------------
-def check(report, rules):
+def check(report, rules, periods):
     if "detailed_net_timings" not in report:
         return ["report has no detailed_net_timings section (run nextpnr with --detailed-timing-report)"], []
     errors, rows = [], []
@@ -57,22 +81,30 @@ def check(report, rules):
                 continue
             if source == destination:
                 continue
-            rule = next((r for r in rules if r["source"].search(source)
-                         and r["destination"].search(destination)
-                         and r["endpoint"].search(endpoint["cell"])), None)
+            rule = next((r for r in rules if matches(r, source, destination, net, endpoint)), None)
             if rule is None:
                 errors.append(f"net {net['net']}: unlisted crossing {source} -> {destination} "
-                              f"into {endpoint['cell']}")
+                              f"from {net['driver']} into {endpoint['cell']}")
                 continue
             rule["hits"] += 1
-            delay = max(endpoint["delay"]) + CLOCK_TO_OUTPUT_NS
             if rule["driver"] == "flop" and net.get("port") != "Q":
                 errors.append(f"net {net['net']}: {rule['name']} driven from port "
                               f"{net.get('port')} of {net['driver']}, not from a flop")
-            if delay > rule["bound"]:
-                errors.append(f"net {net['net']}: {rule['name']} delay {delay:.3f} ns "
-                              f"exceeds {rule['bound']:.3f} ns")
-            rows.append((rule["name"], net["net"], endpoint["cell"], delay, rule["bound"]))
+
+            bound = rule["bound"]
+            if bound in FORMULAS:
+                missing = [clock for clock in (source, destination) if clock not in periods]
+                if missing:
+                    errors.append(f"net {net['net']}: {rule['name']} needs the period of "
+                                  f"{' and '.join(missing)}, which the clock table does not list")
+                    continue
+                bound = FORMULAS[bound](periods[source], periods[destination])
+            delay = max(endpoint["delay"]) + CLOCK_TO_OUTPUT_NS
+            if bound != "none" and delay > bound:
+                errors.append(f"net {net['net']}: {rule['name']} {source} -> {destination} "
+                              f"into {endpoint['cell']} delay {delay:.3f} ns exceeds {bound:.3f} ns")
+            rows.append((rule["name"], net["net"], endpoint["cell"], delay,
+                         None if bound == "none" else bound))
     return errors, rows
 
 
@@ -90,13 +122,21 @@ def main():
         print(f"check_crossings: cannot read report: {error}")
         return 1
     rules = read_rules(arguments.rules)
-    errors, rows = check(report, rules)
+    periods = {clock["name"]: 1000.0 / clock["mhz"] for clock in read_clocks()}
+    errors, rows = check(report, rules, periods)
 
-    summary = ["rule                              nets  worst ns  bound ns"]
+    # Each rule is summarized by its endpoint with the least margin
+    summary = ["rule                              ends  delay ns  bound ns"]
     for rule in rules:
-        delays = [row[3] for row in rows if row[0] == rule["name"]]
-        worst = f"{max(delays):8.3f}" if delays else "       -"
-        summary.append(f"{rule['name']:32s} {rule['hits']:5d}  {worst}  {rule['bound']:8.3f}")
+        bounded = [row for row in rows if row[0] == rule["name"] and row[4] is not None]
+        if bounded:
+            closest = min(bounded, key=lambda row: row[4] - row[3])
+            figures = f"{closest[3]:8.3f}  {closest[4]:8.3f}"
+        elif isinstance(rule["bound"], float):
+            figures = f"       -  {rule['bound']:8.3f}"
+        else:
+            figures = f"       -  {rule['bound']:>8s}"
+        summary.append(f"{rule['name']:32s} {rule['hits']:5d}  {figures}")
     print("\n".join(summary))
     if arguments.table:
         with open(arguments.table, "w") as handle:

@@ -24,9 +24,10 @@ cdc_fifo            asynchronous FIFO with Gray-coded pointers and a joint reset
 Every flop that launches a crossing is named ``*_cdc_src`` and every first capture flop
 ``*_sync0``, followed by ``*_sync1``. A flop that feeds a synchronizer drives it directly, with no
 logic between the two, and the user of ``cdc_sync`` must name its source flop the same way. The
-routed-delay check finds the crossings by the names of the driving and capturing cells, which
-keep them through synthesis and place and route. Net names are not reliable for this, because
-yosys may name a pointer net after a LUT input that the same net also feeds.
+routed-delay check finds the crossings by the names of the driving and capturing cells. Net names
+are not reliable for this, because yosys may name a pointer net after a LUT input that the same
+net also feeds. Synthesis can rename a flop in the same way, which happens mostly to capture flops
+behind a handshake, so the check selects the bound by the driving cell wherever it can.
 
 Level Synchronizer
 ------------------
@@ -129,30 +130,52 @@ Routed-Delay Bounds
 -------------------
 
 The delay of a crossing net is measured from the clock pin of the source flop to the data pin of
-the ``*_sync0`` flop, and so includes clock-to-output. The bounds below apply to the routed
-design, with ``Ts`` the source period and ``Td`` the destination period.
+the capture flop, and so includes clock-to-output. ``Ts`` is the source period and ``Td`` the
+destination period, each taken from the frequency of its domain in the sign-off clock table
+(Timing Sign-Off). The routed-delay check gives every crossing net the bound of the first row below
+that matches its driving cell, capture cell and capture pin.
 
-==============================  =============================================  ==============
-Crossing                        Nets                                           Bound
-==============================  =============================================  ==============
-Gray pointer bit                ``*_gray_cdc_src`` to ``*_sync0``              min(Ts, Td)
-Multi-bit ``cdc_sync`` bus      ``*_cdc_src`` to ``*_sync0``                   min(Ts, Td)
-Single-bit level or toggle      ``*_cdc_src`` to ``*_sync0``                   Td
-Running flag of a reset pair    ``*_running_cdc_src`` to ``*_sync0``           Td
-FIFO storage in LUT RAM         write clock through the RAM to ``rd_data``     2 Td
-Reset request into a bridge     request to ``hold_sync0`` and ``hold_sync1``   none
-==============================  =============================================  ==============
+==============================  =============================  ============================  ============
+Crossing                        Driver                         Capture                       Bound
+==============================  =============================  ============================  ============
+Reset request into a bridge     any                            LSR pin of ``hold_sync0`` or  none
+                                                               ``hold_sync1``
+Gray pointer bit                ``*_gray_cdc_src``             ``*_sync0``                   min(Ts, Td)
+Running flag of a reset pair    ``*_running_cdc_src``          ``a_watch`` or ``b_watch``    Td
+Single-bit level or toggle      ``*_cdc_src``                  a single-bit synchronizer     Td
+Word held by a handshake        ``settings_cdc_src``,          its capture flop              min(Ts, Td)
+                                ``command_cdc_src``,
+                                ``response_cdc_src``,
+                                ``realign_cdc_src``,
+                                ``word_hold_cdc_src``
+Multi-bit ``cdc_sync`` bus      ``*_cdc_src``                  any other ``*_sync0``         min(Ts, Td)
+FIFO storage in LUT RAM         write clock through the RAM    ``rd_data``                   2 Td
+==============================  =============================  ============================  ============
+
+The single-bit synchronizers are the ``toggle_sync`` of every ``cdc_pulse``, the
+``toggle_sync0`` flop of the output link, and the ``cdc_sync`` instances ``request_sync``,
+``acknowledge_sync``, ``answer_sync``, ``heartbeat_sync``, ``done_sync``, ``arm_sync``,
+``grid_ready_sync``, ``active_sync``, ``error_sync`` and ``grid_error_sync``. Every other
+synchronizer is held to the bound of a bus, so the pointer synchronizers of ``cdc_fifo``
+(``rd_pointer_sync`` and ``wr_pointer_sync``) are held to min(Ts, Td) by their capture flops as
+well as by their drivers. Synthesis names some bridge flops after the hold gate that they feed
+(``*_hold_LUT4_*``, ``rx_reset_any_LUT4_*``), and the check takes these names as bridge flops too.
+A crossing that matches no row fails the check.
 
 The bound for a Gray pointer holds every bit to the shorter of the two periods. A bound of ``Td``
 alone is too loose when the source is faster: with a delay above ``Ts``, a bit may still be in
 flight when the next pointer step starts, two bits may change within one capture, and the
 destination can see a code that is neither the old nor the new pointer. Below ``Ts`` the bits of
 one step arrive before the next step leaves, and below ``Td`` the new value is seen by the second
-edge after it was launched. A single bit has no code to break, so only the destination period
-matters. Data read from LUT RAM is captured at the earliest two destination edges after the
+edge after it was launched. A multi-bit ``cdc_sync`` bus is legal only as a code that changes one
+bit at a time, so it takes the same bound, and so does a word held by a handshake, which is
+captured in one stage after its toggle has passed two flops. A single bit has no code to break,
+so only the destination period matters. Data read from LUT RAM is captured at the earliest two destination edges after the
 pointer that announces it, which gives the bound of ``2 Td``, while EBR has registered ports on
-both clocks and needs no bound. A reset request is asserted without a clock and its release is
-resolved by the two bridge flops, so its delay is free.
+both clocks and needs no bound. nextpnr 0.11.1 does not time a path from the write clock through
+LUT RAM (an out-of-context ``cdc_fifo`` with LUT RAM storage reported no such net), so the ``2 Td``
+bound is not checked on the routed design. A reset request is asserted without a
+clock and its release is resolved by the two bridge flops, so its delay is free.
 
 The net from ``*_sync0`` to ``*_sync1`` lies inside the destination domain and is timed by
 nextpnr as an ordinary path. Its slack is the settling time left for a metastable capture.

@@ -101,12 +101,9 @@ Each joint reset of a crossing also passes a running flag in each direction, bou
 destination period. A reset request and a PLL lock output have no source clock, so their delay is
 free (Routed-Delay Bounds).
 
-The bound of a Gray-coded pointer bit is the shorter of the source and destination periods. A
-pointer from clk120 can change every 8.32 ns, so a bit that takes up to a clk80 period (12.47 ns)
-can be sampled together with a bit of the next pointer value, and the sampled code is then
-neither the old nor the new pointer. Every pointer also moves by at most one step per source
-cycle, because a Gray code protects only single steps. The vote admission therefore writes the
-entries of each bank into three FIFOs in turn, so no FIFO takes more than one a clk120 cycle.
+Every Gray pointer moves by at most one step per source cycle, because a Gray code protects only
+single steps. The vote admission therefore writes the entries of each bank into three FIFOs in
+turn, so no FIFO takes more than one a clk120 cycle.
 
 Resets
 ------

@@ -397,8 +397,8 @@ async to mac_clk           PLL lock levels                           mac_clk
 =========================  ========================================  ======================================
 
 The command, response and settings words are captured only after their toggle has passed two
-flops, so they have been stable for at least one destination period. Their nets are bounded like
-a multi-bit ``cdc_sync`` bus, at the shorter of the two periods.
+flops, so they have been stable for at least one destination period. Their nets are held to the
+bound of a word held by a handshake (Routed-Delay Bounds).
 
 Verification
 ------------
