@@ -37,6 +37,28 @@ what it needs and calls it.
 `build/` is a link to a folder under `/var/cache` on the development machine and a plain folder
 elsewhere. Stages are redone when the content of their inputs changes.
 
+## Sign-off checks
+
+`make full` runs nextpnr on every seed without an allow-fail option, keeps the exit code, report
+and log of each, and then judges them with two checks (Timing Sign-Off and Routed-Delay Bounds in
+the specification).
+
+- `scripts/check_timing.py` passes a seed when every clock of `flow/clocks.tsv` is in its report
+  at no less than its frequency, its log shows a completed routing and no hold violation, and
+  nextpnr exited with 0. Timing is signed off when seed 1 and one other seed pass and the run
+  output of every seed can be read.
+- `scripts/check_crossings.py` gives every crossing net of seed 1 the bound of the first class of
+  `flow/crossings.tsv` that matches its cells, chosen by the driving flop where synthesis keeps
+  its name: min(Ts, Td) for Gray pointer bits, multi-bit synchronizer buses and handshake words,
+  Td for single-bit levels, toggles and running flags, and none for reset requests.
+
+No full-size routing has completed, so neither check has run on a routed design. Both run in CI on
+the reports of `tests/cases`. The timing check passes the four routed seeds of the I/O skeleton,
+which carries the same eleven clocks. The crossing check was run on a report built from the
+flop-to-flop crossings of the synthesized netlist at 1bbf810: it placed 693 of 697 crossing
+endpoints in their classes and failed on the other four (`runs/full/signoff_checks.md`, known issue
+20).
+
 ## Status
 
 The figures below come from the run records in `runs/`, each of which names its commit. Unless a
@@ -150,3 +172,10 @@ row says otherwise they hold at the commit that last changed this file.
     specification.
 19. **nextpnr prints hold results only when it finds a violation**, so the hold check reads the
     absence of that line together with a completed routing.
+20. **The crossing check cannot yet pass a routed design.** Synthesis renames both ends of the
+    four realign request bits of the settings handshake (`realign_cdc_src` to `realign_sync0`,
+    mac_clk to clk120), so the check reports them as unlisted crossings. nextpnr gives a net
+    between a fabric flop and a pin an unclocked end, which the check also fails on, and the image
+    has such nets at the command input, `flash_miso`, `mdc`, `mdio`, `phy_reset_n`, the LEDs,
+    `flash_cs_n` and `flash_mosi`. nextpnr does not time LUT RAM from its write clock, so the 2 Td
+    bound of the vote-drop FIFO and the admission queues is not checked.
