@@ -83,8 +83,11 @@ def main():
         pathlib.Path(arguments.table).write_text("\n".join(lines) + "\n")
 
     others_met = [r for r in results if r["seed"] != main_result["seed"] and not r["errors"]]
+    # Every seed must be reported in full, even one that is allowed to miss
     failures = [f"seed {r['seed']} has no readable run output" for r in results
                 if any(error.startswith("cannot read") for error in r["errors"])]
+    failures += [f"seed {r['seed']} does not report {error.split(' (')[0]}" for r in results
+                 for error in r["errors"] if error.endswith("missing from the report")]
     if main_result["errors"]:
         failures.append(f"committed seed {main_result['seed']} misses timing")
     if not others_met:
