@@ -50,7 +50,6 @@ module l1vtx_top (
     // follow it. The frame starts on the first cycle that lets the builder
     // read vertex block 0 for word 3, so a slower unit leaves zero words in
     // the frame and counts in late_count.
-    localparam int PERIOD         = 72;
     localparam int RELEASE_PHASE  = 1;
     localparam int ROW_AGE        = 26;
     localparam int ENGINE_LATENCY = 29;
