@@ -7,6 +7,7 @@ from __future__ import annotations
 
 import argparse
 import copy
+import dataclasses
 import importlib
 import itertools
 import math
@@ -18,7 +19,12 @@ from dataclasses import dataclass, field
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT / "model"))
 
-from l1vtx import decoder, generator, linkframe, outframe, tracks  # noqa: E402
+from l1vtx import decoder, engine, generator, linkframe, outframe, store, tracks  # noqa: E402
+
+# Request and answer frames come from the management bench's generator
+sys.path.insert(0, str(ROOT / "scripts"))
+import gen_mgmt_cases as management  # noqa: E402
+from l1vtx.regproto import OK, WRITE  # noqa: E402
 
 try:
     board = importlib.import_module("l1vtx.board")
@@ -250,6 +256,22 @@ class Scenario:
     optional: set = field(default_factory=set)
     cadence_breaks: list[tuple[float, float]] = field(default_factory=list)
     notes: list[str] = field(default_factory=list)
+    # management requests, in the order of the protocol model's frames
+    requests: object = None                               # gen_mgmt_cases.Scenario
+    request_at: list[float] = field(default_factory=list)
+    # ENGINE_SETTINGS words that may be in force, index 0 after reset
+    setting_values: list[int] = field(default_factory=list)
+    setting_writes: list[tuple[str, int, int]] = field(default_factory=list)
+    # event phase moves: frame shift in clk120 cycles (positive is earlier)
+    shifts: dict = field(default_factory=dict)            # frame -> cycles
+    skipped: set = field(default_factory=set)             # frames whose output is not sent
+    unlinked: set = field(default_factory=set)            # frames no link frame reaches
+    phase_moves: list[tuple[float, float]] = field(default_factory=list)
+    position_tolerance_ps: float = 0.0
+    # bench self-check: another ENGINE_SETTINGS word for one frame, and the
+    # expectations with a wrong value or a wrong schedule
+    wrong_value: int | None = None
+    wrong_frame: int | None = None
 
 
 # World event w is link frame WARMUP_EVENTS + w. Frames before the first
@@ -368,6 +390,59 @@ def grid_touched(scenario: Scenario) -> dict[int, tuple[bool, ...]]:
     return allowed
 
 
+# ---- Management requests ---------------------------------------------------------
+RESYNC_OFFSET_ADDRESS   = 0x0001_0000
+ENGINE_SETTINGS_ADDRESS = management.ENGINE_SETTINGS
+
+# Start of a WRITE request frame at the pins to the start of its answer,
+# measured on the board RTL as 796 to 802 ns. The write is executed about
+# 72 ns (nine clk120 cycles) before its answer starts.
+REQUEST_TO_ANSWER_PS = 800.0e3
+
+
+def engine_settings(word: int) -> engine.EngineSettings:
+    return engine.EngineSettings(min_dphi=word & 0x7FF, z_window=(word >> 16) & 0xFF)
+
+
+def open_session(scenario: Scenario, at_ps: float) -> None:
+    requests = management.Scenario()
+    requests.bus.registers[RESYNC_OFFSET_ADDRESS] = 0
+    requests.client.accept(requests.exchange(requests.client.hello(), "hello"))
+    scenario.requests = requests
+    scenario.request_at.append(at_ps)
+
+
+def write_register(scenario: Scenario, answer_ps: float, address: int, value: int,
+                   label: str) -> None:
+    """A WRITE sent so that its answer nominally leaves at answer_ps."""
+    _, outcome = scenario.requests.request(WRITE, address, value, note=label)
+    if outcome is None or outcome.status != OK:
+        raise ValueError(f"{label}: the protocol model does not accept the write")
+    scenario.request_at.append(answer_ps - REQUEST_TO_ANSWER_PS)
+
+
+def management_steps(scenario: Scenario) -> tuple[list, list]:
+    """(offset, length, label) of every request and of every answer."""
+    sent, answered = [], []
+    for step in scenario.requests.steps:
+        kind, offset, length, label = step.split(maxsplit=3)
+        if kind == "send":
+            sent.append((int(offset), int(length), label))
+        elif kind == "expect":
+            answered.append((int(offset), int(length), label))
+        else:
+            raise ValueError(f"management step {step!r} has no place in a top-level case")
+    if len(sent) != len(scenario.request_at) or len(answered) != len(sent):
+        raise ValueError("every request needs a start time and an answer")
+    return sent, answered
+
+
+def answer_times(scenario: Scenario) -> dict[str, float]:
+    sent, _ = management_steps(scenario)
+    return {label: at + REQUEST_TO_ANSWER_PS
+            for (_, _, label), at in zip(sent, scenario.request_at)}
+
+
 # ---- Model run -------------------------------------------------------------------
 def link_frames(scenario: Scenario, frame: int, number: int) -> list:
     """The LinkFrame of every link, faults included, as sent on the pins."""
@@ -396,6 +471,8 @@ def fault_mask(scenario: Scenario, frame: int) -> tuple[int, int]:
     word also the next one, and a header one event out of step every frame it
     is sent in. Masks the words cannot show are marked by the case."""
     must = may = 0
+    if frame in scenario.unlinked:
+        return 0xF, 0
     for link in range(LINKS):
         bit = 1 << link
         if scenario.faults.get((link, frame)) in ("crc", "align"):
@@ -420,6 +497,28 @@ class Expected:
     may: int
     optional: bool
     variants: list[list[int]] | None
+    values: list[int] = field(default_factory=list)     # setting value mask of each variant
+    shift_ps: float = 0.0
+    wrong: list[int] | None = None                      # words with the self-check's wrong value
+
+
+def nominal_values(scenario: Scenario, numbers: list[int | None]) -> dict[int, int]:
+    """Setting value of each frame if every write takes effect from the event of
+    the period in which its answer nominally leaves."""
+    if not scenario.setting_values:
+        return {}
+    switches = []
+    for label, _, new in scenario.setting_writes:
+        answer = answer_times(scenario)[label]
+        switches.append((math.floor((answer - period_start_ps(0)) / EVENT_PS), new))
+    values = {}
+    for frame in range(len(numbers)):
+        value = 0
+        for first, new in switches:
+            if frame >= first:
+                value = new
+        values[frame] = value
+    return values
 
 
 def expected_frames(scenario: Scenario, numbers: list[int | None]) -> list[Expected]:
@@ -433,14 +532,16 @@ def expected_frames(scenario: Scenario, numbers: list[int | None]) -> list[Expec
                          for crossing, code in scenario.commands)}
     pending_values = {False}
     last_data = len(scenario.events) - TAIL_EVENTS
+    nominal = nominal_values(scenario, numbers)
 
     for frame in range(WARMUP_EVENTS, last_data):
         number = numbers[frame]
         if number is None:
             continue
         optional = frame in scenario.optional or frame >= last_data
+        shift_ps = -scenario.shifts.get(frame, 0) * CLK120_PS
         if board is None:
-            expected.append(Expected(frame, number, 0, 0, optional, None))
+            expected.append(Expected(frame, number, 0, 0, optional, None, [], shift_ps))
             continue
 
         if frame in scenario.grid_resets:
@@ -449,6 +550,8 @@ def expected_frames(scenario: Scenario, numbers: list[int | None]) -> list[Expec
             pending_values = {True}
         state.event = number
         inputs = link_frames(scenario, frame, number)
+        if frame in scenario.unlinked:
+            inputs = [None] * LINKS
         visible = outframe.ErrorFlags()
         board.check_links(inputs, number, board.DEFAULT, visible)
         visible_mask = board.link_faults(visible)
@@ -461,12 +564,26 @@ def expected_frames(scenario: Scenario, numbers: list[int | None]) -> list[Expec
             choices.append(list(reasons) if required else [frozenset()] + list(reasons))
         grid_values = scenario.gridinvalid.get(frame, (False,))
 
+        # each setting value that may be in force, the nominal one first
+        settings = [board.DEFAULT]
+        if scenario.setting_values:
+            order = [nominal[frame]] + [value for value in range(len(scenario.setting_values))
+                                        if value != nominal[frame]]
+            settings = [(value, engine_settings(scenario.setting_values[value])) for value in order]
+
         variants = []
+        values = []
         masks = []
         outcomes = set()
         nominal_state = None
-        for combination in itertools.product(*choices, grid_values, sorted(pending_values)):
-            *reasons_of_links, gridinvalid, pending = combination
+        wrong = None
+        for combination in itertools.product(settings, *choices, grid_values,
+                                             sorted(pending_values)):
+            setting, *reasons_of_links, gridinvalid, pending = combination
+            value_bit = 0
+            if scenario.setting_values:
+                value_bit = 1 << setting[0]
+                setting = dataclasses.replace(board.DEFAULT, engine=setting[1])
             flags = outframe.ErrorFlags()
             mask = 0
             for link, reasons in zip(links, reasons_of_links):
@@ -477,17 +594,24 @@ def expected_frames(scenario: Scenario, numbers: list[int | None]) -> list[Expec
             flags.gridinvalid = gridinvalid
             flags.orbit = frame in orbit
             flags.resync = frame in scenario.forced_resync or (pending and total_mask != 0)
+            if frame == scenario.wrong_frame and wrong is None:
+                wrong = board.process(copy.deepcopy(state), inputs, mask, dataclasses.replace(
+                    board.DEFAULT, engine=engine_settings(scenario.wrong_value)),
+                    copy.deepcopy(flags)).words
             trial = copy.deepcopy(state)
-            result = board.process(trial, inputs, mask, board.DEFAULT, flags)
+            result = board.process(trial, inputs, mask, setting, flags)
             if result.words not in variants:
                 variants.append(result.words)
+                values.append(0)
+            values[variants.index(result.words)] |= value_bit
             masks.append(result.mask)
             outcomes.add(pending and result.mask != 0)
             if nominal_state is None:
                 nominal_state = trial
             elif trial.grid.credit != nominal_state.grid.credit:
                 raise ValueError(f"frame {frame}: the admission credit after the event depends "
-                                 "on the link mask, so later events have no single expectation")
+                                 "on the link mask or the setting value, so later events have "
+                                 "no single expectation")
         state = nominal_state
         pending_values = outcomes
         # the mask rule comes from the injected faults, and the model must agree
@@ -496,7 +620,12 @@ def expected_frames(scenario: Scenario, numbers: list[int | None]) -> list[Expec
             if mask & must != must or mask & ~(must | may):
                 raise ValueError(f"frame {frame}: the model masks links {mask:x}, the injected "
                                  f"faults need {must:x} and allow {may:x}")
-        expected.append(Expected(frame, number, must, may, optional, variants))
+        if frame in scenario.skipped:
+            continue
+        if wrong in variants:
+            raise ValueError(f"frame {frame}: the wrong setting value gives a frame of the case")
+        expected.append(Expected(frame, number, must, may, optional, variants,
+                                 values if scenario.setting_values else [], shift_ps, wrong))
     return expected
 
 
@@ -506,6 +635,46 @@ def header_lines(scenario: Scenario, command: str) -> list[str]:
              f"# case {scenario.name}: {scenario.description}",
              f"# seed {scenario.seed}"]
     return lines + [f"# {note}" for note in scenario.notes]
+
+
+def expected_text(scenario: Scenario, command: str, expected: list[Expected],
+                  first_value: dict | None = None, wrong: bool = False) -> str:
+    """expected.txt, optionally with the variant of first_value[frame] placed first
+    (the one the stand-in replays) or the wrong-value words for the wrong frame."""
+    lines = header_lines(scenario, command)
+    if board is None:
+        lines.append("# expected words pending: the model has no board chain")
+    for index, item in enumerate(expected):
+        lines.append(f"frame {index} {item.number} {item.frame} {item.must:x} {item.may:x} "
+                     f"{int(item.optional)}" + (f" {item.shift_ps:.3f}" if item.shift_ps else ""))
+        if item.variants is None:
+            lines.append("pending")
+            continue
+        variants = list(zip(item.variants, item.values or [0] * len(item.variants)))
+        if wrong and item.frame == scenario.wrong_frame:
+            variants = [(item.wrong, values) for _, values in variants[:1]]
+        if first_value and item.frame in first_value:
+            variants.sort(key=lambda variant: not variant[1] >> first_value[item.frame] & 1)
+        for words, values in variants:
+            label = f" {values}" if item.values else ""
+            lines.append("variant " + " ".join(f"{word:012x}" for word in words) + label)
+    return "\n".join(lines) + "\n"
+
+
+def write_self_checks(scenario: Scenario, command: str, expected: list[Expected],
+                      directory: pathlib.Path) -> None:
+    """Expectations the bench must reject: one frame computed with a wrong
+    setting value, and replays in which the first write takes effect one event
+    late or an event after the last write goes back to the value before it."""
+    (directory / "expected_wrong_value.txt").write_text(
+        expected_text(scenario, command, expected, wrong=True))
+    nominal = nominal_values(scenario, numbering(scenario))
+    switches = [frame for frame in sorted(nominal)
+                if frame and nominal[frame] != nominal[frame - 1]]
+    late = {switches[0]: nominal[switches[0] - 1]}
+    revert = {switches[-1] + 2: nominal[switches[-1] - 1]}
+    (directory / "replay_late.txt").write_text(expected_text(scenario, command, expected, late))
+    (directory / "replay_revert.txt").write_text(expected_text(scenario, command, expected, revert))
 
 
 def write_case(scenario: Scenario, directory: pathlib.Path, command: str) -> dict:
@@ -547,22 +716,36 @@ def write_case(scenario: Scenario, directory: pathlib.Path, command: str) -> dic
         lines.append(f"cadence_break {start:.3f} {end:.3f}")
     spread = max(2.0 * timing.drift_span_ps for timing in scenario.timing) + 1.0
     lines.append(f"latency {LATENCY_LIMIT_PS:.1f} {spread:.1f}")
+    lines += [f"period_origin_ps {period_start_ps(0):.3f}", f"world_origin {WARMUP_EVENTS}"]
+    for start, end in scenario.phase_moves:
+        lines.append(f"phase_move {start:.3f} {end:.3f}")
+    if scenario.position_tolerance_ps > 0.0:
+        lines.append(f"position_tolerance_ps {scenario.position_tolerance_ps:.1f}")
+    if scenario.requests is not None:
+        sent, answered = management_steps(scenario)
+        nominal = answer_times(scenario)
+        for (offset, length, label), at in zip(sent, scenario.request_at):
+            lines.append(f"request {at:.3f} {offset} {length} {label}")
+        for offset, length, label in answered:
+            lines.append(f"answer {offset} {length} {label} {nominal[label]:.3f}")
+        for name, stream in (("rgmii_rx", scenario.requests.rx),
+                             ("rgmii_tx", scenario.requests.expect)):
+            (directory / f"{name}.hex").write_text(
+                "\n".join(header_lines(scenario, command) + [f"{byte:02x}" for byte in stream])
+                + "\n")
+    for index, word in enumerate(scenario.setting_values):
+        lines.append(f"setting_value {index} {word:08x}")
+    if scenario.setting_values:
+        lines += ["setting_initial 0", f"switch_window {SWITCH_FIRST} {SWITCH_LAST}"]
+    for label, old, new in scenario.setting_writes:
+        lines.append(f"setting_write {label} {old} {new}")
     (directory / "case.txt").write_text("\n".join(lines) + "\n")
 
     # expected frames
     expected = expected_frames(scenario, numbers)
-    lines = header_lines(scenario, command)
-    if board is None:
-        lines.append("# expected words pending: the model has no board chain")
-    for index, item in enumerate(expected):
-        lines.append(f"frame {index} {item.number} {item.frame} {item.must:x} {item.may:x} "
-                     f"{int(item.optional)}")
-        if item.variants is None:
-            lines.append("pending")
-        else:
-            for words in item.variants:
-                lines.append("variant " + " ".join(f"{word:012x}" for word in words))
-    (directory / "expected.txt").write_text("\n".join(lines) + "\n")
+    (directory / "expected.txt").write_text(expected_text(scenario, command, expected))
+    if scenario.wrong_frame is not None:
+        write_self_checks(scenario, command, expected, directory)
     return {"frames": frames, "expected": len(expected),
             "pending": sum(1 for item in expected if item.variants is None),
             "variants": sum(len(item.variants or []) for item in expected)}
@@ -786,6 +969,230 @@ def case_fault(kind: str, short: bool) -> Scenario:
     return scenario
 
 
+# ---- Settings written while events run ---------------------------------------------
+# ENGINE_SETTINGS words in turn: the reset value (Z_WINDOW 16, MIN_DPHI 41) and
+# Z_WINDOW 10 with MIN_DPHI 52.
+SETTING_VALUES = (0x0010_0029, 0x000A_0034)
+ANGLE_STEP     = 2.0 * math.pi / 8192
+
+# Each event holds 16 designed pairs, candidates 2k and 2k + 1, at 10 mm steps
+# in z so that no two pairs vote together. Pair 0 (row 0) and pair 15 (row 61)
+# each sit alone at a vertex site, point back along its direction and vote only
+# with the reset value, whichever field is changed. The other pairs take folds
+# and z0 differences at and around both limits, at two shared sites or outside
+# the grid (seen in the outside count).
+PAIR_SITES     = ((-24.5, -20.5), (22.5, -26.5), (26.5, 24.5), (-20.5, 28.5))
+OUTSIDE_POINTS = ((90.5, 10.5), (-12.5, 95.5), (-88.5, -30.5))
+OUTSIDE_PAIRS  = (3, 9, 13)
+EDGE_FOLDS     = (41, 42, 51)
+EDGE_Z_STEPS   = (11, 15, 16)
+FOLDS          = (40, 41, 42, 51, 52, 53, 160)
+Z_STEPS        = (3, 9, 10, 11, 15, 16, 17)
+
+# A write takes effect at the first wrap after it is executed, and its answer
+# leaves after that and within a period, so the first event with the new value
+# is the one released in the answer's period or the one before.
+SWITCH_FIRST = -1
+SWITCH_LAST  = 0
+
+
+def candidate_of(word: int) -> int | None:
+    return decoder.decode(word, 0, 0).candidate
+
+
+def folded_pair(x: float, y: float, z: float, direction: float, fold: int,
+                z_steps: int) -> tuple[int, int]:
+    """Two straight candidates through (x, y) whose phi differ by fold angle
+    steps and whose z0 differ by z_steps of 0.25 mm."""
+    first = track_through(x, y, direction, z, 400.0, 1)
+    for tenth in sorted(range(-40, 41), key=abs):
+        second = track_through(x, y, direction + (fold + 0.05 * tenth) * ANGLE_STEP,
+                               z + z_steps * tracks.Z0_LSB, 400.0, 1)
+        if candidate_of(first) is None or candidate_of(second) is None:
+            continue
+        if engine.intersect(candidate_of(first), candidate_of(second)).fold == fold:
+            return first, second
+    raise ValueError(f"no pair with fold {fold} through ({x:.1f}, {y:.1f}) mm")
+
+
+def settings_event(rng: random.Random) -> list[list[int]]:
+    per_link: list[list[int]] = [[] for _ in range(LINKS)]
+    shared = 0
+    for pair in range(16):
+        if pair in (0, 15):
+            point = PAIR_SITES[0 if pair == 0 else 3]
+            fold, z_steps = rng.choice(EDGE_FOLDS), rng.choice(EDGE_Z_STEPS)
+        elif pair in OUTSIDE_PAIRS:
+            point = OUTSIDE_POINTS[OUTSIDE_PAIRS.index(pair)]
+            fold, z_steps = rng.choice(FOLDS[:-1]), 0
+        else:
+            point = PAIR_SITES[1 + shared % 2]
+            shared += 1
+            fold, z_steps = rng.choice(FOLDS), rng.choice(Z_STEPS)
+        # pairs 0 and 15 point back along their site's direction, so their vertices rank high
+        spread = (4.0, 8.0) if pair in (0, 15) else (20.0, 60.0)
+        direction = math.atan2(point[1], point[0]) + rng.choice((-1, 1)) * math.radians(
+            rng.uniform(*spread))
+        first, second = folded_pair(*point, -75.0 + 10.0 * pair, direction, fold, z_steps)
+
+        # candidate number is slot major, so slot pair // 2 of links 2 (pair % 2) and the next
+        link = 2 * (pair % 2)
+        per_link[link].append(first)
+        per_link[link + 1].append(second)
+    for _ in range(8):
+        per_link[rng.randrange(LINKS)].append(prompt_track(rng))
+    return per_link
+
+
+def event_words(per_link: list[list[int]], early: engine.EngineSettings,
+                late: engine.EngineSettings | None = None,
+                split_row: int = store.ROWS) -> list[int]:
+    """Frame words of one event with early in force for rows below split_row and
+    late from there on. The model is run with its engine function wrapped, and
+    the row of each pair is taken from the candidate numbers."""
+    settings = dataclasses.replace(board.DEFAULT, engine=early)
+    if late is None:
+        return board.process(board.BoardState(), per_link, 0, settings).words
+    numbers = {candidate: number for number, candidate in
+               enumerate(board.process(board.BoardState(), per_link, 0, settings).store.candidates)}
+    original = engine.intersect
+
+    def intersect(cand_i, cand_j, _settings):
+        i, j = sorted((numbers[cand_i], numbers[cand_j]))
+        row = (j * (j - 1) // 2 + i) // store.ENGINES
+        return original(cand_i, cand_j, late if row >= split_row else early)
+
+    engine.intersect = intersect
+    try:
+        return board.process(board.BoardState(), per_link, 0, settings).words
+    finally:
+        engine.intersect = original
+
+
+def settings_visible(per_link: list[list[int]]) -> bool:
+    """The four mixes of the two fields give four frames, and a change of value
+    between any two rows of designed pairs gives a frame unlike either value."""
+    reset, other = (engine_settings(word) for word in SETTING_VALUES)
+    mixes = [engine.EngineSettings(min_dphi, z_window)
+             for min_dphi in (reset.min_dphi, other.min_dphi)
+             for z_window in (reset.z_window, other.z_window)]
+    if len({tuple(event_words(per_link, mix)) for mix in mixes}) != 4:
+        return False
+    pure = {0: event_words(per_link, reset), 1: event_words(per_link, other)}
+    rows = sorted({(2 * pair * (2 * pair + 1) // 2 + 2 * pair) // store.ENGINES
+                   for pair in range(16)})
+    for split in rows[1:]:
+        for early, late in ((0, 1), (1, 0)):
+            words = event_words(per_link, (reset, other)[early], (reset, other)[late], split)
+            if words in (pure[0], pure[1]):
+                return False
+    return True
+
+
+def case_settings(short: bool) -> Scenario:
+    events = 24
+    scenario = base_scenario("settings_mid_event", "ENGINE_SETTINGS written at several phases "
+                             "of the event period while pairs near both limits flow", 901, events)
+    rng = random.Random(scenario.seed)
+    for event in range(events):
+        for _ in range(20):
+            per_link = settings_event(rng)
+            if settings_visible(per_link):
+                break
+        else:
+            raise ValueError(f"event {event}: no draw shows a change of setting in its words")
+        fill_event(scenario, event, per_link)
+
+    # Answers at several phases. The first leaves at phase 2, so its write was
+    # executed near phase 64 of the period before, close to the wrap.
+    scenario.setting_values = list(SETTING_VALUES)
+    open_session(scenario, period_start_ps(frame_of(1)))
+    current = 0
+    for number, (event, phase) in enumerate(((4, 2), (8, 45), (12, 69), (16, 20), (19, 58))):
+        label = f"engine_settings_{number}"
+        write_register(scenario, period_start_ps(frame_of(event)) + phase * CLK120_PS,
+                       ENGINE_SETTINGS_ADDRESS, SETTING_VALUES[1 - current], label)
+        scenario.setting_writes.append((label, current, 1 - current))
+        current = 1 - current
+    return scenario
+
+
+# ---- RESYNC that moves the event phase ---------------------------------------------
+# The RESYNC is decoded at phase 68 of world event 8, so with RESYNC_OFFSET
+# at 69 + m the phase moves m cycles ahead (frames m cycles earlier), a wrap
+# comes before the next release and that release is event 0. Links are placed
+# late enough to stay in the acceptance window on both phases. The large move
+# is decoded at phase 20, 40 cycles ahead: its event 0 would start 32 cycles
+# into the frame before and is not sent, and no link frame reaches a window
+# after it.
+MOVE_EVENT  = 8
+MOVES       = {"p1": (1, 68, 0), "p2": (2, 68, 0), "m1": (-1, 68, 1), "m2": (-2, 68, 2),
+               "large": (40, 20, 0)}
+FRAME_CYCLES = 44
+
+
+def case_resync_move(name: str, short: bool) -> Scenario:
+    move, phase, late_cycles = MOVES[name]
+    events = MOVE_EVENT + 6
+    scenario = base_scenario(f"resync_move_{name}", f"RESYNC moving the event phase {move:+d} "
+                             "clk120 cycles, light traffic", 1001, events)
+    rng = random.Random(scenario.seed)
+    for event in range(events):
+        fill_event(scenario, event, mixed_event(rng, [2, 2, 2, 2], 20))
+    for timing in scenario.timing:
+        timing.offset_ps = late_cycles * CLK120_PS
+
+    offset = (phase + 1 + move) % PERIOD_CYCLES
+    open_session(scenario, period_start_ps(frame_of(1)))
+    write_register(scenario, period_start_ps(frame_of(3)) + 30 * CLK120_PS, RESYNC_OFFSET_ADDRESS,
+                   offset, "resync_offset")
+    crossing = resync_crossing(MOVE_EVENT + 1) - (PERIOD_CYCLES - 1 - phase) // 3
+    if decode_position(crossing) != (frame_of(MOVE_EVENT), phase):
+        raise ValueError(f"RESYNC at crossing {crossing} is decoded at {decode_position(crossing)}")
+    scenario.commands.append((crossing, CODE_RESYNC))
+
+    moved = frame_of(MOVE_EVENT)
+    for frame in range(moved, len(scenario.events)):
+        scenario.shifts[frame] = move
+    first_sent = moved
+    if PERIOD_CYCLES - move < FRAME_CYCLES:
+        scenario.skipped.add(moved)
+        scenario.unlinked.update(range(moved, len(scenario.events)))
+        first_sent = moved + 1
+    scenario.phase_moves.append((decode_time_ps(crossing),
+                                 period_start_ps(first_sent + FRAME_RELEASE_PERIODS)
+                                 - move * CLK120_PS + 0.8 * EVENT_PS))
+    scenario.position_tolerance_ps = 10.0
+    scenario.notes.append(f"RESYNC_OFFSET {offset}, RESYNC decoded at phase {phase} of world "
+                          f"event {MOVE_EVENT}, links {late_cycles} cycles late")
+    return scenario
+
+
+def case_selftest_settings(short: bool) -> Scenario:
+    events = 10
+    scenario = base_scenario("selftest_settings", "ENGINE_SETTINGS writes replayed by the "
+                             "stand-in, to check the testbench", 902, events)
+    # the stand-in needs no settling RESYNC, and a short warm-up puts it before time zero
+    scenario.commands = [command for command in scenario.commands if command[0] >= 0]
+    rng = random.Random(scenario.seed)
+    for event in range(events):
+        fill_event(scenario, event, settings_event(rng))
+    scenario.setting_values = list(SETTING_VALUES)
+    open_session(scenario, period_start_ps(frame_of(0)) + 10 * CLK120_PS)
+    for number, (event, phase) in enumerate(((3, 30), (6, 45))):
+        label = f"engine_settings_{number}"
+        write_register(scenario, period_start_ps(frame_of(event)) + phase * CLK120_PS,
+                       ENGINE_SETTINGS_ADDRESS, SETTING_VALUES[1 - number], label)
+        scenario.setting_writes.append((label, number, 1 - number))
+    # the stand-in sends each frame a period ahead of the board, so the frame of
+    # event 0 ends before the comparison starts
+    scenario.optional.add(frame_of(0))
+    scenario.wrong_value = 0x000D_002E
+    scenario.wrong_frame = frame_of(1)
+    scenario.position_tolerance_ps = 10.0
+    return scenario
+
+
 def case_long(short: bool) -> Scenario:
     """The model generator's stress mode: 80 tracks, at least 32 candidates."""
     events = 300
@@ -821,12 +1228,19 @@ CASES = {
     "fault_clock":            lambda short: case_fault("clock", short),
     "fault_event_number":     lambda short: case_fault("event_number", short),
     "long_run":               lambda short: case_long(short),
+    "settings_mid_event":     lambda short: case_settings(short),
+    "resync_move_p1":         lambda short: case_resync_move("p1", short),
+    "resync_move_p2":         lambda short: case_resync_move("p2", short),
+    "resync_move_m1":         lambda short: case_resync_move("m1", short),
+    "resync_move_m2":         lambda short: case_resync_move("m2", short),
+    "resync_move_large":      lambda short: case_resync_move("large", short),
     "selftest":               lambda short: case_selftest(short),
+    "selftest_settings":      lambda short: case_selftest_settings(short),
 }
 
 SHORT_SET = ["smoke", "latency_link0_early", "grid_one_bin", "release_back_to_back",
              "reset_clk80", "orbit_resync", "fault_crc"]
-LONG_SET = [name for name in CASES if name != "selftest"]
+LONG_SET = [name for name in CASES if not name.startswith("selftest")]
 
 
 def apply_timing(resync_offset: int, rx_latency: float, warmup: int | None) -> None:

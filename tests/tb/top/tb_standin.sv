@@ -7,6 +7,7 @@
 // Checks the testbench, not the design. It takes the RESYNC from the command
 // stream and sends the first variant of every expected frame a fixed number
 // of event periods later, with the forwarded clock edge aligned like the board.
+// Management answers of the case leave at their nominal times.
 module tb_standin (
     input  logic [5:0] link0_data_p,
     input  logic       link0_clk_p,
@@ -47,7 +48,7 @@ module tb_standin (
     localparam int          LATENCY_PERIODS = 4;
     localparam logic [15:0] IDLE            = 16'hF628;
 
-    assign {rgmii_txc, rgmii_tx_ctl, rgmii_txd, mdc, phy_reset_n} = '0;
+    assign {mdc, phy_reset_n} = '0;
     assign {led, flash_cs_n, flash_mosi, flash_wp_n, flash_hold_n} = '0;
 
     // ---- Clocks ----------------------------------------------------------------
@@ -74,6 +75,7 @@ module tb_standin (
     // ---- Expected frames -------------------------------------------------------
     logic [47:0] frames [$];
     int          dropped = -1;
+    int          shifted = -1;
 
     initial begin
         string       directory;
@@ -82,11 +84,15 @@ module tb_standin (
         int          handle;
         logic [47:0] word [11];
         bit          first_variant;
+        string       file_name;
 
         if (!$value$plusargs("case_dir=%s", directory))
             directory = ".";
         if ($value$plusargs("standin_drop=%d", dropped)) begin end
-        handle = $fopen({directory, "/expected.txt"}, "r");
+        if ($value$plusargs("standin_shift_from=%d", shifted)) begin end
+        if (!$value$plusargs("standin_expected=%s", file_name))
+            file_name = {directory, "/expected.txt"};
+        handle = $fopen(file_name, "r");
         first_variant = 1'b0;
         if (handle != 0) begin
             while (!$feof(handle)) begin
@@ -158,6 +164,10 @@ module tb_standin (
     int          out_cycle = 0;
     int          out_entry = -1;
 
+    // +standin_shift_from=n sends frame n and every later one a clk120 cycle
+    // late, after the first four bits of an idle word.
+    int          stall = 0;
+
     always @(posedge clk240) begin
         logic [47:0] word;
         int          bit_index;
@@ -166,12 +176,21 @@ module tb_standin (
         if (out_entry < 0 && resynced && phase == 71 && period == LATENCY_PERIODS - 1) begin
             out_cycle <= 0;
             out_entry <= 0;
-        end else if (out_entry >= 0 && out_cycle == 143)
+        end else if (out_entry >= 0 && out_cycle == 143) begin
             out_entry <= out_entry + 1;
+            if (out_entry + 1 == shifted)
+                stall <= 2;
+        end
+        if (stall > 0) begin
+            out_cycle <= out_cycle;
+            stall     <= stall - 1;
+        end
 
         word = {3{IDLE}};
         bit_index = 15 - 2 * (out_cycle % 8);
-        if (out_entry >= 0 && out_cycle / 8 < 11 && out_entry != dropped &&
+        if (stall > 0)
+            bit_index = 15 - 2 * (2 - stall);
+        if (stall == 0 && out_entry >= 0 && out_cycle / 8 < 11 && out_entry != dropped &&
             11 * out_entry + out_cycle / 8 < frames.size())
             word = frames[11 * out_entry + out_cycle / 8];
         for (int lane = 0; lane < 3; lane++) begin
@@ -193,5 +212,74 @@ module tb_standin (
     );
 
     assign out_clk_p = edge_clock;
+
+    // ---- Management answers -------------------------------------------------------
+    // TXC runs from the management clock and the nibbles change on its edges.
+    logic [7:0] answer_bytes [$];
+    real        answer_at     [$];
+    int         answer_offset [$];
+    int         answer_length [$];
+
+    initial begin
+        string      directory;
+        string      line;
+        string      keyword;
+        string      label;
+        int         handle;
+        int         offset;
+        int         length;
+        real        at;
+        logic [7:0] value;
+
+        rgmii_txc    = 1'b0;
+        rgmii_tx_ctl = 1'b0;
+        rgmii_txd    = 4'h0;
+        if (!$value$plusargs("case_dir=%s", directory))
+            directory = ".";
+        handle = $fopen({directory, "/case.txt"}, "r");
+        while (handle != 0 && !$feof(handle))
+            if ($fgets(line, handle) > 0 && line.substr(0, 0) != "#") begin
+                void'($sscanf(line, "%s", keyword));
+                if (keyword == "answer" &&
+                    $sscanf(line, "%s %d %d %s %f", keyword, offset, length, label, at) == 5) begin
+                    answer_offset.push_back(offset);
+                    answer_length.push_back(length);
+                    answer_at.push_back(at);
+                end
+            end
+        if (handle != 0)
+            $fclose(handle);
+        handle = 0;
+        if (answer_at.size() > 0)
+            handle = $fopen({directory, "/rgmii_tx.hex"}, "r");
+        while (handle != 0 && !$feof(handle))
+            if ($fgets(line, handle) > 0 && line.substr(0, 0) != "#" &&
+                $sscanf(line, "%h", value) == 1)
+                answer_bytes.push_back(value);
+        if (handle != 0)
+            $fclose(handle);
+    end
+
+    always #4000 rgmii_txc = !rgmii_txc;
+
+    initial begin
+        logic [7:0] value;
+        #1;
+        foreach (answer_at[a]) begin
+            if (answer_at[a] > $realtime)
+                #(answer_at[a] - $realtime);
+            @(posedge rgmii_txc);
+            for (int i = 0; i < 8 + answer_length[a]; i++) begin
+                value = i < 7 ? 8'h55 : i == 7 ? 8'hD5 : answer_bytes[answer_offset[a] + i - 8];
+                rgmii_tx_ctl = 1'b1;
+                rgmii_txd    = value[3:0];
+                @(negedge rgmii_txc);
+                rgmii_txd = value[7:4];
+                @(posedge rgmii_txc);
+            end
+            rgmii_tx_ctl = 1'b0;
+            rgmii_txd    = 4'h0;
+        end
+    end
 
 endmodule

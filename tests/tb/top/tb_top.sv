@@ -52,6 +52,11 @@ module tb_top;
     bit      latency_case   = 1'b0;
     real     sample_delay_ps = 0.0;
     real     window_ps      = 250.0;
+    real     position_tolerance_ps = 0.0;
+    real     period_origin_ps = 0.0;
+    int      world_origin   = 0;
+    int      switch_first   = -1;
+    int      switch_last    = 0;
 
     int      command_crossing [$];
     int      command_code     [$];
@@ -60,6 +65,22 @@ module tb_top;
     real     reset_release_ps [$];
     real     break_from_ps    [$];
     real     break_to_ps      [$];
+    real     move_from_ps     [$];
+    real     move_to_ps       [$];
+
+    // management requests and the setting writes among them
+    real         request_at     [$];
+    int          request_offset [$];
+    int          request_length [$];
+    string       request_label  [$];
+    int          answer_offset  [$];
+    int          answer_length  [$];
+    string       answer_label   [$];
+    logic [31:0] setting_word   [int];
+    int          setting_initial = 0;
+    string       write_label    [$];
+    int          write_old      [$];
+    int          write_new      [$];
 
     // next line that is neither empty nor a comment, found is 0 at the end
     task automatic file_line(input int handle, output string line, output bit found);
@@ -83,6 +104,14 @@ module tb_top;
         real   first;
         real   last;
         real   value;
+        int    offset;
+        int    length;
+        string label;
+        int    index;
+        int    old_value;
+        int    new_value;
+        real   nominal;
+        logic [31:0] value_word;
 
         handle = $fopen({case_dir, "/case.txt"}, "r");
         if (handle == 0) begin
@@ -125,7 +154,40 @@ module tb_top;
             end else if (keyword == "output_window_ps") begin
                 void'($sscanf(line, "%s %f", keyword, value));
                 window_ps = value;
-            end else if (keyword != "link" && keyword != "clock_stop")
+            end else if (keyword == "phase_move") begin
+                void'($sscanf(line, "%s %f %f", keyword, first, last));
+                move_from_ps.push_back(first);
+                move_to_ps.push_back(last);
+            end else if (keyword == "position_tolerance_ps")
+                void'($sscanf(line, "%s %f", keyword, position_tolerance_ps));
+            else if (keyword == "period_origin_ps")
+                void'($sscanf(line, "%s %f", keyword, period_origin_ps));
+            else if (keyword == "world_origin")
+                void'($sscanf(line, "%s %d", keyword, world_origin));
+            else if (keyword == "request") begin
+                void'($sscanf(line, "%s %f %d %d %s", keyword, value, offset, length, label));
+                request_at.push_back(value);
+                request_offset.push_back(offset);
+                request_length.push_back(length);
+                request_label.push_back(label);
+            end else if (keyword == "answer") begin
+                void'($sscanf(line, "%s %d %d %s %f", keyword, offset, length, label, nominal));
+                answer_offset.push_back(offset);
+                answer_length.push_back(length);
+                answer_label.push_back(label);
+            end else if (keyword == "setting_value") begin
+                void'($sscanf(line, "%s %d %h", keyword, index, value_word));
+                setting_word[index] = value_word;
+            end else if (keyword == "setting_initial")
+                void'($sscanf(line, "%s %d", keyword, setting_initial));
+            else if (keyword == "setting_write") begin
+                void'($sscanf(line, "%s %s %d %d", keyword, label, old_value, new_value));
+                write_label.push_back(label);
+                write_old.push_back(old_value);
+                write_new.push_back(new_value);
+            end else if (keyword == "switch_window")
+                void'($sscanf(line, "%s %d %d", keyword, switch_first, switch_last));
+            else if (keyword != "link" && keyword != "clock_stop")
                 check(1'b0, {"unknown case line: ", line});
         end
         $fclose(handle);
@@ -143,7 +205,10 @@ module tb_top;
     bit          expected_pending  [$];
     int          expected_first    [$];
     int          expected_count    [$];
+    real         expected_shift    [$];
+    int          expected_values   [$];
     logic [47:0] variant_words     [$];
+    int          variant_values    [$];
     int          next_expected = 0;
     bit          synchronized  = 1'b0;
 
@@ -160,10 +225,17 @@ module tb_top;
         int          optional;
         logic [47:0] word [FRAME_WORDS];
         int          corrupt;
+        real         shift;
+        int          values;
+        int          fields;
+        string       file_name;
 
-        handle = $fopen({case_dir, "/expected.txt"}, "r");
+        // +expected=file compares against another expectation of the same case
+        if (!$value$plusargs("expected=%s", file_name))
+            file_name = {case_dir, "/expected.txt"};
+        handle = $fopen(file_name, "r");
         if (handle == 0) begin
-            check(1'b0, {"cannot open ", case_dir, "/expected.txt"});
+            check(1'b0, {"cannot open ", file_name});
             return;
         end
         forever begin
@@ -172,8 +244,9 @@ module tb_top;
                 break;
             void'($sscanf(line, "%s", keyword));
             if (keyword == "frame") begin
-                void'($sscanf(line, "%s %d %d %d %h %h %d", keyword, index, event_number,
-                              input_frame, must, may, optional));
+                shift = 0.0;
+                void'($sscanf(line, "%s %d %d %d %h %h %d %f", keyword, index, event_number,
+                              input_frame, must, may, optional, shift));
                 expected_event.push_back(event_number);
                 expected_input.push_back(input_frame);
                 expected_must.push_back(must);
@@ -182,13 +255,23 @@ module tb_top;
                 expected_pending.push_back(1'b0);
                 expected_first.push_back(variant_words.size());
                 expected_count.push_back(0);
+                expected_shift.push_back(shift);
+                expected_values.push_back(-1);
             end else if (keyword == "variant" && expected_event.size() > 0) begin
                 if ($sscanf(line, "%s %h %h %h %h %h %h %h %h %h %h %h", keyword, word[0], word[1],
                             word[2], word[3], word[4], word[5], word[6], word[7], word[8],
                             word[9], word[10]) != 12)
                     check(1'b0, {"short variant line: ", line});
+
+                // an optional last field names the setting values of the variant
+                fields = $sscanf(line, "%s %h %h %h %h %h %h %h %h %h %h %h %d", keyword, word[0],
+                                 word[1], word[2], word[3], word[4], word[5], word[6], word[7],
+                                 word[8], word[9], word[10], values);
+                if (fields != 13)
+                    values = 0;
                 for (int w = 0; w < FRAME_WORDS; w++)
                     variant_words.push_back(word[w]);
+                variant_values.push_back(values);
                 expected_count[expected_count.size() - 1]++;
             end else if (keyword == "pending" && expected_event.size() > 0)
                 expected_pending[expected_pending.size() - 1] = 1'b1;
@@ -325,6 +408,145 @@ module tb_top;
             ttc_cmd_p = 1'b1;
         end
     end
+
+    // ---- Management requests ---------------------------------------------------
+    // Request frames are driven like a PHY that adds the RXC delay: each nibble
+    // changes a quarter period after the edge before the one that samples it.
+    logic [7:0] request_bytes [$];
+    logic [7:0] answer_bytes  [$];
+
+    task automatic load_bytes(input string file_name, ref logic [7:0] bytes [$]);
+        int         handle;
+        bit         found;
+        string      line;
+        logic [7:0] value;
+        handle = $fopen(file_name, "r");
+        if (handle == 0) begin
+            check(1'b0, {"cannot open ", file_name});
+            return;
+        end
+        forever begin
+            file_line(handle, line, found);
+            if (!found)
+                break;
+            if ($sscanf(line, "%h", value) == 1)
+                bytes.push_back(value);
+        end
+        $fclose(handle);
+    endtask
+
+    task automatic load_management();
+        int corrupt;
+        if (request_at.size() == 0 && answer_offset.size() == 0)
+            return;
+        load_bytes({case_dir, "/rgmii_rx.hex"}, request_bytes);
+        load_bytes({case_dir, "/rgmii_tx.hex"}, answer_bytes);
+        foreach (request_at[i])
+            check(request_offset[i] + request_length[i] <= request_bytes.size(),
+                  {"request ", request_label[i], " runs past the end of rgmii_rx.hex"});
+        foreach (answer_offset[i])
+            check(answer_offset[i] + answer_length[i] <= answer_bytes.size(),
+                  {"answer ", answer_label[i], " runs past the end of rgmii_tx.hex"});
+
+        // +corrupt_answer=n flips bit 0 of byte 20 of expected answer n
+        if ($value$plusargs("corrupt_answer=%d", corrupt) && corrupt < answer_offset.size()) begin
+            answer_bytes[answer_offset[corrupt] + 20] ^= 8'h01;
+            note($sformatf("expected answer %0d corrupted on purpose", corrupt));
+        end
+    endtask
+
+    task automatic drive_request(input int index);
+        logic [7:0] value;
+        @(negedge rgmii_rxc);
+        #2000;
+        for (int i = 0; i < 8 + request_length[index]; i++) begin
+            value = i < 7 ? 8'h55 : i == 7 ? 8'hD5 : request_bytes[request_offset[index] + i - 8];
+            rgmii_rxd    = value[3:0];
+            rgmii_rx_ctl = 1'b1;
+            @(posedge rgmii_rxc);
+            #2000;
+            rgmii_rxd = value[7:4];
+            @(negedge rgmii_rxc);
+            #2000;
+        end
+        rgmii_rxd    = 4'h0;
+        rgmii_rx_ctl = 1'b0;
+    endtask
+
+    initial begin
+        wait (started);
+        foreach (request_at[i]) begin
+            if (request_at[i] < $realtime)
+                check(1'b0, {"request ", request_label[i], " starts before the last one ended"});
+            else
+                #(request_at[i] - $realtime);
+            drive_request(i);
+        end
+    end
+
+    // Event period and phase of a time, counted from the phase 0 that the case gives
+    function automatic int period_of(input real at);
+        return int'($floor((at - period_origin_ps) / (24.0 * crossing_ps)));
+    endfunction
+
+    function automatic int phase_of(input real at);
+        real into;
+        into = at - period_origin_ps - period_of(at) * 24.0 * crossing_ps;
+        return int'($floor(into / (crossing_ps / 3.0)));
+    endfunction
+
+    // ---- Management answers ----------------------------------------------------
+    // TXC leaves edge aligned, so each nibble is taken a quarter period after
+    // its edge. Answers are compared in order with the protocol model's frames.
+    logic [7:0] tx_frame [$];
+    realtime    tx_start;
+    bit         tx_open = 1'b0;
+    real        answer_time [$];
+
+    always @(posedge rgmii_txc) begin
+        logic [3:0] low;
+        logic       enable;
+        #2000;
+        low    = rgmii_txd;
+        enable = rgmii_tx_ctl;
+        @(negedge rgmii_txc);
+        #2000;
+        if (enable === 1'b1) begin
+            if (!tx_open)
+                tx_start = $realtime - 6000.0;
+            tx_open = 1'b1;
+            tx_frame.push_back({rgmii_txd, low});
+        end else if (tx_open) begin
+            tx_open = 1'b0;
+            take_answer();
+            tx_frame = {};
+        end
+    end
+
+    task automatic take_answer();
+        int index;
+        int differences;
+        index = answer_time.size();
+        if (index >= answer_offset.size()) begin
+            check(1'b0, $sformatf("management frame of %0d bytes not expected", tx_frame.size()));
+            return;
+        end
+        answer_time.push_back(tx_start);
+        differences = 0;
+        for (int i = 0; i < 8; i++)
+            if (i >= tx_frame.size() || tx_frame[i] !== (i < 7 ? 8'h55 : 8'hD5))
+                differences++;
+        for (int i = 0; i < answer_length[index]; i++)
+            if (8 + i >= tx_frame.size() ||
+                tx_frame[8 + i] !== answer_bytes[answer_offset[index] + i])
+                differences++;
+        check(differences == 0 && tx_frame.size() == 8 + answer_length[index],
+              $sformatf("answer %s differs from the protocol model in %0d of %0d bytes",
+                        answer_label[index], differences, 8 + answer_length[index]));
+        note($sformatf("answer %s leaves at %0.3f ns, in the period of event %0d at phase %0d",
+                       answer_label[index], tx_start / 1000.0, period_of(tx_start) - world_origin,
+                       phase_of(tx_start)));
+    endtask
 
     // ---- Domain resets ---------------------------------------------------------
     // A domain reset alone is forced on a named point of the top, given by
@@ -485,6 +707,13 @@ module tb_top;
         end
     endtask
 
+    function automatic bit in_phase_move(input real at);
+        foreach (move_from_ps[i])
+            if (at >= move_from_ps[i] && at <= move_to_ps[i])
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
     function automatic bit in_cadence_break(input real at);
         foreach (break_from_ps[i])
             if (at >= break_from_ps[i] && at <= break_to_ps[i])
@@ -506,7 +735,7 @@ module tb_top;
             frame_fill = 1;
             frame_start_bit = bit_count;
             if (last_frame_start >= 0 && !in_cadence_break($realtime) &&
-                $realtime > compare_from_ps)
+                !in_phase_move($realtime) && $realtime > compare_from_ps)
                 check(!rephased && frame_start_bit - last_frame_start == 16 * PERIOD_WORDS,
                       $sformatf("frame started %0d bits after the one before, not %0d",
                                 frame_start_bit - last_frame_start, 16 * PERIOD_WORDS));
@@ -588,8 +817,11 @@ module tb_top;
     bit      position_known = 1'b0;
     real     matched_position;
 
+    // A RESYNC that moves the event phase moves the frames after it by the
+    // entry's shift, so positions are compared net of it.
     function automatic real frame_position(input int entry, input realtime last_bit_time);
-        return last_bit_time - (first_word_ps + expected_input[entry] * 24.0 * crossing_ps);
+        return last_bit_time - (first_word_ps + expected_input[entry] * 24.0 * crossing_ps)
+               - expected_shift[entry];
     endfunction
 
     function automatic bit in_position(input int entry, input realtime last_bit_time);
@@ -621,9 +853,13 @@ module tb_top;
         int          mask;
         int          found;
         bit          agree;
+        bit          any_agree;
+        bit          labelled;
+        int          values;
         int          closest;
         int          base;
         logic [47:0] header;
+        real         offset;
 
         frames_seen++;
         last_frame_time = last_bit_time;
@@ -667,6 +903,13 @@ module tb_top;
                 check(1'b0, $sformatf("frame %0d (event %0d) not seen", q, expected_event[q]));
         next_expected = found + 1;
 
+        if (position_tolerance_ps > 0.0) begin
+            offset = frame_position(found, last_bit_time) - matched_position;
+            check(offset <= position_tolerance_ps && offset >= -position_tolerance_ps,
+                  $sformatf("frame of event %0d leaves %0.1f ps off its expected position",
+                            event_number, offset));
+        end
+
         // mask against the injected faults, independent of the model
         check((mask & expected_must[found]) == expected_must[found] &&
               (mask & ~(expected_must[found] | expected_may[found])) == 0,
@@ -678,7 +921,9 @@ module tb_top;
             check(1'b0, $sformatf("frame %0d (event %0d): expected words pending, no model output",
                                   found, event_number));
         end else begin
-            agree = 1'b0;
+            any_agree = 1'b0;
+            values = 0;
+            labelled = 1'b0;
             closest = expected_first[found];
             for (int v = 0; v < expected_count[found]; v++) begin
                 base = expected_first[found] + v * FRAME_WORDS;
@@ -689,11 +934,20 @@ module tb_top;
                 for (int w = 0; w < FRAME_WORDS; w++)
                     if (variant_words[base + w] !== frame_words[w])
                         agree = 1'b0;
+                labelled = labelled || variant_values[base / FRAME_WORDS] != 0;
                 if (agree)
-                    break;
+                    values = values | variant_values[base / FRAME_WORDS];
+                any_agree = any_agree || agree;
             end
+            agree = any_agree;
             check(agree, $sformatf("frame %0d (event %0d) differs from the model", found,
                                    event_number));
+            if (labelled) begin
+                expected_values[found] = values;
+                check(values != 0,
+                      $sformatf("event %0d matches the model with neither setting value",
+                                event_number));
+            end
             if (!agree && messages <= message_limit)
                 for (int w = 0; w < FRAME_WORDS; w++)
                     if (variant_words[closest + w] !== frame_words[w])
@@ -720,10 +974,12 @@ module tb_top;
             if (trailer_end(l, frame) > last_input)
                 last_input = trailer_end(l, frame);
         latency  = last_bit_time - last_input;
-        position = last_bit_time - (first_word_ps + frame * 24.0 * crossing_ps);
+        position = frame_position(entry, last_bit_time);
         latency_events++;
-        if (latency < latency_min) latency_min = latency;
-        if (latency > latency_max) latency_max = latency;
+        if (latency - expected_shift[entry] < latency_min)
+            latency_min = latency - expected_shift[entry];
+        if (latency - expected_shift[entry] > latency_max)
+            latency_max = latency - expected_shift[entry];
         if (position < position_min) position_min = position;
         if (position > position_max) position_max = position;
         check(latency <= latency_limit_ps,
@@ -753,6 +1009,79 @@ module tb_top;
                         position_max - position_min));
     endtask
 
+    // ---- Setting writes ----------------------------------------------------------
+    // Every event uses one value of the setting, a write is in force from one
+    // event on, and that event lies in the case's window around the period in
+    // which the write's answer left. Events that match neither value are
+    // failed in take_frame and skipped here.
+    task automatic check_settings();
+        int current;
+        int next_write;
+        int answered [$];
+        int late_reported;
+        int world;
+        int period;
+        string label;
+        int value;
+        int bits;
+        if (write_label.size() == 0)
+            return;
+
+        foreach (write_label[k]) begin
+            answered.push_back(-1);
+            foreach (answer_label[a])
+                if (answer_label[a] == write_label[k] && a < answer_time.size())
+                    answered[k] = period_of(answer_time[a]);
+            check(answered[k] >= 0, {"setting write ", write_label[k], " was not answered"});
+        end
+
+        current = setting_initial;
+        next_write = 0;
+        late_reported = -1;
+        for (int q = 0; q < expected_event.size(); q++) begin
+            if (expected_values[q] <= 0)
+                continue;
+            world = expected_input[q] - world_origin;
+            bits = 0;
+            for (int v = 0; v < 32; v++)
+                if (expected_values[q][v]) begin
+                    value = v;
+                    bits++;
+                end
+            if (bits != 1) begin
+                note($sformatf("event %0d matches both setting values", expected_event[q]));
+                continue;
+            end
+
+            if (value != current && next_write < write_label.size() && answered[next_write] >= 0
+                && value == write_new[next_write]) begin
+                label  = write_label[next_write];
+                period = answered[next_write] - world_origin;
+                note($sformatf("write %s answered in period %0d, new value from event %0d (%0d)",
+                               label, period, expected_event[q], world - period));
+                check(world >= period + switch_first && world <= period + switch_last,
+                      $sformatf("write %s answered in period %0d applies from event %0d, not %0d to %0d",
+                                label, period, expected_event[q], period + switch_first,
+                                period + switch_last));
+                current = value;
+                next_write++;
+            end else if (value != current) begin
+                check(1'b0, $sformatf("event %0d uses value %0d while %0d is in force, no write pending",
+                                      expected_event[q], value, current));
+            end else if (next_write < write_label.size() && answered[next_write] >= 0 &&
+                         world > answered[next_write] - world_origin + switch_last &&
+                         late_reported != next_write) begin
+                check(1'b0, $sformatf("event %0d keeps the old value of write %s, answered in period %0d",
+                                      expected_event[q], write_label[next_write],
+                                      answered[next_write] - world_origin));
+                late_reported = next_write;
+            end
+        end
+        check(next_write == write_label.size(),
+              $sformatf("%0d of %0d setting writes were seen to take effect", next_write,
+                        write_label.size()));
+    endtask
+
     // ---- Run -------------------------------------------------------------------
     initial begin
         if (!$value$plusargs("case_dir=%s", case_dir))
@@ -763,6 +1092,7 @@ module tb_top;
         if ($value$plusargs("message_limit=%d", message_limit)) begin end
         load_settings();
         load_expected();
+        load_management();
         half_period_ps = crossing_ps / 12.0;
         if (sample_delay_ps == 0.0)
             sample_delay_ps = half_period_ps / 2.0;
@@ -793,6 +1123,11 @@ module tb_top;
                         window_violations, window_ps));
         check(frames_seen > 0, "no output frame seen");
         finish_latency();
+        if (answer_offset.size() > 0)
+            check(answer_time.size() >= answer_offset.size(),
+                  $sformatf("%0d of %0d management answers received", answer_time.size(),
+                            answer_offset.size()));
+        check_settings();
         if (messages > message_limit)
             $display("(%0d further failure messages suppressed)", messages - message_limit);
         $display("case %s: %0d frames received, %0d pending expectations", case_name,

@@ -36,8 +36,22 @@ tb-sim-lib:
 	grep -q "IDDRX2F lane bits do not follow" $(TB_TOP_BUILD)/sim_lib/break.log
 
 # ---- Testbench self-check ----------------------------------------------------
+# A stand-in run of the settings case that must fail, and a word of the
+# message that names the check
+TB_SETTINGS_CASE := tests/cases/top/selftest_settings
+
+define tb_top_refuse
+	if $(TB_TOP_BUILD)/selftest/tb +case_dir=$(TB_SETTINGS_CASE) $(1) \
+	    > $(TB_TOP_BUILD)/selftest/$(2).log; then \
+	    echo "tb-top-selftest: the $(2) run passed"; exit 1; fi
+	grep -q "$(3)" $(TB_TOP_BUILD)/selftest/$(2).log
+endef
+
 # The stand-in replays the expected frames, so the bench must pass it, and
-# must fail it once a word is corrupted or a frame is dropped.
+# must fail it once a word is corrupted or a frame is dropped. With the
+# setting writes it must also fail a frame of a wrong setting value, a write
+# that takes effect late, a return to the old value, a wrong answer and a
+# frame one clk120 cycle off its position.
 tb-top-selftest:
 	mkdir -p $(TB_TOP_BUILD)/selftest
 	verilator $(TB_TOP_FLAGS) -DTB_DUT=tb_standin -Mdir $(TB_TOP_BUILD)/selftest \
@@ -54,7 +68,15 @@ tb-top-selftest:
 	    > $(TB_TOP_BUILD)/selftest/drop.log; then \
 	    echo "tb-top-selftest: a dropped frame passed"; exit 1; fi
 	grep -q "not seen" $(TB_TOP_BUILD)/selftest/drop.log
-	@echo "tb-top-selftest: passes the replay, fails a corrupted word and a dropped frame"
+	$(TB_TOP_BUILD)/selftest/tb +case_dir=$(TB_SETTINGS_CASE) > $(TB_TOP_BUILD)/selftest/settings.log
+	grep -E "^[0-9]+ passed" $(TB_TOP_BUILD)/selftest/settings.log
+	$(call tb_top_refuse,+expected=$(TB_SETTINGS_CASE)/expected_wrong_value.txt,wrong_value,neither)
+	$(call tb_top_refuse,+standin_expected=$(TB_SETTINGS_CASE)/replay_late.txt,late,applies from)
+	$(call tb_top_refuse,+standin_expected=$(TB_SETTINGS_CASE)/replay_revert.txt,revert,no write pending)
+	$(call tb_top_refuse,+corrupt_answer=1,answer,differs from the protocol model)
+	$(call tb_top_refuse,+standin_shift_from=4,shift,off its expected position)
+	@echo "tb-top-selftest: passes the replays, fails a corrupted word, a dropped frame, a wrong" \
+	    "setting value, a late or reverted write, a wrong answer and a shifted frame"
 
 # ---- Board ------------------------------------------------------------------
 tb-top-build: rtl/filelist.f
