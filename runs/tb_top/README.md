@@ -119,3 +119,54 @@ At 5d7f8d8, after the MIN_DPHI floor of the settings register, the long set ran 
 seconds and all 19 cases passed with the same check counts. The latency at the pins ranged from
 2,942.9 ns to 2,968.0 ns (2,955.4 to 2,955.5 ns over the 300 events of long_run), and every output
 frame ended 3,487.8 ns after its event's nominal start.
+
+## Setting writes and phase moves at 0a0593e
+
+Six cases were added to the long set: `settings_mid_event` and `resync_move_p1`, `_p2`, `_m1`,
+`_m2` and `_large`. They drive register requests on the RGMII pins and fail on this RTL, as
+expected until the event path carries its settings with each event and keeps the schedule of
+events released before a RESYNC. The whole long set ran in 1 minute 47 seconds, with the board
+build of 30 seconds, about 2 seconds a new case and 16.5 seconds to generate the six. The 19
+earlier cases passed with the same check counts.
+
+```
+settings_mid_event       FAIL  208 passed, 10 failed
+resync_move_p1           FAIL  109 passed, 5 failed
+resync_move_p2           FAIL  109 passed, 5 failed
+resync_move_m1           FAIL  104 passed, 6 failed
+resync_move_m2           FAIL  109 passed, 4 failed
+resync_move_large        FAIL  106 passed, 5 failed
+```
+
+In `settings_mid_event` the five writes left their answers as listed below. The event that
+matches neither value is the one whose rows 44 to 61 run after the wrap at which the new value
+reaches the engines.
+
+| Write | Answer (event, phase) | First event with the new value | Event with neither value |
+|---|---|---|---|
+| 0 | 4, 2 | 3 | 2 |
+| 1 | 8, 45 | 8 | 7 |
+| 2 | 12, 69 | 12 | 11 |
+| 3 | 16, 20 | 16 | 15 |
+| 4 | 19, 58 | 19 | 18 |
+
+Write 0 was executed at phase 65 of event 3's period (seen on the settings unit in a debugging
+run), so its value took effect at the wrap before its answer left, and event 3 was the first to
+use it. Write and answer are 72 ns apart, and a request frame starts 796 to 802 ns before its
+answer.
+
+In every move case the frames of events 4 to 7, released before the RESYNC, were not sent:
+
+```
+FAIL 68865.395 ns: frame 4 (event 4) not seen
+...
+FAIL 68865.395 ns: frame 8 (event 0) differs from the model
+```
+
+After the moves of one and two cycles ahead, event 0 followed its predecessor by 71 and 70
+cycles and was sent with a zero count, MET and vertex block, because the candidate store skips
+a record less than 72 cycles after the last. After the move of one cycle back, event 0 was
+loaded one cycle after an idle word, and the pins showed the first four bits of its header
+before the header itself (`output word bbc000000012 is neither idle nor a frame header`). After
+the large move, event 0 was sent, since the frame before it was missing. Not checked at the
+pins: `skip_count`, which no register reads.
