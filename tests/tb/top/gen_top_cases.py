@@ -503,14 +503,15 @@ class Expected:
 
 
 def nominal_values(scenario: Scenario, numbers: list[int | None]) -> dict[int, int]:
-    """Setting value of each frame if every write takes effect from the event of
-    the period in which its answer nominally leaves."""
+    """Setting value of each frame if every write takes effect from the latest
+    event that the switch window allows after the period of its answer."""
     if not scenario.setting_values:
         return {}
     switches = []
     for label, _, new in scenario.setting_writes:
         answer = answer_times(scenario)[label]
-        switches.append((math.floor((answer - period_start_ps(0)) / EVENT_PS), new))
+        switches.append((math.floor((answer - period_start_ps(0)) / EVENT_PS) + SWITCH_LAST,
+                         new))
     values = {}
     for frame in range(len(numbers)):
         value = 0
@@ -989,11 +990,12 @@ EDGE_Z_STEPS   = (11, 15, 16)
 FOLDS          = (40, 41, 42, 51, 52, 53, 160)
 Z_STEPS        = (3, 9, 10, 11, 15, 16, 17)
 
-# A write takes effect at the first wrap after it is executed, and its answer
-# leaves after that and within a period, so the first event with the new value
-# is the one released in the answer's period or the one before.
-SWITCH_FIRST = -1
-SWITCH_LAST  = 0
+# A write whose answer leaves in period P is used from event P + 1 on at the
+# latest (Registers). The setting switches on the release cycle that follows
+# its arrival on clk120, which is before its answer leaves, so event P is the
+# earliest that can take it.
+SWITCH_FIRST = 0
+SWITCH_LAST  = 1
 
 
 def candidate_of(word: int) -> int | None:
