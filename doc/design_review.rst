@@ -186,7 +186,10 @@ its severity, the fix taken in the specification and the test or run that covers
        cycles at which the engines use them, so every part of an event uses one value. A write
        answered in period P is used from event P + 1 on.
      - Engine bench with the settings changed from event to event, failing on each of five
-       wrong change cycles. No top-level case against the model yet (known issue).
+       wrong change cycles. Top-level case settings_mid_event: ENGINE_SETTINGS written five
+       times, answered at phases 2 to 68, while pairs near both limits flow; every frame
+       matches the model with exactly one value, and each write is first used by event P or
+       P + 1.
    * - R3-6
      - major
      - After a clk120 or clk240 reset the clk240 load could fall on the edge at which the held
