@@ -45,6 +45,7 @@ module candidate_store #(
     output logic                event_valid,
     output logic [2:0]          event_tag,
     output logic [15:0]         skip_count,
+    output logic                skip,
     output logic                read_error
 );
 
@@ -100,6 +101,8 @@ module candidate_store #(
     assign event_valid = running && age == 7'd0;
     assign event_tag   = tag;
 
+    assign skip = record_valid && !start;
+
     always_ff @(posedge clk120 or posedge reset120) begin
         if (reset120) begin
             age        <= '0;
@@ -115,7 +118,7 @@ module candidate_store #(
                 age <= age + 7'd1;
             end
 
-            if (record_valid && !start && skip_count != 16'hffff)
+            if (skip && skip_count != 16'hffff)
                 skip_count <= skip_count + 16'd1;
         end
     end

@@ -50,7 +50,8 @@ module event_builder #(
     output logic        frame_busy,
     output logic [15:0] frame_count,
     output logic [15:0] late_count,
-    output logic [15:0] skip_count
+    output logic [15:0] skip_count,
+    output logic        skip
 );
 
     localparam int SLOTS = 8;
@@ -142,6 +143,7 @@ module event_builder #(
     end
 
     assign start = due_any && !frame_busy;
+    assign skip  = due_any && !start;
 
     // ---- Sequencer -------------------------------------------------------------
     logic [2:0]  send_slot;
@@ -184,7 +186,7 @@ module event_builder #(
 
             // expiry and start
             header_full <= header_full & ~due;
-            if (due_any && !start && skip_count != 16'hffff)
+            if (skip && skip_count != 16'hffff)
                 skip_count <= skip_count + 16'd1;
 
             if (start) begin

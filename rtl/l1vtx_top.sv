@@ -425,6 +425,7 @@ module l1vtx_top (
     logic                  store_event_valid;
     logic [2:0]            store_event_tag;
     logic [15:0]           unused_store_skips;
+    logic                  store_skip;
     logic                  store_error;
 
     candidate_store store (
@@ -462,6 +463,7 @@ module l1vtx_top (
         .event_valid     (store_event_valid),
         .event_tag       (store_event_tag),
         .skip_count      (unused_store_skips),
+        .skip            (store_skip),
         .read_error      (store_error)
     );
 
@@ -866,6 +868,7 @@ module l1vtx_top (
     logic [15:0] unused_frame_count;
     logic [15:0] late_count;
     logic [15:0] unused_skip_count;
+    logic        frame_skip;
 
     event_builder #(
         .FRAME_DELAY (FRAME_DELAY)
@@ -907,7 +910,8 @@ module l1vtx_top (
         .frame_busy    (frame_busy),
         .frame_count   (unused_frame_count),
         .late_count    (late_count),
-        .skip_count    (unused_skip_count)
+        .skip_count    (unused_skip_count),
+        .skip          (frame_skip)
     );
 
     output_link #(
@@ -1025,6 +1029,8 @@ module l1vtx_top (
         .count_unknown_command    (count_unknown_command),
         .count_candidate_overflow (count_valid && cand_overflow),
         .count_grid_invalid       (result_due && result_gridinvalid),
+        .count_frame_skip         (frame_skip),
+        .count_store_skip         (store_skip),
         .vote_drop_valid          (event_done),
         .vote_drop_count          (event_dropcount)
     );
@@ -1048,7 +1054,7 @@ module l1vtx_top (
                       || late_count != late_count_last
                       || staging_error || detail_error || flight_error || store_error
                       || met_error || queue_overflow != '0 || sum_late != '0
-                      || release_unclosed != '0;
+                      || release_unclosed != '0 || frame_skip || store_skip;
 
     // A frame every event period keeps the activity count from running out,
     // and an error holds its LED for about 140 ms so that it can be seen.

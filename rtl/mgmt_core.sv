@@ -71,6 +71,8 @@ module mgmt_core #(
     input  logic        count_unknown_command,
     input  logic        count_candidate_overflow,
     input  logic        count_grid_invalid,
+    input  logic        count_frame_skip,
+    input  logic        count_store_skip,
     input  logic        vote_drop_valid,
     input  logic [7:0]  vote_drop_count
 );
@@ -280,6 +282,8 @@ module mgmt_core #(
         .count_unknown_command    (count_unknown_command),
         .count_candidate_overflow (count_candidate_overflow),
         .count_grid_invalid       (count_grid_invalid),
+        .count_frame_skip         (count_frame_skip),
+        .count_store_skip         (count_store_skip),
         .vote_drop_valid          (vote_drop_valid),
         .vote_drop_count          (vote_drop_count),
         .clk40                    (clk40),

@@ -29,6 +29,8 @@ module mgmt_counters #(
     input  logic        count_unknown_command,
     input  logic        count_candidate_overflow,
     input  logic        count_grid_invalid,
+    input  logic        count_frame_skip,
+    input  logic        count_store_skip,
     input  logic        vote_drop_valid,
     input  logic [7:0]  vote_drop_count,
 
@@ -37,7 +39,7 @@ module mgmt_counters #(
     input  logic        clk40_reset_request
 );
 
-    localparam int COUNTERS = 29;
+    localparam int COUNTERS = 30;
 
     // Word index of each counter, addresses 0x0002_0000 + 4 index
     localparam int EVENTS        = 0;
@@ -51,6 +53,7 @@ module mgmt_counters #(
     localparam int VOTE_DROPS    = 26;
     localparam int OVERFLOWS     = 27;
     localparam int GRID_INVALID  = 28;
+    localparam int FRAMES_LOST   = 29;
 
     // ========================================================================
     // Resets
@@ -96,6 +99,31 @@ module mgmt_counters #(
     logic [COUNTERS-1:0] pulse_clk40;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // ---- Lost frames ---------------------------------------------------------------
+    // FRAMES_LOST has two sources, and RESYNCs at the least command spacing
+    // can bring their pulses within a cycle of each other. They are gathered
+    // in a small count that sends on one pulse every nine cycles.
+    logic [2:0] lost_owed;
+    logic [3:0] lost_wait;
+    logic       lost_send;
+    logic [3:0] lost_total;
+
+    assign lost_send  = lost_owed != '0 && lost_wait == '0;
+    assign lost_total = 4'(lost_owed) - 4'(lost_send) + 4'(count_frame_skip) + 4'(count_store_skip);
+
+    always_ff @(posedge clk120 or posedge count_clk120_reset) begin
+        if (count_clk120_reset) begin
+            lost_owed <= '0;
+            lost_wait <= '0;
+        end else begin
+            lost_owed <= lost_total[3] ? 3'd7 : lost_total[2:0];
+            if (lost_send)
+                lost_wait <= 4'd8;
+            else if (lost_wait != '0)
+                lost_wait <= lost_wait - 4'd1;
+        end
+    end
+
     always_comb begin
         pulse_clk120                              = '0;
         pulse_clk120[EVENTS]                      = count_event;
@@ -108,11 +136,12 @@ module mgmt_counters #(
         pulse_clk120[UNKNOWN]                     = count_unknown_command;
         pulse_clk120[OVERFLOWS]                   = count_candidate_overflow;
         pulse_clk120[GRID_INVALID]                = count_grid_invalid;
+        pulse_clk120[FRAMES_LOST]                 = lost_send;
     end
 
     function automatic logic is_counter(input int index);
         return index == EVENTS || (index >= CRC_BASE && index < BC0 + 2) ||
-               index == OVERFLOWS || index == GRID_INVALID;
+               index == OVERFLOWS || index == GRID_INVALID || index == FRAMES_LOST;
     endfunction
 
     for (genvar index = 0; index < COUNTERS; index++) begin : g_pulse

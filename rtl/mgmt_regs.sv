@@ -73,6 +73,8 @@ module mgmt_regs #(
     input  logic        count_unknown_command,
     input  logic        count_candidate_overflow,
     input  logic        count_grid_invalid,
+    input  logic        count_frame_skip,
+    input  logic        count_store_skip,
     input  logic        vote_drop_valid,
     input  logic [7:0]  vote_drop_count,
 
@@ -143,7 +145,7 @@ module mgmt_regs #(
                 word_local[i] <= word == LOCAL_OFFSET[i];
             word_setting     <= word[15:5] == '0 && word[1:0] == 2'b00;
             word_counter     <= word[15:7] == '0 && word[1:0] == 2'b00 &&
-                                (word[6:0] == '0 || (word[6:4] != 3'd0 && word[6:0] <= 7'h70));
+                                (word[6:0] == '0 || (word[6:4] != 3'd0 && word[6:0] <= 7'h74));
             word_spy_output  <= word[15:7] == '0 && word[1:0] == 2'b00 && word[6:0] < 7'd88;
         end
     end
@@ -314,6 +316,8 @@ module mgmt_regs #(
         .count_unknown_command    (count_unknown_command),
         .count_candidate_overflow (count_candidate_overflow),
         .count_grid_invalid       (count_grid_invalid),
+        .count_frame_skip         (count_frame_skip),
+        .count_store_skip         (count_store_skip),
         .vote_drop_valid          (vote_drop_valid),
         .vote_drop_count          (vote_drop_count),
         .clk40                    (clk40),

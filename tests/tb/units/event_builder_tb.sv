@@ -61,6 +61,7 @@ module event_builder_tb;
     logic [15:0]      frame_count;
     logic [15:0]      late_count;
     logic [15:0]      skip_count;
+    logic             skip;
     logic [2:0]       data_pad;
     logic             clk_pad;
 
