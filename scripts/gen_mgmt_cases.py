@@ -33,6 +33,8 @@ FLASH_ADDRESS    = 0x0000_0034
 LINK_ENABLE      = 0x0001_0004
 ENGINE_SETTINGS  = 0x0001_001C
 EVENTS           = 0x0002_0000
+FRAMES_LOST      = 0x0002_0074
+COUNTERS         = (EVENTS, FRAMES_LOST)
 SPY_CONTROL      = 0x0010_0000
 SPY_LINK         = 0x0011_0000
 SPY_OUTPUT       = 0x0012_0000
@@ -95,7 +97,7 @@ class BoardBus:
     def __init__(self):
         self.registers = {BOARD_ID: 0x4C31_5654, FIRMWARE_VERSION: 0x0001_0000, MDIO_DATA: 0,
                           FLASH_ADDRESS: 0, LINK_ENABLE: 0xF, ENGINE_SETTINGS: 0x0010_0029,
-                          DOMAIN_RESET: 0, EVENTS: 0}
+                          DOMAIN_RESET: 0, EVENTS: 0, FRAMES_LOST: 0}
         self.engine = None
         self.clk40_running = True
         self.spy_armed = False
@@ -105,7 +107,7 @@ class BoardBus:
     def read(self, address):
         if address == SESSION:
             return self.engine.current_session()
-        if address == EVENTS and not self.clk40_running:
+        if address in COUNTERS and not self.clk40_running:
             return None
         if address == DOMAIN_RESET:
             return 0
@@ -130,7 +132,7 @@ class BoardBus:
             return True
         if address in (BOARD_ID, FIRMWARE_VERSION, SESSION) or address not in self.registers:
             return False
-        if address == EVENTS:
+        if address in COUNTERS:
             if not self.clk40_running:
                 return False
             value = 0
@@ -308,6 +310,10 @@ def build() -> Scenario:
     s.step("count_events 3 0 pulses")
     s.bus.registers[EVENTS] = 3
     s.request(READ, EVENTS, note="read_events")
+
+    s.step("count_frames_lost 1 0 lost_pulses")
+    s.bus.registers[FRAMES_LOST] = 2
+    s.request(READ, FRAMES_LOST, note="read_frames_lost")
 
     s.step("clk40_stop 0 0 stop")
     s.bus.clk40_running = False

@@ -39,9 +39,10 @@ run: $(BUILD)/mgmt_tb
 	$< +cases=$(PINS)
 
 # A wrong session byte in the expected first HELLO answer must fail the run, and
-# so must a cut that asks for more bytes than the frame holds and a wrong last
-# data bit in the expected MDIO read frame. The first two runs are searched for
-# their own error, so a failing step elsewhere cannot stand in for it.
+# so must a cut that asks for more bytes than the frame holds, FRAMES_LOST read
+# without its pulses and a wrong last data bit in the expected MDIO read frame.
+# The first three runs are searched for their own error, so a failing step
+# elsewhere cannot stand in for it.
 fault: $(BUILD)/mgmt_tb
 	rm -rf $(BUILD)/fault && cp -r $(CASES) $(BUILD)/fault
 	sed -i '111s/^.*$$/ff/' $(BUILD)/fault/expect.hex
@@ -51,6 +52,10 @@ fault: $(BUILD)/mgmt_tb
 	sed -i 's/^rx_reset_during [0-9]* /rx_reset_during 64 /' $(BUILD)/fault_cut/steps.txt
 	! $< +cases=$(BUILD)/fault_cut > $(BUILD)/fault_cut.log
 	grep -q "ERROR: arp_cut: phy_rx_clk reset after" $(BUILD)/fault_cut.log
+	rm -rf $(BUILD)/fault_lost && cp -r $(CASES) $(BUILD)/fault_lost
+	sed -i 's/^count_frames_lost 1 /count_frames_lost 0 /' $(BUILD)/fault_lost/steps.txt
+	! $< +cases=$(BUILD)/fault_lost > $(BUILD)/fault_lost.log
+	grep -q "ERROR: read_frames_lost: byte 57 is 00, expected 02" $(BUILD)/fault_lost.log
 	rm -rf $(BUILD)/fault_pins && cp -r $(PINS) $(BUILD)/fault_pins
 	sed -i '3s/^.*$$/699479e4/' $(BUILD)/fault_pins/mdio.hex
 	! $< +cases=$(BUILD)/fault_pins

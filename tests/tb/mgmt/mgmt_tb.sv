@@ -86,6 +86,8 @@ module mgmt_tb;
     logic [9:0]  prompt_z0_max;
     logic [31:0] engine_settings;
     logic        count_event = 1'b0;
+    logic        frame_skip  = 1'b0;
+    logic        store_skip  = 1'b0;
     logic        spy_word_load  = 1'b0;
     logic [47:0] spy_word_data  = 48'h0;
     logic        spy_frame_busy = 1'b0;
@@ -144,6 +146,8 @@ module mgmt_tb;
         .count_unknown_command    (1'b0),
         .count_candidate_overflow (1'b0),
         .count_grid_invalid       (1'b0),
+        .count_frame_skip         (frame_skip),
+        .count_store_skip         (store_skip),
         .vote_drop_valid          (1'b0),
         .vote_drop_count          (8'h0)
     );
@@ -563,6 +567,17 @@ module mgmt_tb;
                         count_event = 1'b1;
                         @(posedge clk120);
                         count_event = 1'b0;
+                        repeat (20) @(posedge clk120);
+                    end
+                // Both sources of FRAMES_LOST pulse in one cycle and must count twice
+                "count_frames_lost":
+                    repeat (first) begin
+                        @(posedge clk120);
+                        frame_skip = 1'b1;
+                        store_skip = 1'b1;
+                        @(posedge clk120);
+                        frame_skip = 1'b0;
+                        store_skip = 1'b0;
                         repeat (20) @(posedge clk120);
                     end
                 "clk40_stop": begin
