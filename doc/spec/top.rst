@@ -305,9 +305,10 @@ LED    Name                   Lit when
 1      top PLL locked         the management PLL reports lock
 2      output link active     a frame started within the last 255 clk120 cycles
 3      error seen             an event of the last 2^24 clk120 cycles (140 ms) had a masked enabled
-                              link, a dropped vote, a late result or late frame word, or a unit
-                              error flag is set (staging, hold, cluster, detail, store read, MET,
-                              decoder queue, late sums, unclosed release, event list)
+                              link, a dropped vote, a late result or late frame word, a frame not
+                              sent or a record skipped by the store, or a unit error flag is set
+                              (staging, hold, cluster, detail, store read, MET, decoder queue, late
+                              sums, unclosed release, event list)
 =====  =====================  ========================================================================
 
 The management counters take one clk120 pulse per count. The sources are listed below.
@@ -325,6 +326,8 @@ count_bc0_error           change of ``bc0_error_count`` of ``event_timing``
 count_unknown_command     change of ``unknown_count``
 count_candidate_overflow  ``count_valid`` with ``cand_overflow``
 count_grid_invalid        ``result_due`` with ``result_gridinvalid``
+count_frame_skip          ``skip`` of the builder
+count_store_skip          ``skip`` of the candidate store
 vote_drop_valid           ``event_done``, with ``event_dropcount`` as the count
 ========================  ====================================================================
 

@@ -262,8 +262,8 @@ leaves the store every cycle whatever the distribution of candidates over the li
 32 candidates are kept, and the overflow flag is set when there are more.
 
 A record less than 72 cycles after the last accepted one, which only a RESYNC can cause, is
-skipped and counted in ``skip_count``, so that no event is cut short. The store reports every
-accepted event on ``event_valid`` with its tag.
+skipped, so that no event is cut short. The skip is pulsed on ``skip`` and counted in
+``skip_count``. The store reports every accepted event on ``event_valid`` with its tag.
 
 Broadcast
 ~~~~~~~~~
@@ -334,6 +334,7 @@ Port                  Dir    Width     Function
                                        ``cand_overflow``
 ``event_valid``       out    1         an accepted event, with ``event_tag``
 ``skip_count``        out    16        records skipped after a RESYNC
+``skip``              out    1         a record is skipped on this cycle
 ``read_error``        out    1         stale record, missing record or a read collision, held
 ====================  =====  ========  ==============================================================
 
@@ -435,6 +436,9 @@ The candidate store also skips a record that comes less than 72 cycles after the
 cycles, its frame is therefore sent on time with only its header and link fields. Every other
 part is sent as zero, and the frame is counted in ``late_count``.
 
+Each frame not sent and each record skipped by the store (``skip`` of either unit) adds one to
+FRAMES_LOST and lights the error LED.
+
 Frame
 ~~~~~
 
@@ -490,6 +494,7 @@ Port                    Dir    Width     Function
 ``frame_count``         out    16        frames sent
 ``late_count``          out    16        frames with a part sent as zero
 ``skip_count``          out    16        events that expired unsent
+``skip``                out    1         an event expires unsent on this cycle
 ======================  =====  ========  ===========================================================
 
 The header mask is the complement of ``verdict_accept``, and the link fields of the error flag
