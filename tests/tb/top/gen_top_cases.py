@@ -14,6 +14,7 @@ import math
 import pathlib
 import random
 import sys
+import zlib
 from dataclasses import dataclass, field
 
 ROOT = pathlib.Path(__file__).resolve().parents[3]
@@ -24,7 +25,7 @@ from l1vtx import decoder, engine, generator, linkframe, outframe, store, tracks
 # Request and answer frames come from the management bench's generator
 sys.path.insert(0, str(ROOT / "scripts"))
 import gen_mgmt_cases as management  # noqa: E402
-from l1vtx.regproto import OK, WRITE  # noqa: E402
+from l1vtx.regproto import OK, READ, WRITE  # noqa: E402
 
 try:
     board = importlib.import_module("l1vtx.board")
@@ -264,14 +265,19 @@ class Scenario:
     setting_writes: list[tuple[str, int, int]] = field(default_factory=list)
     # event phase moves: frame shift in clk120 cycles (positive is earlier)
     shifts: dict = field(default_factory=dict)            # frame -> cycles
+    other_shifts: dict = field(default_factory=dict)      # frame -> second allowed shift
     skipped: set = field(default_factory=set)             # frames whose output is not sent
     unlinked: set = field(default_factory=set)            # frames no link frame reaches
     phase_moves: list[tuple[float, float]] = field(default_factory=list)
     position_tolerance_ps: float = 0.0
+    # RESYNCs decoded before phase 71 whose cut period keeps its own number
+    cut_kept: set = field(default_factory=set)            # crossings
+    register_reads: list[tuple[str, str, int]] = field(default_factory=list)
     # bench self-check: another ENGINE_SETTINGS word for one frame, and the
     # expectations with a wrong value or a wrong schedule
     wrong_value: int | None = None
     wrong_frame: int | None = None
+    wrong_read: bool = False
 
 
 # World event w is link frame WARMUP_EVENTS + w. Frames before the first
@@ -330,12 +336,15 @@ def decode_position(crossing: int) -> tuple[int, int]:
 def numbering(scenario: Scenario) -> list[int | None]:
     """The board's local event number of each frame, None before the first
     RESYNC. A RESYNC or EC0 restarts the count from the period it is decoded
-    in, and a RESYNC decoded at phase 71 restarts it from the next one."""
+    in, and a RESYNC decoded at phase 71, or one whose cut period keeps its
+    own number, restarts it from the next one."""
     restarts = set()
     for crossing, code in scenario.commands:
         if code in (CODE_RESYNC, CODE_EC0):
             frame, phase = decode_position(crossing)
-            restarts.add(frame + 1 if phase == PERIOD_CYCLES - 1 else frame)
+            kept = phase == PERIOD_CYCLES - 1 or (code == CODE_RESYNC and
+                                                  crossing in scenario.cut_kept)
+            restarts.add(frame + 1 if kept else frame)
     numbers: list[int | None] = []
     current = None
     for frame in range(len(scenario.events)):
@@ -393,6 +402,12 @@ def grid_touched(scenario: Scenario) -> dict[int, tuple[bool, ...]]:
 # ---- Management requests ---------------------------------------------------------
 RESYNC_OFFSET_ADDRESS   = 0x0001_0000
 ENGINE_SETTINGS_ADDRESS = management.ENGINE_SETTINGS
+FRAMES_LOST_ADDRESS     = 0x0002_0074
+
+# Bytes of an answer frame before its data field: Ethernet, IPv4 and UDP
+# headers, then opcode, status, session, sequence, reserved and address
+ANSWER_DATA_BYTE = 14 + 20 + 8 + 12
+ANSWER_FCS_BYTE  = 60
 
 # Start of a WRITE request frame at the pins to the start of its answer,
 # measured on the board RTL as 796 to 802 ns. The write is executed about
@@ -419,6 +434,33 @@ def write_register(scenario: Scenario, answer_ps: float, address: int, value: in
     if outcome is None or outcome.status != OK:
         raise ValueError(f"{label}: the protocol model does not accept the write")
     scenario.request_at.append(answer_ps - REQUEST_TO_ANSWER_PS)
+
+
+def read_register(scenario: Scenario, answer_ps: float, address: int, value: int, name: str,
+                  label: str) -> None:
+    """A READ sent so that its answer nominally leaves at answer_ps, answered
+    with value."""
+    scenario.requests.bus.registers[address] = value
+    _, outcome = scenario.requests.request(READ, address, note=label)
+    if outcome is None or outcome.status != OK or outcome.data != value:
+        raise ValueError(f"{label}: the protocol model does not answer the read with {value}")
+    scenario.request_at.append(answer_ps - REQUEST_TO_ANSWER_PS)
+    scenario.register_reads.append((label, name, value))
+
+
+def wrong_read_stream(scenario: Scenario) -> bytes:
+    """The expected answer stream with the data of the first register read
+    one higher and its frame check sequence made good again."""
+    stream = bytearray(scenario.requests.expect)
+    _, answered = management_steps(scenario)
+    label = scenario.register_reads[0][0]
+    offset = next(offset for offset, _, name in answered if name == label)
+    data = offset + ANSWER_DATA_BYTE
+    value = int.from_bytes(stream[data:data + 4], "big") + 1
+    stream[data:data + 4] = (value & 0xFFFFFFFF).to_bytes(4, "big")
+    fcs = offset + ANSWER_FCS_BYTE
+    stream[fcs:fcs + 4] = zlib.crc32(bytes(stream[offset:fcs])).to_bytes(4, "little")
+    return bytes(stream)
 
 
 def management_steps(scenario: Scenario) -> tuple[list, list]:
@@ -500,6 +542,7 @@ class Expected:
     values: list[int] = field(default_factory=list)     # setting value mask of each variant
     shift_ps: float = 0.0
     wrong: list[int] | None = None                      # words with the self-check's wrong value
+    other_shift_ps: float | None = None
 
 
 def nominal_values(scenario: Scenario, numbers: list[int | None]) -> dict[int, int]:
@@ -541,6 +584,9 @@ def expected_frames(scenario: Scenario, numbers: list[int | None]) -> list[Expec
             continue
         optional = frame in scenario.optional or frame >= last_data
         shift_ps = -scenario.shifts.get(frame, 0) * CLK120_PS
+        other_shift_ps = None
+        if frame in scenario.other_shifts:
+            other_shift_ps = -scenario.other_shifts[frame] * CLK120_PS
         if board is None:
             expected.append(Expected(frame, number, 0, 0, optional, None, [], shift_ps))
             continue
@@ -626,7 +672,8 @@ def expected_frames(scenario: Scenario, numbers: list[int | None]) -> list[Expec
         if wrong in variants:
             raise ValueError(f"frame {frame}: the wrong setting value gives a frame of the case")
         expected.append(Expected(frame, number, must, may, optional, variants,
-                                 values if scenario.setting_values else [], shift_ps, wrong))
+                                 values if scenario.setting_values else [], shift_ps, wrong,
+                                 other_shift_ps))
     return expected
 
 
@@ -646,8 +693,13 @@ def expected_text(scenario: Scenario, command: str, expected: list[Expected],
     if board is None:
         lines.append("# expected words pending: the model has no board chain")
     for index, item in enumerate(expected):
+        shifts = ""
+        if item.shift_ps or item.other_shift_ps is not None:
+            shifts = f" {item.shift_ps:.3f}"
+        if item.other_shift_ps is not None:
+            shifts += f" {item.other_shift_ps:.3f}"
         lines.append(f"frame {index} {item.number} {item.frame} {item.must:x} {item.may:x} "
-                     f"{int(item.optional)}" + (f" {item.shift_ps:.3f}" if item.shift_ps else ""))
+                     f"{int(item.optional)}" + shifts)
         if item.variants is None:
             lines.append("pending")
             continue
@@ -662,11 +714,24 @@ def expected_text(scenario: Scenario, command: str, expected: list[Expected],
     return "\n".join(lines) + "\n"
 
 
+# The stand-in's self-check sends this entry and every later one a clk120
+# cycle late (+standin_shift_from)
+SELFTEST_SHIFT_FROM = 4
+
+
 def write_self_checks(scenario: Scenario, command: str, expected: list[Expected],
                       directory: pathlib.Path) -> None:
     """Expectations the bench must reject: one frame computed with a wrong
     setting value, and replays in which the first write takes effect one event
-    late or an event after the last write goes back to the value before it."""
+    late or an event after the last write goes back to the value before it.
+    Two more give the late entries of the stand-in a second allowed shift, one
+    clk120 cycle late, which their position must match, or two cycles late,
+    which it must not."""
+    for name, cycles in (("expected_other_shift.txt", 1), ("expected_other_wrong.txt", 2)):
+        shifted = [dataclasses.replace(item, other_shift_ps=item.shift_ps + cycles * CLK120_PS)
+                   if index >= SELFTEST_SHIFT_FROM else item
+                   for index, item in enumerate(expected)]
+        (directory / name).write_text(expected_text(scenario, command, shifted))
     (directory / "expected_wrong_value.txt").write_text(
         expected_text(scenario, command, expected, wrong=True))
     nominal = nominal_values(scenario, numbering(scenario))
@@ -729,8 +794,10 @@ def write_case(scenario: Scenario, directory: pathlib.Path, command: str) -> dic
             lines.append(f"request {at:.3f} {offset} {length} {label}")
         for offset, length, label in answered:
             lines.append(f"answer {offset} {length} {label} {nominal[label]:.3f}")
-        for name, stream in (("rgmii_rx", scenario.requests.rx),
-                             ("rgmii_tx", scenario.requests.expect)):
+        streams = [("rgmii_rx", scenario.requests.rx), ("rgmii_tx", scenario.requests.expect)]
+        if scenario.wrong_read:
+            streams.append(("rgmii_tx_wrong_read", wrong_read_stream(scenario)))
+        for name, stream in streams:
             (directory / f"{name}.hex").write_text(
                 "\n".join(header_lines(scenario, command) + [f"{byte:02x}" for byte in stream])
                 + "\n")
@@ -740,6 +807,8 @@ def write_case(scenario: Scenario, directory: pathlib.Path, command: str) -> dic
         lines += ["setting_initial 0", f"switch_window {SWITCH_FIRST} {SWITCH_LAST}"]
     for label, old, new in scenario.setting_writes:
         lines.append(f"setting_write {label} {old} {new}")
+    for label, name, value in scenario.register_reads:
+        lines.append(f"register_read {label} {name} {value:08x}")
     (directory / "case.txt").write_text("\n".join(lines) + "\n")
 
     # expected frames
@@ -1170,6 +1239,69 @@ def case_resync_move(name: str, short: bool) -> Scenario:
     return scenario
 
 
+# ---- RESYNC that closes a whole period -------------------------------------------
+# Decoded at phase 71 of world event 8, the RESYNC closes a whole period, so
+# event 8 is released next under its own number and world event 9 is event 0.
+# An offset of 1 releases event 8 on the next cycle, so it and every later
+# event move one cycle ahead. Offsets 71 and 70 release it on the next phase 1
+# after a wrap, one and two cycles late. With an offset of 2 the next phase 1
+# is event 0's, and event 8 may leave one cycle early or on its old cycle.
+# The large move is decoded at phase 41 with offset 71, so event 8 is released
+# 43 cycles after event 7. Its frame is not sent, event 0 follows one period
+# later, and no link frame reaches a window after the RESYNC. Links are placed
+# so that they stay in the acceptance window on both phases.
+CUT_MOVES   = {"p1": (1, 71, 0), "p2": (2, 71, -1), "m1": (-1, 71, 1), "m2": (-2, 71, 1),
+               "large": (29, 41, 0)}
+LOST_READ_EVENT = MOVE_EVENT + 8
+
+
+def case_resync_wrap(name: str, short: bool) -> Scenario:
+    move, phase, late_cycles = CUT_MOVES[name]
+    events = MOVE_EVENT + 6
+    scenario = base_scenario(f"resync_wrap_{name}", f"RESYNC decoded at phase {phase} moving "
+                             f"the event phase {move:+d} clk120 cycles, light traffic", 1101,
+                             events)
+    rng = random.Random(scenario.seed)
+    for event in range(events):
+        fill_event(scenario, event, mixed_event(rng, [2, 2, 2, 2], 20))
+    for timing in scenario.timing:
+        timing.offset_ps = late_cycles * CLK120_PS
+
+    offset = (phase + 1 + move) % PERIOD_CYCLES
+    open_session(scenario, period_start_ps(frame_of(1)))
+    write_register(scenario, period_start_ps(frame_of(3)) + 30 * CLK120_PS, RESYNC_OFFSET_ADDRESS,
+                   offset, "resync_offset")
+    crossing = resync_crossing(MOVE_EVENT + 1) - (PERIOD_CYCLES - 1 - phase) // 3
+    if decode_position(crossing) != (frame_of(MOVE_EVENT), phase):
+        raise ValueError(f"RESYNC at crossing {crossing} is decoded at {decode_position(crossing)}")
+    scenario.commands.append((crossing, CODE_RESYNC))
+    scenario.cut_kept.add(crossing)
+
+    cut = frame_of(MOVE_EVENT)
+    for frame in range(cut, len(scenario.events)):
+        scenario.shifts[frame] = move
+    lost = 0
+    if phase < PERIOD_CYCLES - 1:
+        spacing = phase + (RELEASE_PHASE - offset) % PERIOD_CYCLES
+        if spacing >= FRAME_CYCLES:
+            raise ValueError(f"the releases around the RESYNC are {spacing} cycles apart")
+        scenario.skipped.add(cut)
+        scenario.unlinked.update(range(cut, len(scenario.events)))
+        lost = 1
+    elif offset > RELEASE_PHASE and move > 0:
+        scenario.shifts[cut] = 1
+        scenario.other_shifts[cut] = 0
+    scenario.phase_moves.append((decode_time_ps(crossing),
+                                 period_start_ps(cut + 1 + FRAME_RELEASE_PERIODS)
+                                 - move * CLK120_PS + 0.8 * EVENT_PS))
+    read_register(scenario, period_start_ps(frame_of(LOST_READ_EVENT)) + 30 * CLK120_PS,
+                  FRAMES_LOST_ADDRESS, lost, "FRAMES_LOST", "frames_lost")
+    scenario.position_tolerance_ps = 10.0
+    scenario.notes.append(f"RESYNC_OFFSET {offset}, RESYNC decoded at phase {phase} of world "
+                          f"event {MOVE_EVENT}, links {late_cycles} cycles late")
+    return scenario
+
+
 def case_selftest_settings(short: bool) -> Scenario:
     events = 10
     scenario = base_scenario("selftest_settings", "ENGINE_SETTINGS writes replayed by the "
@@ -1186,6 +1318,9 @@ def case_selftest_settings(short: bool) -> Scenario:
         write_register(scenario, period_start_ps(frame_of(event)) + phase * CLK120_PS,
                        ENGINE_SETTINGS_ADDRESS, SETTING_VALUES[1 - number], label)
         scenario.setting_writes.append((label, number, 1 - number))
+    read_register(scenario, period_start_ps(frame_of(8)) + 20 * CLK120_PS, FRAMES_LOST_ADDRESS,
+                  0, "FRAMES_LOST", "frames_lost")
+    scenario.wrong_read = True
     # the stand-in sends each frame a period ahead of the board, so the frame of
     # event 0 ends before the comparison starts
     scenario.optional.add(frame_of(0))
@@ -1236,12 +1371,18 @@ CASES = {
     "resync_move_m1":         lambda short: case_resync_move("m1", short),
     "resync_move_m2":         lambda short: case_resync_move("m2", short),
     "resync_move_large":      lambda short: case_resync_move("large", short),
+    "resync_wrap_p1":         lambda short: case_resync_wrap("p1", short),
+    "resync_wrap_p2":         lambda short: case_resync_wrap("p2", short),
+    "resync_wrap_m1":         lambda short: case_resync_wrap("m1", short),
+    "resync_wrap_m2":         lambda short: case_resync_wrap("m2", short),
+    "resync_wrap_large":      lambda short: case_resync_wrap("large", short),
     "selftest":               lambda short: case_selftest(short),
     "selftest_settings":      lambda short: case_selftest_settings(short),
 }
 
 SHORT_SET = ["smoke", "latency_link0_early", "grid_one_bin", "release_back_to_back",
-             "reset_clk80", "orbit_resync", "fault_crc"]
+             "reset_clk80", "orbit_resync", "fault_crc", "resync_move_m2", "resync_move_large",
+             "settings_mid_event"]
 LONG_SET = [name for name in CASES if not name.startswith("selftest")]
 
 

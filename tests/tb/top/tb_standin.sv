@@ -7,7 +7,8 @@
 // Checks the testbench, not the design. It takes the RESYNC from the command
 // stream and sends the first variant of every expected frame a fixed number
 // of event periods later, with the forwarded clock edge aligned like the board.
-// Management answers of the case leave at their nominal times.
+// Management answers of the case leave at their nominal times, taken from
+// another file with +standin_answers.
 module tb_standin (
     input  logic [5:0] link0_data_p,
     input  logic       link0_clk_p,
@@ -225,6 +226,7 @@ module tb_standin (
         string      line;
         string      keyword;
         string      label;
+        string      file_name;
         int         handle;
         int         offset;
         int         length;
@@ -250,8 +252,10 @@ module tb_standin (
         if (handle != 0)
             $fclose(handle);
         handle = 0;
+        if (!$value$plusargs("standin_answers=%s", file_name))
+            file_name = {directory, "/rgmii_tx.hex"};
         if (answer_at.size() > 0)
-            handle = $fopen({directory, "/rgmii_tx.hex"}, "r");
+            handle = $fopen(file_name, "r");
         while (handle != 0 && !$feof(handle))
             if ($fgets(line, handle) > 0 && line.substr(0, 0) != "#" &&
                 $sscanf(line, "%h", value) == 1)

@@ -81,6 +81,8 @@ module tb_top;
     string       write_label    [$];
     int          write_old      [$];
     int          write_new      [$];
+    logic [31:0] read_value     [string];
+    string       read_name      [string];
 
     // next line that is neither empty nor a comment, found is 0 at the end
     task automatic file_line(input int handle, output string line, output bit found);
@@ -185,6 +187,10 @@ module tb_top;
                 write_label.push_back(label);
                 write_old.push_back(old_value);
                 write_new.push_back(new_value);
+            end else if (keyword == "register_read") begin
+                void'($sscanf(line, "%s %s %s %h", keyword, label, domain, value_word));
+                read_value[label] = value_word;
+                read_name[label]  = domain;
             end else if (keyword == "switch_window")
                 void'($sscanf(line, "%s %d %d", keyword, switch_first, switch_last));
             else if (keyword != "link" && keyword != "clock_stop")
@@ -206,6 +212,8 @@ module tb_top;
     int          expected_first    [$];
     int          expected_count    [$];
     real         expected_shift    [$];
+    real         expected_other    [$];
+    bit          expected_has_other [$];
     int          expected_values   [$];
     logic [47:0] variant_words     [$];
     int          variant_values    [$];
@@ -226,6 +234,7 @@ module tb_top;
         logic [47:0] word [FRAME_WORDS];
         int          corrupt;
         real         shift;
+        real         other;
         int          values;
         int          fields;
         string       file_name;
@@ -245,8 +254,9 @@ module tb_top;
             void'($sscanf(line, "%s", keyword));
             if (keyword == "frame") begin
                 shift = 0.0;
-                void'($sscanf(line, "%s %d %d %d %h %h %d %f", keyword, index, event_number,
-                              input_frame, must, may, optional, shift));
+                other = 0.0;
+                fields = $sscanf(line, "%s %d %d %d %h %h %d %f %f", keyword, index, event_number,
+                                 input_frame, must, may, optional, shift, other);
                 expected_event.push_back(event_number);
                 expected_input.push_back(input_frame);
                 expected_must.push_back(must);
@@ -256,6 +266,8 @@ module tb_top;
                 expected_first.push_back(variant_words.size());
                 expected_count.push_back(0);
                 expected_shift.push_back(shift);
+                expected_other.push_back(other);
+                expected_has_other.push_back(fields == 9);
                 expected_values.push_back(-1);
             end else if (keyword == "variant" && expected_event.size() > 0) begin
                 if ($sscanf(line, "%s %h %h %h %h %h %h %h %h %h %h %h", keyword, word[0], word[1],
@@ -546,6 +558,30 @@ module tb_top;
         note($sformatf("answer %s leaves at %0.3f ns, in the period of event %0d at phase %0d",
                        answer_label[index], tx_start / 1000.0, period_of(tx_start) - world_origin,
                        phase_of(tx_start)));
+        if (read_value.exists(answer_label[index]))
+            check_read(answer_label[index]);
+    endtask
+
+    // Status and data of a register read, taken from the answer's own bytes
+    localparam int ANSWER_STATUS = 8 + 14 + 20 + 8 + 1;
+    localparam int ANSWER_DATA   = 8 + 14 + 20 + 8 + 12;
+
+    task automatic check_read(input string label);
+        logic [7:0]  status;
+        logic [31:0] data;
+        if (tx_frame.size() < ANSWER_DATA + 4) begin
+            check(1'b0, $sformatf("%s read answer of %0d bytes has no data", read_name[label],
+                                  tx_frame.size()));
+            return;
+        end
+        status = tx_frame[ANSWER_STATUS];
+        data   = {tx_frame[ANSWER_DATA], tx_frame[ANSWER_DATA + 1], tx_frame[ANSWER_DATA + 2],
+                  tx_frame[ANSWER_DATA + 3]};
+        check(status === 8'h00 && data === read_value[label],
+              $sformatf("%s reads %0d with status %0d, expected %0d", read_name[label], data,
+                        status, read_value[label]));
+        if (status === 8'h00)
+            note($sformatf("%s reads %0d", read_name[label], data));
     endtask
 
     // ---- Domain resets ---------------------------------------------------------
@@ -860,6 +896,7 @@ module tb_top;
         int          base;
         logic [47:0] header;
         real         offset;
+        real         other;
 
         frames_seen++;
         last_frame_time = last_bit_time;
@@ -903,8 +940,17 @@ module tb_top;
                 check(1'b0, $sformatf("frame %0d (event %0d) not seen", q, expected_event[q]));
         next_expected = found + 1;
 
+        // A frame with two allowed shifts keeps the one it matches
         if (position_tolerance_ps > 0.0) begin
             offset = frame_position(found, last_bit_time) - matched_position;
+            other  = offset - (expected_other[found] - expected_shift[found]);
+            if (expected_has_other[found] && other <= position_tolerance_ps &&
+                other >= -position_tolerance_ps) begin
+                note($sformatf("frame of event %0d leaves at its second allowed shift, %0.1f ps",
+                               event_number, expected_other[found]));
+                offset = other;
+                expected_shift[found] = expected_other[found];
+            end
             check(offset <= position_tolerance_ps && offset >= -position_tolerance_ps,
                   $sformatf("frame of event %0d leaves %0.1f ps off its expected position",
                             event_number, offset));

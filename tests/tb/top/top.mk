@@ -10,7 +10,7 @@ TB_TOP_FLAGS   := --binary --timing --build-jobs 2 -Wno-fatal -Wno-lint -Wno-sty
 TB_TOP_BENCH   := tests/tb/sim_lib/ecp5_io_models.sv tests/tb/top/tb_link_source.sv \
                   tests/tb/top/tb_top.sv
 TB_TOP_SHORT   := smoke latency_link0_early grid_one_bin release_back_to_back reset_clk80 \
-                  orbit_resync fault_crc
+                  orbit_resync fault_crc resync_move_m2 resync_move_large settings_mid_event
 tb_top_comma   := ,
 tb_top_space   := $(subst ,, )
 
@@ -39,6 +39,9 @@ tb-sim-lib:
 # A stand-in run of the settings case that must fail, and a word of the
 # message that names the check
 TB_SETTINGS_CASE := tests/cases/top/selftest_settings
+TB_WRONG_READ    := $(TB_SETTINGS_CASE)/rgmii_tx_wrong_read.hex
+TB_OTHER_WRONG   := $(TB_SETTINGS_CASE)/expected_other_wrong.txt
+TB_OTHER_SHIFT   := $(TB_SETTINGS_CASE)/expected_other_shift.txt
 
 define tb_top_refuse
 	if $(TB_TOP_BUILD)/selftest/tb +case_dir=$(TB_SETTINGS_CASE) $(1) \
@@ -50,8 +53,11 @@ endef
 # The stand-in replays the expected frames, so the bench must pass it, and
 # must fail it once a word is corrupted or a frame is dropped. With the
 # setting writes it must also fail a frame of a wrong setting value, a write
-# that takes effect late, a return to the old value, a wrong answer and a
-# frame one clk120 cycle off its position.
+# that takes effect late, a return to the old value, a wrong answer, a
+# FRAMES_LOST read of the wrong value and a frame one clk120 cycle off its
+# position, also when a second allowed shift is two cycles off. A second
+# shift of one cycle must place the late frames, which then fail only on
+# their spacing.
 tb-top-selftest:
 	mkdir -p $(TB_TOP_BUILD)/selftest
 	verilator $(TB_TOP_FLAGS) -DTB_DUT=tb_standin -Mdir $(TB_TOP_BUILD)/selftest \
@@ -74,9 +80,15 @@ tb-top-selftest:
 	$(call tb_top_refuse,+standin_expected=$(TB_SETTINGS_CASE)/replay_late.txt,late,applies from)
 	$(call tb_top_refuse,+standin_expected=$(TB_SETTINGS_CASE)/replay_revert.txt,revert,no write pending)
 	$(call tb_top_refuse,+corrupt_answer=1,answer,differs from the protocol model)
+	$(call tb_top_refuse,+standin_answers=$(TB_WRONG_READ),wrong_read,FRAMES_LOST reads 1 with status 0)
 	$(call tb_top_refuse,+standin_shift_from=4,shift,off its expected position)
+	$(call tb_top_refuse,+standin_shift_from=4 +expected=$(TB_OTHER_WRONG),other_wrong,off its expected position)
+	$(call tb_top_refuse,+standin_shift_from=4 +expected=$(TB_OTHER_SHIFT),other_shift,second allowed shift)
+	if grep "^FAIL" $(TB_TOP_BUILD)/selftest/other_shift.log | grep -qv "frame started"; then \
+	    echo "tb-top-selftest: a frame at its second allowed shift was refused"; exit 1; fi
 	@echo "tb-top-selftest: passes the replays, fails a corrupted word, a dropped frame, a wrong" \
-	    "setting value, a late or reverted write, a wrong answer and a shifted frame"
+	    "setting value, a late or reverted write, a wrong answer, a wrong FRAMES_LOST value and" \
+	    "a shifted frame, and places a frame at its second allowed shift"
 
 # ---- Board ------------------------------------------------------------------
 tb-top-build: rtl/filelist.f

@@ -1,8 +1,8 @@
 # Top-Level Testbench Runs
 
 The top-level bench (`tests/tb/top`) drives the real pins of `l1vtx_top` in Verilator 5.046
-and compares every output word with the board model. `make tb-top-short` runs the seven short
-cases of CI, and `make tb-top-long` runs the twenty full-length cases outside CI.
+and compares every output word with the board model. `make tb-top-short` runs the ten short
+cases of CI, and `make tb-top-long` runs the thirty full-length cases outside CI.
 
 ## Short cases
 
@@ -170,3 +170,63 @@ loaded one cycle after an idle word, and the pins showed the first four bits of 
 before the header itself (`output word bbc000000012 is neither idle nor a frame header`). After
 the large move, event 0 was sent, since the frame before it was missing. Not checked at the
 pins: `skip_count`, which no register reads.
+
+## Phase moves across the wrap at 487f0d0
+
+Five cases were added to the long set, `resync_wrap_p1`, `_p2`, `_m1`, `_m2` and `_large`. The
+first four decode the RESYNC on phase 71 of world event 8 with `RESYNC_OFFSET` 1, 2, 71 and 70,
+so the cut period is whole. The decode cycle follows from the Command Decoder's 26 cycles from
+the start bit to the loaded phase, and the generator checks it. Event 8 must leave under its own
+number and world event 9 as event 0, with the resync flag by Event Phase and Flags. Every frame
+must match the model at its position to 10 ps, from event 0 on moved by the offset. Event 8
+moves one cycle ahead with offset 1 and one or two cycles back with 71 and 70. With offset 2
+the next phase 1 belongs to event 0, so event 8 may leave on its old cycle or one cycle ahead,
+and the bench takes either. The large move is decoded on phase 41 with offset 71, so event 8 is
+released 43 cycles after event 7. Its frame must not be sent, no frame may be delayed, and event
+0 follows one period later, 29 cycles ahead of the old phase. Each case reads FRAMES_LOST over
+RGMII in event 16 and expects 0, or 1 for the large move.
+
+Every new case fails on this RTL, as expected until the mends land. The full long set ran in
+3 minutes 3 seconds, and the 19 earlier cases and `settings_mid_event` passed with unchanged
+check counts.
+
+```
+resync_move_p1           FAIL  129 passed, 1 failed
+resync_move_p2           FAIL  129 passed, 1 failed
+resync_move_m1           FAIL  124 passed, 2 failed
+resync_move_m2           pass  129 passed, 0 failed
+resync_move_large        pass  125 passed, 0 failed
+resync_wrap_p1           FAIL  128 passed, 5 failed
+resync_wrap_p2           FAIL  124 passed, 5 failed
+resync_wrap_m1           FAIL  106 passed, 24 failed
+resync_wrap_m2           FAIL  106 passed, 23 failed
+resync_wrap_large        FAIL  106 passed, 22 failed
+```
+
+The causes seen in the logs are listed below.
+
+| Case | Seen at the pins | Cause |
+|---|---|---|
+| every new case | `FRAMES_LOST reads 0 with status 3` | the register does not exist yet, so the read is answered with `BUS_ERROR` |
+| `resync_wrap_p1` | event 8 sent with a zero MET word and no vertices, event 0 masked on every link for the window | the candidate store skips event 8, released 71 cycles after event 7, and the load of phase 1 skips phase 0, where the link decision is taken |
+| `resync_wrap_p2` | `frame 8 (event 8) not seen`, event 0 masked for the window without the resync flag | the phase wraps before the next release, so event 8 is never released and event 0 takes the flag state of the closing release (why its links miss the window was not traced) |
+| `resync_wrap_m1` | `output word bbc00000ff10 is neither idle nor a frame header`, then every frame one number high | `output_link` repeats the first bits of a header loaded a cycle after an idle word, and the wrap after the load counts an event, so event 8 leaves as 0 |
+| `resync_wrap_m2`, `_large` | every frame from event 8 on one number high, links masked for an event mismatch | the wrap after the load counts an event, as above (the lost frame of the large move leaves no trace) |
+
+With the numbers of the RTL put into a copy of the expectations, the frames of `_m2`, `_m1` and
+`_large` were found at their expected positions and failed only on their words, so the
+schedule of the cases agrees with the RTL.
+
+The bench now reads a register value out of the answer's own bytes and checks the data and the
+status, and it takes a second allowed shift for a frame. `make tb-top-selftest` shows both
+failing on a bad input: the stand-in answering FRAMES_LOST with 1 fails with `FRAMES_LOST reads
+1 with status 0, expected 0`, and a frame one cycle late fails against a second shift of two
+cycles. A second shift of one cycle places the same frames, which then fail only on their
+spacing.
+
+The three passing cases `resync_move_m2`, `resync_move_large` and `settings_mid_event` were added
+to the short set. Each runs in about 2 to 3 seconds, and each move case is generated in half a
+second, while `settings_mid_event` takes 14 seconds to generate. `make tb-top-short` went from 25
+to 38 seconds with the board build up to date (a cold build adds 29 seconds). Adding the eight
+failing move cases once they pass would add about 22 seconds more. The whole of `make ci` was
+not run, so its total time with the longer stage was not measured.
