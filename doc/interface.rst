@@ -74,10 +74,8 @@ the resync flag by the rule of the specification (Event Builder, Phase Moves). W
 is 44 to 71 cycles, the later frame is sent on time with its header and link fields and zero in
 every other field.
 
-A lost frame lights the error LED and is counted in FRAMES_LOST, which adds one for every frame
-not sent and one for every event whose data was dropped. For a RESYNC more than two event periods
-after the one before, a frame sent with only its header and link fields adds one, and a frame not
-sent adds two because the data of its event was dropped as well.
+A lost frame lights the error LED and is counted in FRAMES_LOST, which adds one for every event
+whose frame is not sent or is sent with a part of it missing (zero in its place).
 
 Registers
 =========
@@ -149,8 +147,8 @@ Address       Name                      Access  Domain   Content
                                                          sum of each event's ``dropcount``
 0x0002_006C   CANDIDATE_OVERFLOWS       R/C     clk40    events with more than 32 candidates
 0x0002_0070   GRID_INVALID_EVENTS       R/C     clk40    events flagged grid-invalid
-0x0002_0074   FRAMES_LOST               R/C     clk40    frames not sent plus events whose data
-                                                         was dropped (Output Behaviour)
+0x0002_0074   FRAMES_LOST               R/C     clk40    events whose frame is not sent or is sent
+                                                         with a part missing (Output Behaviour)
 0x0010_0000   SPY_CONTROL               R/W     clk120   bit 4 arms the output spy (write) or shows
                                                          a capture in progress (read), bit 12 is
                                                          set from the end of a capture until the

@@ -51,7 +51,8 @@ module event_builder #(
     output logic [15:0] frame_count,
     output logic [15:0] late_count,
     output logic [15:0] skip_count,
-    output logic        skip
+    output logic        skip,
+    output logic        late
 );
 
     localparam int SLOTS = 8;
@@ -158,6 +159,7 @@ module event_builder #(
     logic [31:0] crc;
 
     assign form = frame_busy && word_cycle == 2'd3;
+    assign late = form && word_index == 4'd10 && (frame_late || late_q);
 
     always_ff @(posedge clk120 or posedge reset120) begin
         if (reset120) begin
@@ -208,7 +210,7 @@ module event_builder #(
                 if (word_index == 4'd10) begin
                     if (frame_count != 16'hffff)
                         frame_count <= frame_count + 16'd1;
-                    if ((frame_late || late_q) && late_count != 16'hffff)
+                    if (late && late_count != 16'hffff)
                         late_count <= late_count + 16'd1;
                 end
             end

@@ -869,6 +869,7 @@ module l1vtx_top (
     logic [15:0] late_count;
     logic [15:0] unused_skip_count;
     logic        frame_skip;
+    logic        frame_late;
 
     event_builder #(
         .FRAME_DELAY (FRAME_DELAY)
@@ -911,7 +912,8 @@ module l1vtx_top (
         .frame_count   (unused_frame_count),
         .late_count    (late_count),
         .skip_count    (unused_skip_count),
-        .skip          (frame_skip)
+        .skip          (frame_skip),
+        .late          (frame_late)
     );
 
     output_link #(
@@ -1030,7 +1032,7 @@ module l1vtx_top (
         .count_candidate_overflow (count_valid && cand_overflow),
         .count_grid_invalid       (result_due && result_gridinvalid),
         .count_frame_skip         (frame_skip),
-        .count_store_skip         (store_skip),
+        .count_frame_late         (frame_late),
         .vote_drop_valid          (event_done),
         .vote_drop_count          (event_dropcount)
     );

@@ -30,7 +30,7 @@ module mgmt_counters #(
     input  logic        count_candidate_overflow,
     input  logic        count_grid_invalid,
     input  logic        count_frame_skip,
-    input  logic        count_store_skip,
+    input  logic        count_frame_late,
     input  logic        vote_drop_valid,
     input  logic [7:0]  vote_drop_count,
 
@@ -109,7 +109,7 @@ module mgmt_counters #(
     logic [3:0] lost_total;
 
     assign lost_send  = lost_owed != '0 && lost_wait == '0;
-    assign lost_total = 4'(lost_owed) - 4'(lost_send) + 4'(count_frame_skip) + 4'(count_store_skip);
+    assign lost_total = 4'(lost_owed) - 4'(lost_send) + 4'(count_frame_skip) + 4'(count_frame_late);
 
     always_ff @(posedge clk120 or posedge count_clk120_reset) begin
         if (count_clk120_reset) begin

@@ -74,7 +74,7 @@ module mgmt_regs #(
     input  logic        count_candidate_overflow,
     input  logic        count_grid_invalid,
     input  logic        count_frame_skip,
-    input  logic        count_store_skip,
+    input  logic        count_frame_late,
     input  logic        vote_drop_valid,
     input  logic [7:0]  vote_drop_count,
 
@@ -317,7 +317,7 @@ module mgmt_regs #(
         .count_candidate_overflow (count_candidate_overflow),
         .count_grid_invalid       (count_grid_invalid),
         .count_frame_skip         (count_frame_skip),
-        .count_store_skip         (count_store_skip),
+        .count_frame_late         (count_frame_late),
         .vote_drop_valid          (vote_drop_valid),
         .vote_drop_count          (vote_drop_count),
         .clk40                    (clk40),

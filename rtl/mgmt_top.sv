@@ -69,7 +69,7 @@ module mgmt_top #(
     input  logic        count_candidate_overflow,
     input  logic        count_grid_invalid,
     input  logic        count_frame_skip,
-    input  logic        count_store_skip,
+    input  logic        count_frame_late,
     input  logic        vote_drop_valid,
     input  logic [7:0]  vote_drop_count
 );

@@ -244,11 +244,11 @@ per counter at its word index. Each counter except VOTE_DROPS takes a clk120 pul
 to a pending count of 5 bits. VOTE_DROPS takes the drop count of an event through a four-entry
 ``cdc_fifo`` into a pending sum of 14 bits. Both pending counts saturate.
 
-FRAMES_LOST has two sources, the skip pulses of the event builder and of the candidate store. They
-can pulse on one cycle, and RESYNCs at the least command spacing of 24 clk120 cycles can bring two
+FRAMES_LOST has two sources, the skip and late pulses of the event builder. They can pulse on one
+cycle, and RESYNCs at the least command spacing of 24 clk120 cycles can bring two
 pulses of one source within nine cycles. Both are therefore added on clk120 into a count of 3
 bits (``lost_owed``), which sends one pulse into the crossing every nine cycles while it is not
-zero and saturates at 7. Every skip needs its own release, and releases at most L/18 + 2 in any L
+zero and saturates at 7. Every pulse needs its own release, and releases at most L/18 + 2 in any L
 cycles, so the two sources give at most L/9 + 4 pulses in L cycles and the count stays below 6.
 
 A scan walks the 32 words and folds the pending count of one word into the EBR each cycle. The word
@@ -376,7 +376,7 @@ count_unknown_command     in     1      clk120      one pulse per unknown comman
 count_candidate_overflow  in     1      clk120      one pulse per event over 32 candidates
 count_grid_invalid        in     1      clk120      one pulse per grid-invalid event
 count_frame_skip          in     1      clk120      one pulse per frame not sent
-count_store_skip          in     1      clk120      one pulse per record skipped by the store
+count_frame_late          in     1      clk120      one pulse per frame sent with a part missing
 vote_drop_valid           in     1      clk120      ``vote_drop_count`` is valid
 vote_drop_count           in     8      clk120      entries dropped in the event
 ========================  =====  =====  ==========  ===================================================

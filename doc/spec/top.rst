@@ -327,7 +327,7 @@ count_unknown_command     change of ``unknown_count``
 count_candidate_overflow  ``count_valid`` with ``cand_overflow``
 count_grid_invalid        ``result_due`` with ``result_gridinvalid``
 count_frame_skip          ``skip`` of the builder
-count_store_skip          ``skip`` of the candidate store
+count_frame_late          ``late`` of the builder
 vote_drop_valid           ``event_done``, with ``event_dropcount`` as the count
 ========================  ====================================================================
 

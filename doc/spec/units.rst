@@ -436,8 +436,9 @@ The candidate store also skips a record that comes less than 72 cycles after the
 cycles, its frame is therefore sent on time with only its header and link fields. Every other
 part is sent as zero, and the frame is counted in ``late_count``.
 
-Each frame not sent and each record skipped by the store (``skip`` of either unit) adds one to
-FRAMES_LOST and lights the error LED.
+Each frame not sent (``skip``) and each frame sent with a part missing (``late``, the pulse that
+``late_count`` counts) adds one to FRAMES_LOST, so an event is counted at most once. Either, and a
+record skipped by the store, lights the error LED.
 
 Frame
 ~~~~~
@@ -495,6 +496,7 @@ Port                    Dir    Width     Function
 ``late_count``          out    16        frames with a part sent as zero
 ``skip_count``          out    16        events that expired unsent
 ``skip``                out    1         an event expires unsent on this cycle
+``late``                out    1         a frame with a part missing ends on this cycle
 ======================  =====  ========  ===========================================================
 
 The header mask is the complement of ``verdict_accept``, and the link fields of the error flag

@@ -87,7 +87,7 @@ module mgmt_tb;
     logic [31:0] engine_settings;
     logic        count_event = 1'b0;
     logic        frame_skip  = 1'b0;
-    logic        store_skip  = 1'b0;
+    logic        frame_late  = 1'b0;
     logic        spy_word_load  = 1'b0;
     logic [47:0] spy_word_data  = 48'h0;
     logic        spy_frame_busy = 1'b0;
@@ -147,7 +147,7 @@ module mgmt_tb;
         .count_candidate_overflow (1'b0),
         .count_grid_invalid       (1'b0),
         .count_frame_skip         (frame_skip),
-        .count_store_skip         (store_skip),
+        .count_frame_late         (frame_late),
         .vote_drop_valid          (1'b0),
         .vote_drop_count          (8'h0)
     );
@@ -574,10 +574,10 @@ module mgmt_tb;
                     repeat (first) begin
                         @(posedge clk120);
                         frame_skip = 1'b1;
-                        store_skip = 1'b1;
+                        frame_late = 1'b1;
                         @(posedge clk120);
                         frame_skip = 1'b0;
-                        store_skip = 1'b0;
+                        frame_late = 1'b0;
                         repeat (20) @(posedge clk120);
                     end
                 "clk40_stop": begin

@@ -62,12 +62,20 @@ module event_builder_tb;
     logic [15:0]      late_count;
     logic [15:0]      skip_count;
     logic             skip;
+    logic             late;
     logic [2:0]       data_pad;
     logic             clk_pad;
 
     event_builder #(
         .FRAME_DELAY (FRAME_DELAY)
     ) builder (.*);
+
+    // ---- Late frame pulses -------------------------------------------------------
+    int late_pulses = 0;
+
+    always @(posedge clk120)
+        if (late)
+            late_pulses++;
 
     output_link link (
         .clk120    (clk120),
@@ -290,9 +298,9 @@ module event_builder_tb;
             errors++;
         end
         if (int'(frame_count) != sent_total || int'(skip_count) != 1 + event_total - sent_total
-            || int'(late_count) != expected_late()) begin
-            $display("MISMATCH counters: frames %0d skips %0d late %0d, expected %0d %0d %0d",
-                     frame_count, skip_count, late_count, sent_total,
+            || int'(late_count) != expected_late() || late_pulses != expected_late()) begin
+            $display("MISMATCH counters: frames %0d skips %0d late %0d (%0d pulses), expected %0d %0d %0d",
+                     frame_count, skip_count, late_count, late_pulses, sent_total,
                      1 + event_total - sent_total, expected_late());
             errors++;
         end
