@@ -20,28 +20,19 @@ module output_link #(
     localparam logic [15:0] IDLE_PATTERN = 16'hF628;
 
     // ---- Word hold (clk120) ----------------------------------------------------
-    // Between frames an idle word is loaded every fourth cycle. A load from the
-    // builder restarts the count, so a frame that starts off the idle cadence
-    // cuts the idle word in flight and every frame word stays whole.
-    logic [1:0]            word_cycle;
+    // Only frame words cross. Idle words are made on the clk240 side, because an
+    // idle word loaded here one cycle ahead of a frame word would be held for a
+    // single cycle, shorter than the capture point of the crossing.
     logic [16*LANES-1:0]   word_hold_cdc_src;
     logic                  word_toggle_cdc_src;
 
     always_ff @(posedge clk120 or posedge reset120) begin
         if (reset120) begin
-            word_cycle          <= '0;
             word_hold_cdc_src   <= {LANES{IDLE_PATTERN}};
             word_toggle_cdc_src <= 1'b0;
         end else if (word_load) begin
-            word_cycle          <= '0;
             word_hold_cdc_src   <= word_data;
             word_toggle_cdc_src <= !word_toggle_cdc_src;
-        end else if (word_cycle == 2'd3) begin
-            word_cycle          <= '0;
-            word_hold_cdc_src   <= {LANES{IDLE_PATTERN}};
-            word_toggle_cdc_src <= !word_toggle_cdc_src;
-        end else begin
-            word_cycle <= word_cycle + 2'd1;
         end
     end
 
@@ -71,8 +62,9 @@ module output_link #(
     end
 
     // ---- Lane shift registers (clk240) -----------------------------------------
-    // Idle is inserted when no load follows a word, so a stopped clk120 side
-    // leaves the lanes idle instead of repeating the last word.
+    // Idle is inserted every eighth cycle when no load follows a word, so the
+    // idle words keep the cadence of the last frame word and a stopped clk120
+    // side leaves the lanes idle.
     logic                  load;
     logic [2:0]            bit_pair;
     logic [15:0]           lane_shift [LANES];

@@ -505,20 +505,22 @@ word are the ``verdict_flags`` bits.
 Output Link
 -----------
 
-``output_link`` loads a clk120 hold register with a frame word on ``word_load``, and with the
-idle word on every fourth cycle between frames. A load from the builder restarts that count, so
-the idle words keep the cadence of the last frame, and every later frame, 72 cycles on, starts on
-it. Only the first frame on a new event phase, after a reset or a RESYNC that moves the phase, can
-cut one idle word, and every frame word stays whole. Every load flips a toggle flop.
+``output_link`` loads a clk120 hold register with a frame word on ``word_load`` and flips a
+toggle flop. Only frame words cross to clk240, so every held word stays in the register for at
+least four cycles. Idle words are made on the clk240 side. A lane shift register that has sent
+the last bit of a word and takes no new word loads the idle pattern, so the idle words keep the
+cadence of the last frame word. A frame that starts off that cadence, as the first frame after a
+reset or a RESYNC that moves the phase does, cuts the idle word in flight, and every frame word
+stays whole.
 
 The clk240 side is the phase-locked crossing of Clocks and Resets. The toggle is captured one
 clk240 period after the clk120 edge that launched it, and the held word is captured two clk240
 cycles later, 12.5 ns into its 33.3 ns hold. Both captures are flops fed straight from the clk120
 flops ``word_toggle_cdc_src`` and ``word_hold_cdc_src``, named ``toggle_sync0`` and ``word_sync0``
 for the routed-delay check. A lane shift register loads the captured word a cycle later and sends
-two bits a clk240 cycle through ``out_link_phy``, bit 15 on D0. When no load follows a word the
-lanes send idle, so a stopped clk120 side leaves the link idle. A clk240 reset clears the shift
-registers to idle, and the ODDRX1F reset holds the lane and clock pads low until it ends.
+two bits a clk240 cycle through ``out_link_phy``, bit 15 on D0. A stopped clk120 side therefore
+leaves the link idle. A clk240 reset clears the shift registers to idle, and the ODDRX1F reset
+holds the lane and clock pads low until it ends.
 
 The first bit of a frame leaves the pins 54.06 ns after the beginning of its cycle ``S``, that is
 four clk120 cycles and five clk240 cycles. The frame of 11 words then takes 366 ns.
@@ -581,7 +583,8 @@ Bench                      Cases
                            late vertex and a late MET word sent as zero, a stray record skipped,
                            records 71, 70, 73 and 74 cycles apart (phase moves of 1 and 2 cycles)
                            and frame starts 43, 44, 1 and 50 cycles apart, where the starts 43 and
-                           1 cycles after a frame are not sent
+                           1 cycles after a frame are not sent, the bits ahead of every frame
+                           since the last whole word checked to be the start of an idle word
 ``track_decoder_tb``       one side against ``decoder.decode`` with generated and random tracks,
                            overlapping cuts, bad frames, rejected links, 20 candidates a link
                            closing at phase 71, reads at the store's cycles, sums

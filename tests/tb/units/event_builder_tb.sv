@@ -354,10 +354,28 @@ module event_builder_tb;
                 && lane_bits[2] == 16'hF628)
                 word_phase = bit_count % 16;
         end else begin
-            if (frame_word < 0 && bit_time[0] == first_bit_due())
+            if (frame_word < 0 && bit_time[0] == first_bit_due()) begin
+                check_cut_word((bit_count - 1 - word_phase + 32) % 16);
                 word_phase = (bit_count + 15) % 16;
+            end
             if (bit_count % 16 == word_phase)
                 take_word({lane_bits[2], lane_bits[1], lane_bits[0]}, bit_time[15]);
+        end
+    endtask
+
+    // The bits between the last whole word and the first bit of a frame must
+    // be the start of an idle word, the one that the frame cut.
+    task automatic check_cut_word(input int cut_bits);
+        logic [15:0] mask;
+        logic [15:0] cut;
+        mask = 16'((32'd1 << cut_bits) - 1);
+        for (int lane = 0; lane < 3; lane++) begin
+            cut = (lane_bits[lane] >> 1) & mask;
+            if (cut != 16'(IDLE_WORD[15:0] >> (16 - cut_bits)) & mask) begin
+                $display("MISMATCH frame %0d lane %0d: the %0d bits before it are %h, not idle",
+                         next_frame, lane, cut_bits, cut);
+                errors++;
+            end
         end
     endtask
 
