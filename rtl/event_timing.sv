@@ -2,9 +2,7 @@
 // event_timing.sv  Timing commands, event phase and event flags
 // ============================================================================
 
-module event_timing #(
-    parameter int RELEASE_PHASE = 1
-) (
+module event_timing (
     input  logic        clk120,
     input  logic        reset120,
 
@@ -16,6 +14,8 @@ module event_timing #(
 
     output logic [6:0]  event_phase,
     output logic [23:0] event_number,
+    output logic        period_end,
+    output logic        release_cycle,
     output logic        release_strobe,
 
     output logic        record_valid,
@@ -155,8 +155,11 @@ module event_timing #(
             phase_next = event_phase + 7'd1;
     end
 
-    // The phase is arbitrary after a reset, so no event is released before
-    // the first RESYNC.
+    // A period ends on every wrap, also when a RESYNC is decoded on phase 71.
+    // A RESYNC on any other phase ends no period, it renumbers the running one
+    // 0, so the release of a period is timed from its wrap and not from the
+    // phase the RESYNC loads. The phase is arbitrary after a reset, so no
+    // event is released before the first RESYNC.
     logic [23:0] previous_event;
     logic        phase_valid;
 
@@ -166,15 +169,17 @@ module event_timing #(
             event_number   <= '0;
             previous_event <= '0;
             phase_valid    <= 1'b0;
+            period_end     <= 1'b0;
+            release_cycle  <= 1'b0;
             release_strobe <= 1'b0;
         end else begin
             event_phase    <= phase_next;
             phase_valid    <= phase_valid || is_resync;
-            release_strobe <= (phase_valid || is_resync) && phase_next == 7'(RELEASE_PHASE);
+            period_end     <= wrap;
+            release_cycle  <= period_end;
+            release_strobe <= period_end && phase_valid;
 
-            // A RESYNC closes the running period like a wrap, so the event
-            // released next is the one that ended and no number repeats.
-            if (wrap || is_resync)
+            if (wrap)
                 previous_event <= event_number;
 
             if (is_resync || is_ec0)
@@ -227,8 +232,8 @@ module event_timing #(
     // ---- Event record at release ---------------------------------------------
     // A reset counts as a RESYNC, so the first events after it are flagged
     // until every enabled link has been accepted.
-    // The release that follows a RESYNC closes the period the RESYNC cut, so it
-    // keeps the flag state from before the RESYNC and does not clear it.
+    // The first release after a RESYNC keeps the flag state from before the
+    // RESYNC and does not clear it.
     logic resync_pending;
     logic closing_release;
     logic prior_pending;

@@ -50,7 +50,6 @@ module l1vtx_top (
     // follow it. The frame starts on the first cycle that lets the builder
     // read vertex block 0 for word 3, so a slower unit leaves zero words in
     // the frame and counts in late_count.
-    localparam int RELEASE_PHASE  = 1;
     localparam int ROW_AGE        = 26;
     localparam int ENGINE_LATENCY = 29;
     localparam int RESULT_CYCLE   = 185;
@@ -191,6 +190,8 @@ module l1vtx_top (
     logic [3:0]  link_accept;
     logic [6:0]  event_phase;
     logic [23:0] event_number;
+    logic        period_end;
+    logic        release_cycle;
     logic        release_strobe;
     logic        record_valid;
     logic [2:0]  record_tag;
@@ -203,9 +204,7 @@ module l1vtx_top (
     logic [15:0] bc0_error_count;
     logic [15:0] unknown_count;
 
-    event_timing #(
-        .RELEASE_PHASE (RELEASE_PHASE)
-    ) timing (
+    event_timing timing (
         .clk120          (clk120),
         .reset120        (reset120),
         .command_in      (ttc_cmd_p),
@@ -214,6 +213,8 @@ module l1vtx_top (
         .link_accept     (link_accept),
         .event_phase     (event_phase),
         .event_number    (event_number),
+        .period_end      (period_end),
+        .release_cycle   (release_cycle),
         .release_strobe  (release_strobe),
         .record_valid    (record_valid),
         .record_tag      (record_tag),
@@ -296,6 +297,7 @@ module l1vtx_top (
             .rst120          (reset120),
             .event_phase     (event_phase),
             .event_number    (event_number),
+            .period_end      (period_end),
             .unmask_frames   (unmask_frames),
             .realign_request (link_realign[link]),
             .track_valid     (track_valid[link]),
@@ -318,8 +320,9 @@ module l1vtx_top (
     end
 
     // ---- Link verdicts at release ----------------------------------------------
-    // Every receiver presents its verdict on the release cycle (event phase 1).
-    // A link that is not enabled is masked whatever its verdict.
+    // Every receiver decides on the cycle after the period ends and presents its
+    // verdict on the release cycle. A link that is not enabled is masked
+    // whatever its verdict.
     logic [3:0] link_taken;
 
     assign link_accept = verdict_accept;
@@ -546,7 +549,7 @@ module l1vtx_top (
     localparam logic [5:0] MIN_DPHI_ROW = 6'd3;
     localparam logic [5:0] Z_WINDOW_ROW = 6'd24;
 
-    assign settings_release   = event_phase == 7'(RELEASE_PHASE);
+    assign settings_release   = release_cycle;
     assign unused_engine_bits = {engine_settings[31:24], engine_settings[15:11]};
 
     always_ff @(posedge clk120) begin

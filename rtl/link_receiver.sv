@@ -25,6 +25,7 @@ module link_receiver #(
     input  logic        rst120,
     input  logic [6:0]  event_phase,
     input  logic [23:0] event_number,
+    input  logic        period_end,
     input  logic [7:0]  unmask_frames,
     input  logic        realign_request,
 
@@ -251,6 +252,7 @@ module link_receiver #(
         .rst             (rst120),
         .event_phase     (event_phase),
         .event_number    (event_number),
+        .period_end      (period_end),
         .unmask_frames   (unmask_frames),
         .realign_request (realign_request),
         .heartbeat       (heartbeat),

@@ -14,6 +14,7 @@ module link_verdict #(
 
     input  logic [6:0]  event_phase,
     input  logic [23:0] event_number,
+    input  logic        period_end,
     input  logic [7:0]  unmask_frames,
     input  logic        realign_request,
 
@@ -45,10 +46,8 @@ module link_verdict #(
     output logic [6:0]  arrival_phase
 );
 
-    localparam logic [6:0] LAST_PHASE     = 7'd71;
-    localparam logic [6:0] OPEN_PHASE     = 7'(WINDOW_OPEN);
-    localparam logic [6:0] CLOSE_PHASE    = 7'(WINDOW_CLOSE);
-    localparam logic [6:0] DECISION_PHASE = (CLOSE_PHASE == LAST_PHASE) ? 7'd0 : CLOSE_PHASE + 7'd1;
+    localparam logic [6:0] OPEN_PHASE  = 7'(WINDOW_OPEN);
+    localparam logic [6:0] CLOSE_PHASE = 7'(WINDOW_CLOSE);
 
     // ---- Received entries ------------------------------------------------------
     logic is_track;
@@ -146,7 +145,7 @@ module link_verdict #(
     logic        align_lost_period;
 
     assign in_window = event_phase >= OPEN_PHASE && event_phase <= CLOSE_PHASE;
-    assign decide    = event_phase == DECISION_PHASE;
+    assign decide    = period_end;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -185,8 +184,10 @@ module link_verdict #(
     end
 
     // ---- Decision --------------------------------------------------------------
-    // Taken on the first cycle after the window, from registers only, so the
-    // outcome depends on the event phase and never on the arrival cycle.
+    // Taken on the first cycle after the period ends, from registers only, so
+    // the outcome depends on the event phase and never on the arrival cycle.
+    // The cycle is given by the event timing, because a RESYNC decoded on
+    // phase 71 ends the period and loads a phase that need not be 0.
     logic       frame_ok;
     logic       frame_misnumbered;
     logic       still_masked;

@@ -29,7 +29,6 @@ def write_hex(path, lines, comment=""):
 # Cycle model of the command decoder and the event phase. Every attribute is
 # a register, and step() computes the values it holds after one clk120 edge.
 PERIOD = 72
-RELEASE_PHASE = 1
 CODE_BC0, CODE_RESYNC, CODE_EC0 = 0x01, 0x02, 0x03
 
 
@@ -50,6 +49,7 @@ class EventTiming:
         self.event = 0
         self.previous_event = 0
         self.phase_valid = 0
+        self.period_end = 0
         self.release = 0
         self.expect_valid = 0
         self.expect_half = 0
@@ -119,10 +119,10 @@ class EventTiming:
         else:
             phase_next = old.phase + 1
         self.phase = phase_next
-        valid = old.phase_valid or is_resync
-        self.phase_valid = int(valid)
-        self.release = int(valid and phase_next == RELEASE_PHASE)
-        if wrap or is_resync:
+        self.phase_valid = int(old.phase_valid or is_resync)
+        self.period_end = int(wrap)
+        self.release = int(old.period_end and old.phase_valid)
+        if wrap:
             self.previous_event = old.event
         if is_resync or is_ec0:
             self.event = 0

@@ -8,13 +8,19 @@ All event timing runs on clk120. The event phase counter counts clk120 cycles fr
 one event period is 72 clk120 cycles (24 crossings). It is loaded with the ``RESYNC_OFFSET``
 register on the cycle on which a RESYNC command is decoded, and it is never loaded by BC0. The
 local event number is cleared by RESYNC and by EC0 and is incremented on every wrap of the event
-phase from 71 to 0. A RESYNC closes the running period as a wrap would, so the event that was
-running is released next under its own number, and the period that the RESYNC starts is event 0.
-A RESYNC that arrives in phase (decoded on phase 71 with an offset of 0) therefore leaves the
-cadence unchanged. One that moves the phase changes the time from the last release before it to
-the first release after it. Every later step of an event, its output frame included, is timed
-from its own release, so the events released before the RESYNC leave at their fixed latency and
-the events after it follow the new phase. A frame that would start less than 44 cycles after the
+phase, the cycle of phase 71. A period ends on every wrap and on nothing else, and its event is
+released on the second cycle after that wrap. A RESYNC decoded on phase 71 falls on a wrap, so
+the period then ending keeps its number and the next period is event 0. A RESYNC decoded on any
+other phase ends no period. The running period is renumbered 0 and ends at the next wrap on the
+new phase, so no partial period is released on its own.
+
+A RESYNC decoded on phase ``d`` with ``RESYNC_OFFSET`` ``k`` moves the phase by ``m = k - d - 1``
+cycles, or by ``m = k`` when ``d`` is 71, and it is in phase when ``m`` is 0. The release of
+event 0 then follows the release of the last period ended by the decode cycle by ``72 - m``
+cycles, from 1 cycle for the largest move forward to 143 cycles for the largest move back, and
+every later release follows 72 cycles after the one before. Every later step of an event, its
+output frame included, is timed from its own release, so the events released before the RESYNC
+leave at their fixed latency and the events after it follow the new phase. A frame that would start less than 44 cycles after the
 previous one is not sent, and no frame is delayed (Event Builder, Phase Moves). Because the
 timing command stream is sampled on clk120 and the event phase lives on clk120, the event path
 has no crossing from clk40, and every cycle named below is a fixed clk120 cycle of the event

@@ -158,10 +158,11 @@ Acceptance Window and Verdict
 
 A verdict whose ``frame_end`` falls in event phases 66 to 71 (``WINDOW_OPEN`` to
 ``WINDOW_CLOSE``) is recorded as the link's frame for the event of that period. The decision is
-taken from registers on the first cycle after the window (phase 0) and is presented on
-``verdict_valid``, ``verdict_accept`` and ``verdict_flags`` for one cycle in event phase 1, for
-every event whatever the state of the link. The header event number is compared with the local
-event number of phase 71. The flags follow the error flag word of the output link, and their
+taken from registers on ``period_end``, the first cycle after the period ends (phase 0 in normal
+running, Event Phase and Flags). It is presented on ``verdict_valid``, ``verdict_accept`` and
+``verdict_flags`` for one cycle on the next cycle, the release, for every event whatever the
+state of the link. The header event number is compared with the local event number of phase 71.
+The flags follow the error flag word of the output link, and their
 rules are listed below. The clock and align conditions are sampled over the 72 cycles from one
 decision to the next.
 
@@ -267,6 +268,7 @@ clk120            in         1      core clock
 rst120            in         1      core domain reset, asynchronous
 event_phase       in         7      event phase, 0 to 71
 event_number      in         24     local event number
+period_end        in         1      first cycle after a period ends, the decision cycle
 unmask_frames     in         8      good frames shown before a recovering link is accepted
 realign_request   in         1      single-cycle request to realign the link
 track_valid       out        1      a track is presented
@@ -277,7 +279,7 @@ frame_good        out        1      the closed frame had good CRC and framing
 frame_event       out        24     header event number of the closed frame
 frame_count       out        5      header track count of the closed frame
 arrival_phase     out        7      event phase of the last ``frame_end`` from a verdict
-verdict_valid     out        1      one cycle in event phase 1
+verdict_valid     out        1      one cycle on the release, the cycle after ``period_end``
 verdict_accept    out        1      link accepted for the event that just ended
 verdict_flags     out        5      crc, align, clock, window, evmismatch (bits 4 to 0)
 link_aligned      out        1      all lanes locked and deskewed

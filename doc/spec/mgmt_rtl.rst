@@ -215,7 +215,7 @@ shadow (100 bits) and the pending LINK_REALIGN bits are loaded into ``settings_c
 word in one stage (``settings_sync0``) and returns an acknowledge toggle. The captured word is
 applied on the next ``event_release`` that is not also its arrival cycle, and the LINK_REALIGN
 bits are pulsed on ``link_realign`` one cycle after arrival. The top level drives
-``event_release`` on event phase 1 (Event-Path Settings). A reset of either side of the handshake
+``event_release`` on the release cycle (Event-Path Settings). A reset of either side of the handshake
 marks the shadow dirty, so a clk120 reset, which returns the applied settings to their reset
 values, is followed by the shadow again on the next ``event_release``. A write to
 ENGINE_SETTINGS stores a ``MIN_DPHI`` below 41 as 41 (Pair Engine Arithmetic), so the shadow never
@@ -353,7 +353,7 @@ mdc, mdio                 pads                      MDIO
 flash_cs_n, flash_mosi,   pads                      configuration flash, ``flash_wp_n`` and
 flash_miso, flash_wp_n,                             ``flash_hold_n`` held high
 flash_hold_n
-event_release             in     1      clk120      one pulse on event phase 1 of every period
+event_release             in     1      clk120      one pulse on the release cycle of every period
 resync_offset             out    7      clk120      RESYNC_OFFSET
 link_enable               out    4      clk120      LINK_ENABLE
 link_realign              out    4      clk120      one-cycle realignment request per link

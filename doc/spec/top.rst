@@ -92,7 +92,7 @@ Cycle    Phase  Step
 =======  =====  ===========================================================================
 R - 6    67     ``frame_end`` of a frame on time in the bench (window 66 to 71)
 R - 1    0      link decision
-R        1      ``verdict_valid`` of every receiver, ``release_strobe`` (``RELEASE_PHASE``)
+R        1      ``verdict_valid`` of every receiver, ``release_strobe``
 R + 1    2      record of the event, decoder release, store start (``RECORD_PHASE``)
 R + 7    8      ``count_valid`` of the store, candidates kept and overflow
 R + 21   22     candidate 0 on the engine ports, candidate ``t`` on ``R + 21 + t``
@@ -151,8 +151,9 @@ saturated at 255.
 Event-Path Settings
 -------------------
 
-The management unit applies new event-path settings on ``event_release``, the cycle of event
-phase 1. That cycle is the release ``R`` of the event whose window has just closed, which keeps
+The management unit applies new event-path settings on ``event_release``, driven by
+``release_cycle`` of the event timing, event phase 1 except just after a RESYNC (Event Phase and
+Flags). That cycle is the release ``R`` of the event whose window has just closed, which keeps
 the old values, and the event of the period then running takes the new ones. Every use of a
 setting by an event ``E`` falls between the release cycle before ``R`` and ``R`` itself, or is
 kept from ``R``, as listed below.

@@ -18,7 +18,8 @@ Release Timing
 --------------
 
 The release is the cycle ``R`` on which the link receivers present their verdicts, event phase 1
-of the period after the event's acceptance window (Event Path). The record of the event follows
+of the period after the event's acceptance window (Event Path), or another phase when a RESYNC
+has just loaded one (Event Phase and Flags). The record of the event follows
 on ``R + 1``. The cycles of one event are listed below with the default ``TRANSIT`` of 1.
 
 ==========================================  ===============  ===============
@@ -84,14 +85,19 @@ decode cycle is ``RESYNC_OFFSET - 1`` modulo 3. A BC0 can be decoded at phase 0 
 Event Phase and Flags
 ~~~~~~~~~~~~~~~~~~~~~
 
-The event phase counts 0 to 71, and the local event number is incremented on every wrap. The
-phase is arbitrary after a reset, so ``release_strobe`` stays low until the first RESYNC. That
-RESYNC closes the period that began at the free phase, so the first frame after a reset carries
-the number counted since the reset, and event 0 follows it. The link mask, the link flags and the
-resync flag of that frame, and with them its MET and vertex words, depend on where the link frames
-fell against the free phase, so they are free.
-``release_strobe`` is high on phase ``RELEASE_PHASE`` (1). Every later step of an event is timed
-from its own release, and nothing in the event path is timed from another clock.
+The event phase counts 0 to 71, and a period ends on every wrap, the cycle of phase 71 (Event
+Timing). ``period_end`` is high on the next cycle, on which the link receivers decide, and
+``release_cycle`` on the cycle after that, the release. These are phases 0 and 1, except after a
+RESYNC decoded on phase 71, which ends a period and loads ``RESYNC_OFFSET`` on its decision
+cycle, or on phase 0, which loads it on the release cycle. The two strobes are timed from the
+wrap, never from the phase that was loaded. The phase is arbitrary after a reset, so
+``release_strobe`` follows ``release_cycle`` only from the first RESYNC on. A first RESYNC decoded
+on phase 71 ends the period that began at the free phase, so the first frame after a reset
+carries the number counted since the reset, and event 0 follows it. Decoded on another phase, it
+makes that period event 0. The link mask, the link flags and the resync flag of the first frame,
+and with them its MET and vertex words, depend on where the link frames fell against the free
+phase, so they are free. Every later step of an event is timed from its own release, and nothing
+in the event path is timed from another clock.
 
 A BC0 is good at phase 0 or 36 when no BC0 is expected, and afterwards only at the other one of
 the two phases, because an orbit holds 148.5 events. A BC0 at any other phase, or at the phase of
@@ -103,8 +109,9 @@ later phase flags the event released in the next period.
 The resync flag is armed by a reset and by every RESYNC. The record of an event carries it
 unless every link enabled in ``link_enable`` was accepted for that event, and the first event
 with every enabled link accepted disarms it and is not flagged. The first release after a RESYNC
-closes the period that the RESYNC cut, so it takes the flag state from before the RESYNC and
-never disarms it.
+takes the flag state from before the RESYNC and never disarms it. It is the release of the period
+ended by the wrap on or just before the decode cycle when the RESYNC is decoded on phase 71 or 0,
+and the release of event 0 otherwise.
 
 The record follows the release by one cycle. Its fields are listed below.
 
@@ -112,7 +119,7 @@ The record follows the release by one cycle. Its fields are listed below.
 Field              Width  Content
 =================  =====  ==========================================================
 ``record_tag``     3      release count modulo 8, the event's tag in every later unit
-``record_event``   24     local event number at the last wrap before the release
+``record_event``   24     local event number on the wrap that ended the event's period
 ``record_resync``  1      resync flag of the event
 ``record_orbit``   1      a bad BC0 since the previous record
 =================  =====  ==========================================================
@@ -131,7 +138,9 @@ Port                 Dir    Width  Function
 ``link_accept``      in     4      ``verdict_accept`` of the four receivers
 ``event_phase``      out    7      event phase, 0 to 71
 ``event_number``     out    24     local event number
-``release_strobe``   out    1      release cycle
+``period_end``       out    1      first cycle after a wrap, the link decision
+``release_cycle``    out    1      second cycle after a wrap, also before the first RESYNC
+``release_strobe``   out    1      release cycle of an event, from the first RESYNC on
 ``record_*``         out    30     record of the released event, with ``record_valid``
 ``command_locked``   out    1      the bit phase has been found
 ``command_valid``    out    1      a command was decoded, with ``command_code``
@@ -415,9 +424,9 @@ release of its own event and leaves at the fixed latency of Top Level. A frame h
 Phase Moves
 ~~~~~~~~~~~
 
-A RESYNC that moves the event phase changes the time from the last release before it to the first
-release after it. The events released before the RESYNC keep the frame times of their own
-releases, and the events released after it follow the new phase. When two frame starts come
+A RESYNC that moves the event phase by ``m`` cycles puts ``72 - m`` cycles before the release of
+event 0 (Event Timing). The events released before it keep the frame times of their own
+releases, and event 0 and the events after it follow the new phase. When two frame starts come
 closer than 44 cycles, the following rule applies:
 
 * the earlier frame is sent whole and on time,
@@ -425,15 +434,14 @@ closer than 44 cycles, the following rule applies:
   in ``skip_count``,
 * no frame is delayed, so every frame that leaves does so at its fixed latency.
 
-Only the first event released after a RESYNC can be lost in this way, when its release follows
-the one before by less than 44 cycles, and no frame is lost when it follows by 44 cycles or more.
-Nothing in the next frame marks the loss. That frame belongs to the second event released after
-the RESYNC and carries the resync flag by the rule of Event Phase and Flags. A bad BC0 that only
-the lost record reported appears in no frame and is still counted in ``bc0_error_count``.
+Only event 0 can be lost in this way, when its release follows the one before by less than 44
+cycles, and no frame is lost when it follows by 44 cycles or more. Nothing in the next frame
+marks the loss. That frame belongs to event 1 and carries the resync flag by the rule of Event
+Phase and Flags. A bad BC0 that only the lost record reported appears in no frame and is still
+counted in ``bc0_error_count``.
 
 The candidate store also skips a record that comes less than 72 cycles after the one before
-(Candidate Store). When the first release after a RESYNC follows the one before by 44 to 71
-cycles, its frame is therefore sent on time with only its header and link fields. Every other
+(Candidate Store). When the release of event 0 follows the one before by 44 to 71 cycles, its frame is therefore sent on time with only its header and link fields. Every other
 part is sent as zero, and the frame is counted in ``late_count``.
 
 Each frame not sent (``skip``) and each frame sent with a part missing (``late``, the pulse that
@@ -577,7 +585,9 @@ Bench                      Cases
 ``event_timing_tb``        RESYNC at six phases and offsets up to 127, BC0 at good, repeated and
                            bad phases, EC0, an unknown code, a reset inside a command, the three
                            crossing phases, resync flag with a link left out of ``link_enable``,
-                           against a cycle reference in the generator
+                           against a cycle reference in the generator, and a sweep that loads
+                           every ``RESYNC_OFFSET`` from 0 to 71 from every decode phase, checked
+                           every cycle against the phase, number, decision and release rules
 ``event_builder_tb``       builder and output link, frames bit-compared at the pins with
                            ``outframe.frame``, each 54.06 ns from its start cycle to the pin, a
                            late vertex and a late MET word sent as zero, a stray record skipped,

@@ -109,6 +109,7 @@ module link_receiver_tb #(
     int          core_cycle = 0;
     logic [6:0]  event_phase;
     logic [23:0] event_number;
+    logic        period_end;
     int          period;
 
     always @(posedge clk120) core_cycle <= core_cycle + 1;
@@ -117,6 +118,7 @@ module link_receiver_tb #(
         period       = (core_cycle - PERIOD_BASE + 72*100) / 72 - 100;
         event_phase  = 7'((core_cycle - PERIOD_BASE + 72*100) % 72);
         event_number = 24'(FIRST_EVENT + period);
+        period_end   = event_phase == 7'd0;
     end
 
     // ---- Devices under test ----------------------------------------------------
@@ -156,6 +158,7 @@ module link_receiver_tb #(
             .rst120          (rst120),
             .event_phase     (event_phase),
             .event_number    (event_number),
+            .period_end      (period_end),
             .unmask_frames   (8'(UNMASK)),
             .realign_request (realign_request[l]),
             .track_valid     (track_valid[l]),

@@ -27,6 +27,8 @@ $(BUILD)/event_timing/event_timing_tb: event_timing_tb.sv $(ROOT)/rtl/event_timi
 event-timing: $(BUILD)/event_timing/event_timing_tb
 	cd $(ROOT) && for c in $(ET_CASES); do $< +case=$$c || exit 1; done
 	cd $(ROOT) && ! $< +case=et_basic +fault
+	cd $(ROOT) && $< +sweep
+	cd $(ROOT) && ! $< +sweep +fault
 
 # ---- Event builder and output link ------------------------------------------
 EB_RTL := $(ROOT)/rtl/event_builder.sv $(ROOT)/rtl/output_link.sv $(ROOT)/rtl/io/out_link_phy.sv

@@ -20,6 +20,8 @@ module event_timing_tb;
     logic [3:0]  link_accept = '0;
     logic [6:0]  event_phase;
     logic [23:0] event_number;
+    logic        period_end;
+    logic        release_cycle;
     logic        release_strobe;
     logic        record_valid;
     logic [2:0]  record_tag;
@@ -59,6 +61,10 @@ module event_timing_tb;
         int stimulus_index;
         int end_cycle;
 
+        if ($test$plusargs("sweep")) begin
+            run_sweep();
+            $finish;
+        end
         if (!$value$plusargs("case=%s", name))
             name = "et_basic";
         // a line nibble or type of f ends each file
@@ -118,5 +124,181 @@ module event_timing_tb;
             $fatal(1);
         $finish;
     end
+
+    // ========================================================================
+    // RESYNC sweep
+    // ========================================================================
+    // Every RESYNC_OFFSET from 0 to 71 is loaded from every decode phase, and
+    // every cycle is checked against the rules of Event Timing: a period ends
+    // on every wrap, its release follows two cycles later and its record a
+    // cycle after that with the number the period had on its wrap.
+    localparam logic [6:0] CODE_RESYNC = 7'h02;
+    localparam logic [6:0] CODE_EC0    = 7'h03;
+
+    bit          sweeping = 1'b0;
+    bit          sweep_fault;
+    int          sweep_errors = 0;
+    int          sweep_checked = 0;
+    int          sweep_releases = 0;
+    int          sweep_cycle = 0;
+    int          decode_cycle = -1;
+    int          first_decode = -1;
+    bit          release_due;
+    logic [6:0]  seen_phase [4];
+    logic [23:0] seen_number [4];
+    logic [6:0]  seen_offset [4];
+    bit          seen_wrap [4];
+    bit          seen_resync [4];
+    bit          seen_ec0 [4];
+
+    task automatic sweep_error(input string text);
+        if (sweep_errors < 10)
+            $display("MISMATCH sweep cycle %0d: %s", sweep_cycle, text);
+        sweep_errors++;
+    endtask
+
+    always @(posedge clk120) begin
+        #1000;
+        if (sweeping) begin
+            sweep_cycle++;
+            for (int age = 3; age > 0; age--) begin
+                seen_phase[age]  = seen_phase[age - 1];
+                seen_number[age] = seen_number[age - 1];
+                seen_offset[age] = seen_offset[age - 1];
+                seen_wrap[age]   = seen_wrap[age - 1];
+                seen_resync[age] = seen_resync[age - 1];
+                seen_ec0[age]    = seen_ec0[age - 1];
+            end
+            seen_phase[0]  = event_phase;
+            seen_number[0] = event_number;
+            seen_offset[0] = resync_offset >= 7'd72 ? resync_offset - 7'd72 : resync_offset;
+            seen_resync[0] = command_valid && command_code == CODE_RESYNC;
+            seen_ec0[0]    = command_valid && command_code == CODE_EC0;
+            seen_wrap[0]   = event_phase == 7'd71;
+            if (seen_resync[0])
+                decode_cycle = sweep_cycle;
+            if (seen_resync[0] && first_decode < 0)
+                first_decode = sweep_cycle;
+
+            if (sweep_cycle > 4) begin
+                // phase and number
+                if (seen_phase[0] != (seen_resync[1] ? seen_offset[1] :
+                                      seen_wrap[1] ? 7'd0 : seen_phase[1] + 7'd1))
+                    sweep_error($sformatf("phase %0d after phase %0d", seen_phase[0],
+                                          seen_phase[1]));
+                if (seen_number[0] != (seen_resync[1] || seen_ec0[1] ? 24'd0 :
+                                       seen_wrap[1] ? seen_number[1] + 24'd1 : seen_number[1]))
+                    sweep_error($sformatf("number %0d after %0d", seen_number[0],
+                                          seen_number[1]));
+
+                // link decision and settings switch after every wrap
+                if (period_end != seen_wrap[1] || release_cycle != seen_wrap[2])
+                    sweep_error($sformatf("period_end %0b and release_cycle %0b, wraps %0b %0b",
+                                          period_end, release_cycle, seen_wrap[1], seen_wrap[2]));
+
+                // release and record of the period that ended on a wrap, from the
+                // wrap on the first RESYNC's decode cycle on
+                release_due = (sweep_fault ? seen_wrap[3] : seen_wrap[2]) && first_decode >= 0
+                              && first_decode <= sweep_cycle - 2;
+                if (release_strobe != release_due)
+                    sweep_error($sformatf("release_strobe %0b, wrap two cycles before %0b",
+                                          release_strobe, seen_wrap[2]));
+                if (record_valid && record_event != seen_number[3])
+                    sweep_error($sformatf("record of event %0d, the period that ended was %0d",
+                                          record_event, seen_number[3]));
+                if (record_valid)
+                    sweep_releases++;
+                sweep_checked++;
+            end
+        end
+    end
+
+    // Tasks run half a cycle clear of the clock edges
+    task automatic step(input int cycles);
+        repeat (cycles) @(posedge clk120);
+        #1500;
+    endtask
+
+    task automatic send_command(input logic [6:0] code);
+        command_in = 1'b0;
+        step(3);
+        for (int bit_index = 6; bit_index >= 0; bit_index--) begin
+            command_in = code[bit_index];
+            step(3);
+        end
+        command_in = 1'b1;
+    endtask
+
+    // A command started on a cycle of the decoder's bit grid is decoded a fixed
+    // delay later, so a RESYNC is placed on a phase by its start cycle.
+    int grid_start;
+    int decode_delay;
+
+    task automatic resync_at(input int phase, input logic [6:0] offset);
+        int ahead;
+        ahead = decode_delay + 3;
+        while ((int'(event_phase) + ahead) % 72 != phase)
+            ahead++;
+        if ((sweep_cycle + ahead - decode_delay - grid_start) % 3 != 0) begin
+            sweep_error($sformatf("phase %0d is off the decode grid", phase));
+            return;
+        end
+        step(ahead - decode_delay);
+        resync_offset = offset;
+        decode_cycle  = -1;
+        send_command(CODE_RESYNC);
+        while (decode_cycle < 0)
+            step(1);
+        if (sweep_cycle != decode_cycle || seen_phase[0] != 7'(phase))
+            sweep_error($sformatf("RESYNC decoded at phase %0d, not %0d", seen_phase[0], phase));
+    endtask
+
+    task automatic resync_on_grid(input logic [6:0] offset);
+        while ((sweep_cycle - grid_start) % 3 != 0)
+            step(1);
+        resync_offset = offset;
+        decode_cycle  = -1;
+        send_command(CODE_RESYNC);
+        while (decode_cycle < 0)
+            step(1);
+    endtask
+
+    task automatic run_sweep();
+        sweep_fault = $test$plusargs("fault");
+        step(3);
+        reset120 = 1'b0;
+        step(40);
+        sweeping = 1'b1;
+        step(5);
+
+        // the first RESYNC locks the decoder and gives the decode delay
+        grid_start    = sweep_cycle;
+        resync_offset = 7'd0;
+        decode_cycle  = -1;
+        send_command(CODE_RESYNC);
+        while (decode_cycle < 0)
+            step(1);
+        decode_delay = decode_cycle - grid_start;
+        step(200);
+
+        // a first RESYNC puts the decode grid on the phase, the second is checked
+        for (int phase = 0; phase < 72; phase++) begin
+            for (int offset = 0; offset < 72; offset++) begin
+                resync_on_grid(7'((phase + 1) % 3));
+                step(30);
+                resync_at(phase, 7'(offset));
+                step(160);
+            end
+        end
+        sweeping = 1'b0;
+
+        if (sweep_errors == 0)
+            $display("PASS et_sweep: %0d cycles checked, %0d releases", sweep_checked,
+                     sweep_releases);
+        else
+            $display("FAIL et_sweep: %0d errors in %0d cycles", sweep_errors, sweep_checked);
+        if (sweep_errors != 0)
+            $fatal(1);
+    endtask
 
 endmodule

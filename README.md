@@ -129,19 +129,15 @@ row says otherwise they hold at the commit that last changed this file.
    compares the frames with the model (R3-5).
 8. **A RESYNC that moves the event phase** keeps the frames of the events released before it at
    their fixed latency, and a frame that would start inside the previous one is not sent
-   (Event Builder, Phase Moves). The first event released after the RESYNC can still lose its
-   data. When it follows the previous release by less than 72 cycles, which every move that
-   shortens the cut period gives, the candidate store skips it because the decoder read ports
-   are fully booked, so its frame carries only its header and link fields. A RESYNC that loads
-   phase 1 (`RESYNC_OFFSET` 1) from any phase but 0 skips phase 0, so the link decision of the
-   cut period is not taken. Its frame then carries the verdicts of the event before, and every
-   link of the next event is masked with the window reason. With `RESYNC_OFFSET` 2 or more the
-   phase wraps before the next release, so the event that the RESYNC cut is not released under
-   its own number as Event Path (Event Timing) says, and the next release carries number 0. The
-   top-level bench has no RESYNC move case (R3-9).
+   (Event Builder, Phase Moves). Event 0, the first event on the new phase, can still lose its
+   data. When it follows the previous release by less than 72 cycles, which every move forward
+   gives, the candidate store skips it because the decoder read ports are fully booked, so its
+   frame carries only its header and link fields. The top-level bench has no RESYNC move case
+   (R3-9).
 9. **The first frame after a reset** closes the period that began at the free phase before the
-   first RESYNC. It carries a number counted since the reset, and its link fields, resync flag
-   and content depend on where the link frames fell against the free phase, as the specification
+   first RESYNC when that RESYNC is decoded on phase 71, and is event 0 otherwise. It carries a
+   number counted since the reset in the first case, and its link fields, resync flag and
+   content depend on where the link frames fell against the free phase, as the specification
    says (Event Phase and Flags).
 10. **No eye centring.** DELAYF is held at a fixed value and the edge-clock insertion delay is
    not modelled, so the sampling point of an input lane is not proven (R3-10).
