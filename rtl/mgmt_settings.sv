@@ -180,8 +180,13 @@ module mgmt_settings (
     logic              request_seen;
     logic              arrived;
     logic [PACKED-1:0] settings_sync0;
-    logic [3:0]        realign_sync0;
+    logic              realign_due;
     logic              pending;
+
+    // Kept so that the capture flops keep their name through LUT mapping,
+    // which renames a flop whose output feeds only LUTs. The routed-delay
+    // check finds the crossing by that name.
+    (* keep *) logic [3:0] realign_sync0;
 
     cdc_sync request_sync (
         .clk      (clk120),
@@ -200,6 +205,7 @@ module mgmt_settings (
             acknowledge_cdc_src <= 1'b0;
             settings_sync0      <= '0;
             realign_sync0       <= '0;
+            realign_due         <= 1'b0;
             pending             <= 1'b0;
             link_realign        <= '0;
         end else begin
@@ -208,14 +214,15 @@ module mgmt_settings (
             if (arrived) begin
                 settings_sync0      <= settings_cdc_src;
                 realign_sync0       <= realign_cdc_src;
+                realign_due         <= 1'b1;
                 acknowledge_cdc_src <= !acknowledge_cdc_src;
                 pending             <= 1'b1;
             end else if (event_release) begin
                 pending <= 1'b0;
             end
-            if (!arrived && realign_sync0 != '0) begin
-                link_realign  <= realign_sync0;
-                realign_sync0 <= '0;
+            if (!arrived && realign_due) begin
+                link_realign <= realign_sync0;
+                realign_due  <= 1'b0;
             end
         end
     end
