@@ -12,6 +12,7 @@ import sys
 from clock_table import read_clocks
 
 CLOCK_TO_OUTPUT_NS = 0.395
+UNCLOCKED          = "<async>"
 
 # Bounds in terms of the source period Ts and destination period Td
 FORMULAS = {
@@ -31,12 +32,12 @@ def read_rules(path):
             if len(row) != 8:
                 raise SystemExit(f"{path}:{number}: expected 8 columns, got {len(row)}")
             source, destination, driver_cell, endpoint_cell, endpoint_port, driver, bound, name = row
-            if bound not in FORMULAS and bound != "none":
+            if bound not in FORMULAS and bound not in ("none", "pin"):
                 try:
                     bound = float(bound)
                 except ValueError:
                     raise SystemExit(f"{path}:{number}: bound {bound!r} is neither a number, "
-                                     f"none nor one of {', '.join(FORMULAS)}")
+                                     f"none, pin nor one of {', '.join(FORMULAS)}")
             rules.append({
                 "source": re.compile(source),
                 "destination": re.compile(destination),
@@ -54,6 +55,8 @@ def read_rules(path):
 
 
 def clock_of(event):
+    if event == UNCLOCKED:
+        return UNCLOCKED
     match = re.fullmatch(r"(posedge|negedge) (.+)", event or "")
     return match.group(2) if match else None
 
@@ -68,20 +71,35 @@ def matches(rule, source, destination, net, endpoint):
 # ---- Check ------------------------------------------------------------------
 def check(report, rules, periods):
     if "detailed_net_timings" not in report:
-        return ["report has no detailed_net_timings section (run nextpnr with --detailed-timing-report)"], []
-    errors, rows = [], []
+        return ["report has no detailed_net_timings section (run nextpnr with --detailed-timing-report)"], [], []
+    errors, rows, pins = [], [], []
     for net in report["detailed_net_timings"]:
         source = clock_of(net.get("event"))
         for endpoint in net.get("endpoints", []):
             destination = clock_of(endpoint.get("event"))
             if source is None or destination is None:
-                if source != destination:
-                    errors.append(f"net {net['net']}: unclocked end of a crossing "
-                                  f"({net.get('event')} -> {endpoint.get('event')})")
+                errors.append(f"net {net['net']}: event not understood "
+                              f"({net.get('event')} -> {endpoint.get('event')})")
                 continue
+
+            # An unclocked end is taken only at a pin or clock cell port of a pin rule
+            if UNCLOCKED in (source, destination):
+                rule = next((r for r in rules if r["bound"] == "pin"
+                             and matches(r, source, destination, net, endpoint)), None)
+                if rule is None:
+                    errors.append(f"net {net['net']}: unclocked end not at a listed pin "
+                                  f"({net.get('event')} -> {endpoint.get('event')}) from "
+                                  f"{net['driver']} into {endpoint['cell']}.{endpoint.get('port')}")
+                    continue
+                rule["hits"] += 1
+                pins.append((rule["name"], net["net"], net["driver"],
+                             f"{endpoint['cell']}.{endpoint.get('port')}"))
+                continue
+
             if source == destination:
                 continue
-            rule = next((r for r in rules if matches(r, source, destination, net, endpoint)), None)
+            rule = next((r for r in rules if r["bound"] != "pin"
+                         and matches(r, source, destination, net, endpoint)), None)
             if rule is None:
                 errors.append(f"net {net['net']}: unlisted crossing {source} -> {destination} "
                               f"from {net['driver']} into {endpoint['cell']}")
@@ -105,7 +123,7 @@ def check(report, rules, periods):
                               f"into {endpoint['cell']} delay {delay:.3f} ns exceeds {bound:.3f} ns")
             rows.append((rule["name"], net["net"], endpoint["cell"], delay,
                          None if bound == "none" else bound))
-    return errors, rows
+    return errors, rows, pins
 
 
 def main():
@@ -123,7 +141,7 @@ def main():
         return 1
     rules = read_rules(arguments.rules)
     periods = {clock["name"]: 1000.0 / clock["mhz"] for clock in read_clocks()}
-    errors, rows = check(report, rules, periods)
+    errors, rows, pins = check(report, rules, periods)
 
     # Each rule is summarized by its endpoint with the least margin
     summary = ["rule                              ends  delay ns  bound ns"]
@@ -137,6 +155,10 @@ def main():
         else:
             figures = f"       -  {rule['bound']:>8s}"
         summary.append(f"{rule['name']:32s} {rule['hits']:5d}  {figures}")
+
+    # Every unclocked net is listed with the rule that took it
+    for name, net, driver, endpoint in pins:
+        summary.append(f"unclocked  {name}: {net} ({driver} -> {endpoint})")
     print("\n".join(summary))
     if arguments.table:
         with open(arguments.table, "w") as handle:
