@@ -140,6 +140,7 @@ Crossing                        Driver                         Capture          
 ==============================  =============================  ============================  ============
 Reset request into a bridge     any                            LSR pin of ``hold_sync0`` or  none
                                                                ``hold_sync1``
+Gearing reset of a link lane    ``link_phy_reset``             LSR pin of an IDDRX2F         none
 Gray pointer bit                ``*_gray_cdc_src``             ``*_sync0``                   min(Ts, Td)
 Running flag of a reset pair    ``*_running_cdc_src``          ``a_watch`` or ``b_watch``    Td
 Single-bit level or toggle      ``*_cdc_src``                  a single-bit synchronizer     Td
@@ -150,6 +151,7 @@ Word held by a handshake        ``settings_cdc_src``,          its capture flop 
                                 ``word_hold_cdc_src``
 Multi-bit ``cdc_sync`` bus      ``*_cdc_src``                  any other ``*_sync0``         min(Ts, Td)
 FIFO storage in LUT RAM         write clock through the RAM    ``rd_data``                   2 Td
+Pin or clock cell control       fabric, or an input pad        a listed pad or port          pin
 ==============================  =============================  ============================  ============
 
 The single-bit synchronizers are the ``toggle_sync`` of every ``cdc_pulse``, the
@@ -161,6 +163,22 @@ synchronizer is held to the bound of a bus, so the pointer synchronizers of ``cd
 well as by their drivers. Synthesis names some bridge flops after the hold gate that they feed
 (``*_hold_LUT4_*``, ``rx_reset_any_LUT4_*``), and the check takes these names as bridge flops too.
 A crossing that matches no row fails the check.
+
+nextpnr gives a net between the fabric and a pad, or a control of a clock cell, an unclocked end.
+The check takes such a net only by the last row, which lists the pads and ports below, and fails
+any other unclocked net. Each one is listed in the summary of the check with its reason. These
+nets are not bounded by the check, and the I/O Timing budgets do not yet cover them.
+
+=====================================================  ==============================================
+Pad or port                                            Reason
+=====================================================  ==============================================
+``ttc_cmd_p`` (in)                                     two-flop synchronizer on clk120
+``flash_miso``, ``mdio`` (in)                          sampled in steps of several mac_clk cycles
+``mdc``, ``mdio``, ``flash_cs_n``, ``flash_mosi``      change in steps of several mac_clk cycles
+USRMCLK ``PADDO`` and ``PADDT`` (flash clock)          changes in steps of several mac_clk cycles
+``phy_reset_n``, ``led[0:3]``                          static levels, not timed
+CLKDIVF ``RST``, ECLKSYNCB ``STOP``, core PLL ``RST``  changed only in the osc_clk start-up sequence
+=====================================================  ==============================================
 
 The bound for a Gray pointer holds every bit to the shorter of the two periods. A bound of ``Td``
 alone is too loose when the source is faster: with a delay above ``Ts``, a bit may still be in
@@ -175,7 +193,9 @@ pointer that announces it, which gives the bound of ``2 Td``, while EBR has regi
 both clocks and needs no bound. nextpnr 0.11.1 does not time a path from the write clock through
 LUT RAM (an out-of-context ``cdc_fifo`` with LUT RAM storage reported no such net), so the ``2 Td``
 bound is not checked on the routed design. A reset request is asserted without a
-clock and its release is resolved by the two bridge flops, so its delay is free.
+clock and its release is resolved by the two bridge flops, so its delay is free. The gearing reset
+is released while ``eclk_stop`` holds the edge clock, and with it rx_clk, so no capture edge comes
+near its release.
 
 The net from ``*_sync0`` to ``*_sync1`` lies inside the destination domain and is timed by
 nextpnr as an ordinary path. Its slack is the settling time left for a metastable capture.

@@ -168,10 +168,9 @@ row says otherwise they hold at the commit that last changed this file.
     specification.
 19. **nextpnr prints hold results only when it finds a violation**, so the hold check reads the
     absence of that line together with a completed routing.
-20. **The crossing check cannot yet pass a routed design.** Synthesis renames both ends of the
-    four realign request bits of the settings handshake (`realign_cdc_src` to `realign_sync0`,
-    mac_clk to clk120), so the check reports them as unlisted crossings. nextpnr gives a net
-    between a fabric flop and a pin an unclocked end, which the check also fails on, and the image
-    has such nets at the command input, `flash_miso`, `mdc`, `mdio`, `phy_reset_n`, the LEDs,
-    `flash_cs_n` and `flash_mosi`. nextpnr does not time LUT RAM from its write clock, so the 2 Td
-    bound of the vote-drop FIFO and the admission queues is not checked.
+20. **Crossing bounds not checked on every net.** The committed crossing rules class all 721
+    crossing endpoints of the packed netlist, and the check classes the pin and clock cell nets
+    that nextpnr leaves unclocked, but it has not run on a routed report of the whole design.
+    nextpnr does not time LUT RAM from its write clock, so the 2 Td bound of the vote-drop FIFO
+    and the admission queues is not checked. The command, MDIO and flash pins have no I/O
+    budget in the specification.

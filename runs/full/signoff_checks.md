@@ -26,7 +26,7 @@ were left out.
 Now 358 endpoints are Gray pointer bits, 18 multi-bit bus bits (the link status and the STATUS
 reset levels), 186 handshake word bits, 47 single-bit levels and toggles, 20 running flags and 64
 reset requests. The four realign bits (`realign_cdc_src` to `realign_sync0`, mac_clk to clk120)
-lost both names in synthesis and stay unlisted.
+lost both names in synthesis and stay unlisted. The next section removes this gap.
 
 The timing check was run on the routed reports of the I/O skeleton on seeds 1 to 4 (the skeleton's
 place-and-route target with `SKELETON_SEED` and `SKELETON_BUILD` set for each seed), which name the
@@ -35,6 +35,37 @@ whose reports hold only clk120 at 125 MHz passed the previous check and fail the
 missing clocks. A small design routed without `--timing-allow-fail` showed that nextpnr 0.11.1
 exits with 1 on a missed clock and still writes its report, log and configuration.
 
-Not checked: any routed report of the whole design, hold, the pin nets, which nextpnr reports with
-an unclocked end that the crossing check fails on, and the reads of LUT RAM, which nextpnr does not
-time from the write clock (an out-of-context `cdc_fifo` with LUT RAM storage showed no such net).
+Not checked: any routed report of the whole design, hold, and the reads of LUT RAM, which nextpnr
+does not time from the write clock (an out-of-context `cdc_fifo` with LUT RAM storage showed no
+such net).
+
+## Realign Bits, Pin Nets and Gearing Resets
+
+`realign_sync0` was loaded on arrival and cleared after its pulse, so a LUT sat between
+`realign_cdc_src` and the capture flop, and both registers fed only LUTs, which abc9 renames. The
+capture is now loaded on arrival alone, like `settings_sync0`, with a flag for the one pulse on
+`link_realign`, and `realign_sync0` carries a keep attribute. The case generator now follows
+every register output through logic to a register of another clock, the I/O registers included,
+and so found that `link_phy_reset` reaches the IDDRX2F reset of all 24 link lanes. These resets
+now have a row with no bound. nextpnr gives pad nets and clock cell controls an unclocked end,
+and the check now takes them only by pin rows, lists each one, and fails any other.
+
+`make synth`, then `nextpnr-ecp5 --pack-only --write` with the flags of `flow/full.mk`, then
+`scripts/gen_crossing_cases.py`, gave these results against the committed rules:
+
+| Netlist | Endpoints | Through logic | Unclassed |
+|---|---|---|---|
+| before the RTL change, flip-flop ends only | 697 | 4 | 4 realign captures |
+| after it, flip-flop ends only | 697 | 0 | 0 |
+| after it, I/O registers included, before the gearing row | 721 | 0 | 24 gearing resets |
+| after it, with the gearing row | 721 | 0 | 0 |
+
+The I/O skeleton was placed and routed on seed 1 with `--detailed-timing-report`. All 24 nets of
+its report with an unclocked end are classed except `phy_int_n`, which the image does not use.
+Logic LUTs rose from 57,586 to 57,620 and flip-flops from 54,012 to 54,013. A scratch co-simulation of
+the old and new `mgmt_settings` over 249,922 clk120 cycles showed no output difference. A bounded
+equivalence proof of the two timed out after 15 minutes and decided nothing.
+
+Not checked: a routed report of the whole design, so the pin rows were matched only against the
+skeleton's names and the netlist's pad cells.
+
