@@ -219,9 +219,9 @@ its severity, the fix taken in the specification and the test or run that covers
        its release. A frame that would start less than 44 cycles after the one before is not
        sent and is counted, and no frame is delayed (Event Builder, Phase Moves). A period ends
        only on a wrap, and its link decision and release follow that wrap whatever phase a
-       RESYNC loads. A RESYNC off phase 71 renumbers the running period 0 and cuts no period, so
-       one interval between releases, ``72 - m`` cycles for a move of ``m``, differs from an event
-       period (Event Timing). The output link makes its idle words on clk240, so a frame may
+       RESYNC loads. A RESYNC off phase 71, or on it with a move back, renumbers the running
+       period 0 and cuts no period, so one interval between releases, ``72 - m`` cycles for a
+       move of ``m``, differs from an event period (Event Timing). The output link makes its idle words on clk240, so a frame may
        start on any cycle. Event 0 after a move forward still loses its data in the candidate
        store, which is a known issue.
      - Builder unit case with records 70, 71, 73 and 74 cycles apart and frame starts 1, 43, 44

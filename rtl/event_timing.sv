@@ -141,10 +141,14 @@ module event_timing (
     logic [6:0] offset_wrapped;
     logic [6:0] phase_next;
     logic       wrap;
+    logic       move_back;
+    logic       ends;
 
     assign offset_wrapped = resync_offset >= 7'(PERIOD) ? resync_offset - 7'(PERIOD)
                                                         : resync_offset;
     assign wrap           = event_phase == 7'(PERIOD - 1);
+    assign move_back      = is_resync && offset_wrapped >= 7'(HALF);
+    assign ends           = wrap && !move_back;
 
     always_comb begin
         if (is_resync)
@@ -155,11 +159,13 @@ module event_timing (
             phase_next = event_phase + 7'd1;
     end
 
-    // A period ends on every wrap, also when a RESYNC is decoded on phase 71.
-    // A RESYNC on any other phase ends no period, it renumbers the running one
-    // 0, so the release of a period is timed from its wrap and not from the
-    // phase the RESYNC loads. The phase is arbitrary after a reset, so no
-    // event is released before the first RESYNC.
+    // A period ends on every wrap, also when a RESYNC is decoded on phase 71,
+    // unless that RESYNC moves the phase back (loads 36 or more): the running
+    // period then runs on to the next wrap as event 0, so no period shorter
+    // than the move is made. A RESYNC on any other phase ends no period, it
+    // renumbers the running one 0, so the release of a period is timed from
+    // its wrap and not from the phase the RESYNC loads. The phase is arbitrary
+    // after a reset, so no event is released before the first RESYNC.
     logic [23:0] previous_event;
     logic        phase_valid;
 
@@ -175,16 +181,16 @@ module event_timing (
         end else begin
             event_phase    <= phase_next;
             phase_valid    <= phase_valid || is_resync;
-            period_end     <= wrap;
+            period_end     <= ends;
             release_cycle  <= period_end;
             release_strobe <= period_end && phase_valid;
 
-            if (wrap)
+            if (ends)
                 previous_event <= event_number;
 
             if (is_resync || is_ec0)
                 event_number <= '0;
-            else if (wrap)
+            else if (ends)
                 event_number <= event_number + 24'd1;
         end
     end

@@ -110,23 +110,26 @@ class EventTiming:
         is_ec0 = valid and code == CODE_EC0
         is_unknown = valid and not (is_bc0 or is_resync or is_ec0)
 
-        # phase and event number
+        # phase and event number; a RESYNC on the wrap that moves the phase
+        # back lets the running period run on to the next wrap
         wrap = old.phase == PERIOD - 1
+        loaded = offset - PERIOD if offset >= PERIOD else offset
+        ends = wrap and not (is_resync and loaded >= PERIOD // 2)
         if is_resync:
-            phase_next = offset - PERIOD if offset >= PERIOD else offset
+            phase_next = loaded
         elif wrap:
             phase_next = 0
         else:
             phase_next = old.phase + 1
         self.phase = phase_next
         self.phase_valid = int(old.phase_valid or is_resync)
-        self.period_end = int(wrap)
+        self.period_end = int(ends)
         self.release = int(old.period_end and old.phase_valid)
-        if wrap:
+        if ends:
             self.previous_event = old.event
         if is_resync or is_ec0:
             self.event = 0
-        elif wrap:
+        elif ends:
             self.event = (old.event + 1) & 0xFFFFFF
 
         # orbit check

@@ -10,12 +10,15 @@ register on the cycle on which a RESYNC command is decoded, and it is never load
 local event number is cleared by RESYNC and by EC0 and is incremented on every wrap of the event
 phase, the cycle of phase 71. A period ends on every wrap and on nothing else, and its event is
 released on the second cycle after that wrap. A RESYNC decoded on phase 71 falls on a wrap, so
-the period then ending keeps its number and the next period is event 0. A RESYNC decoded on any
-other phase ends no period. The running period is renumbered 0 and ends at the next wrap on the
+the period then ending keeps its number and the next period is event 0. When that RESYNC loads
+phase 36 or more it moves the phase back, and the wrap on its decode cycle ends no period, so no
+period shorter than the move is made. A RESYNC decoded on any other phase, or on phase 71 with
+such a load, ends no period. The running period is renumbered 0 and ends at the next wrap on the
 new phase, so no partial period is released on its own.
 
 A RESYNC decoded on phase ``d`` with ``RESYNC_OFFSET`` ``k`` moves the phase by ``m = k - d - 1``
-cycles, or by ``m = k`` when ``d`` is 71, and it is in phase when ``m`` is 0. The release of
+cycles, or when ``d`` is 71 by ``m = k`` for ``k`` below 36 and by ``m = k - 72`` otherwise, and it
+is in phase when ``m`` is 0. The release of
 event 0 then follows the release of the last period ended by the decode cycle by ``72 - m``
 cycles, from 1 cycle for the largest move forward to 143 cycles for the largest move back, and
 every later release follows 72 cycles after the one before. Every later step of an event, its

@@ -89,7 +89,9 @@ The event phase counts 0 to 71, and a period ends on every wrap, the cycle of ph
 Timing). ``period_end`` is high on the next cycle, on which the link receivers decide, and
 ``release_cycle`` on the cycle after that, the release. These are phases 0 and 1, except after a
 RESYNC decoded on phase 71, which ends a period and loads ``RESYNC_OFFSET`` on its decision
-cycle, or on phase 0, which loads it on the release cycle. The two strobes are timed from the
+cycle, or on phase 0, which loads it on the release cycle. A RESYNC decoded on phase 71 that
+loads phase 36 or more moves the phase back, and its decode cycle ends no period, so the running
+period runs on to the next wrap as event 0. The two strobes are timed from the
 wrap, never from the phase that was loaded. The phase is arbitrary after a reset, so
 ``release_strobe`` follows ``release_cycle`` only from the first RESYNC on. A first RESYNC decoded
 on phase 71 ends the period that began at the free phase, so the first frame after a reset
@@ -110,8 +112,8 @@ The resync flag is armed by a reset and by every RESYNC. The record of an event 
 unless every link enabled in ``link_enable`` was accepted for that event, and the first event
 with every enabled link accepted disarms it and is not flagged. The first release after a RESYNC
 takes the flag state from before the RESYNC and never disarms it. It is the release of the period
-ended by the wrap on or just before the decode cycle when the RESYNC is decoded on phase 71 or 0,
-and the release of event 0 otherwise.
+ended by the wrap on or just before the decode cycle when the RESYNC is decoded on phase 0, or on
+phase 71 without a move back, and the release of event 0 otherwise.
 
 The record follows the release by one cycle. Its fields are listed below.
 

@@ -130,8 +130,9 @@ module event_timing_tb;
     // ========================================================================
     // Every RESYNC_OFFSET from 0 to 71 is loaded from every decode phase, and
     // every cycle is checked against the rules of Event Timing: a period ends
-    // on every wrap, its release follows two cycles later and its record a
-    // cycle after that with the number the period had on its wrap.
+    // on every wrap but one that decodes a RESYNC loading phase 36 or more,
+    // its release follows two cycles later and its record a cycle after that
+    // with the number the period had on its wrap.
     localparam logic [6:0] CODE_RESYNC = 7'h02;
     localparam logic [6:0] CODE_EC0    = 7'h03;
 
@@ -148,6 +149,7 @@ module event_timing_tb;
     logic [23:0] seen_number [4];
     logic [6:0]  seen_offset [4];
     bit          seen_wrap [4];
+    bit          seen_end [4];
     bit          seen_resync [4];
     bit          seen_ec0 [4];
 
@@ -166,6 +168,7 @@ module event_timing_tb;
                 seen_number[age] = seen_number[age - 1];
                 seen_offset[age] = seen_offset[age - 1];
                 seen_wrap[age]   = seen_wrap[age - 1];
+                seen_end[age]    = seen_end[age - 1];
                 seen_resync[age] = seen_resync[age - 1];
                 seen_ec0[age]    = seen_ec0[age - 1];
             end
@@ -175,6 +178,7 @@ module event_timing_tb;
             seen_resync[0] = command_valid && command_code == CODE_RESYNC;
             seen_ec0[0]    = command_valid && command_code == CODE_EC0;
             seen_wrap[0]   = event_phase == 7'd71;
+            seen_end[0]    = seen_wrap[0] && !(seen_resync[0] && seen_offset[0] >= 7'd36);
             if (seen_resync[0])
                 decode_cycle = sweep_cycle;
             if (seen_resync[0] && first_decode < 0)
@@ -187,22 +191,22 @@ module event_timing_tb;
                     sweep_error($sformatf("phase %0d after phase %0d", seen_phase[0],
                                           seen_phase[1]));
                 if (seen_number[0] != (seen_resync[1] || seen_ec0[1] ? 24'd0 :
-                                       seen_wrap[1] ? seen_number[1] + 24'd1 : seen_number[1]))
+                                       seen_end[1] ? seen_number[1] + 24'd1 : seen_number[1]))
                     sweep_error($sformatf("number %0d after %0d", seen_number[0],
                                           seen_number[1]));
 
-                // link decision and settings switch after every wrap
-                if (period_end != seen_wrap[1] || release_cycle != seen_wrap[2])
-                    sweep_error($sformatf("period_end %0b and release_cycle %0b, wraps %0b %0b",
-                                          period_end, release_cycle, seen_wrap[1], seen_wrap[2]));
+                // link decision and settings switch after every period end
+                if (period_end != seen_end[1] || release_cycle != seen_end[2])
+                    sweep_error($sformatf("period_end %0b and release_cycle %0b, ends %0b %0b",
+                                          period_end, release_cycle, seen_end[1], seen_end[2]));
 
                 // release and record of the period that ended on a wrap, from the
                 // wrap on the first RESYNC's decode cycle on
-                release_due = (sweep_fault ? seen_wrap[3] : seen_wrap[2]) && first_decode >= 0
+                release_due = (sweep_fault ? seen_end[3] : seen_end[2]) && first_decode >= 0
                               && first_decode <= sweep_cycle - 2;
                 if (release_strobe != release_due)
-                    sweep_error($sformatf("release_strobe %0b, wrap two cycles before %0b",
-                                          release_strobe, seen_wrap[2]));
+                    sweep_error($sformatf("release_strobe %0b, period end two cycles before %0b",
+                                          release_strobe, seen_end[2]));
                 if (record_valid && record_event != seen_number[3])
                     sweep_error($sformatf("record of event %0d, the period that ended was %0d",
                                           record_event, seen_number[3]));
