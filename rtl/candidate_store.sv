@@ -66,7 +66,7 @@ module candidate_store #(
     localparam int WRITE_AGE = REQUEST_AGE + 2 * TRANSIT + SIDE_LATENCY + TREE_DEPTH;
     localparam int SEQUENCE_AGE = REQUEST_AGE - 3;
     localparam int COUNT_AGE = 5;
-    localparam int FINISH_AGE = 71;
+    localparam int FINISH_AGE = 69;
 
     function automatic int pair_high(input int pair);
         int high = 1;
@@ -88,20 +88,18 @@ module candidate_store #(
     localparam int ROW_ROOT_AGE = SCHEDULE_AGE - TREE_DEPTH;
 
     // ---- Event age -------------------------------------------------------------
-    // Numbering and broadcast of an event take its first 72 cycles, and its
-    // rows overlap the start of the next event. A record less than 72 cycles
-    // after the last one, after a RESYNC, is skipped so no event is cut short.
+    // A record is taken 70 cycles or more after the last one. Only a RESYNC
+    // brings one closer, and it is skipped because the units behind the store
+    // are not built for a shorter spacing.
     logic [6:0] age;
     logic       running;
     logic       start;
     logic [2:0] tag;
 
-    assign start = record_valid && (!running || age >= 7'(FINISH_AGE));
-
+    assign start       = record_valid && (!running || age >= 7'(FINISH_AGE));
+    assign skip        = record_valid && !start;
     assign event_valid = running && age == 7'd0;
     assign event_tag   = tag;
-
-    assign skip = record_valid && !start;
 
     always_ff @(posedge clk120 or posedge reset120) begin
         if (reset120) begin

@@ -53,6 +53,7 @@ module met_accumulator #(
     // both share the decoder read ports without arbitration. The read window
     // outlasts the event period and keeps a count of its own.
     localparam int READ_AGE     = 42;
+    localparam int NEXT_LEAD    = 9;
     localparam int RETURN_DELAY = TRANSIT + 3;
     localparam int FLUSH_STEP   = READS + RETURN_DELAY + 4;
     localparam int SUMS_LATEST  = 60;
@@ -255,30 +256,39 @@ module met_accumulator #(
 
     // ---- Prompt reads ----------------------------------------------------------
     // Both sides are read in the same order, link 0 slots 0 to 19 then link 1.
+    // The window ends early when the next event follows by less than 72
+    // cycles, because its first candidate read then takes the port on step
+    // NEXT_LEAD after its event_valid. The bins of that window stay incomplete
+    // and are not reported on bins_valid.
     logic [3:0][19:0] window_prompts;
     logic [3:0][3:0]  window_frame;
     logic [2:0]       window_tag;
     logic             window_open;
     logic [5:0]       window_step;
+    logic [5:0]       read_limit;
     logic             reading;
     logic [5:0]       read_index;
     logic             window_start;
 
     assign window_start = active && age == 7'(READ_AGE - 2);
-    assign reading      = window_open && window_step < 6'(READS);
+    assign reading      = window_open && window_step < read_limit;
     assign read_index   = window_step;
 
     always_ff @(posedge clk120 or posedge reset120) begin
         if (reset120) begin
             window_open <= 1'b0;
             window_step <= '0;
+            read_limit  <= 6'(READS);
         end else if (window_start) begin
             window_open <= 1'b1;
             window_step <= '0;
+            read_limit  <= 6'(READS);
         end else if (window_open) begin
             window_step <= window_step + 6'd1;
             if (window_step == 6'(FLUSH_STEP))
                 window_open <= 1'b0;
+            if (event_valid && window_step < 6'(READS - NEXT_LEAD))
+                read_limit <= window_step + 6'(NEXT_LEAD);
         end
     end
 
@@ -473,7 +483,7 @@ module met_accumulator #(
             reader_waiting <= reader_taken;
             reader_summing <= reader_waiting;
             bin_data_valid <= reader_summing;
-            bins_valid     <= flush;
+            bins_valid     <= flush && read_limit == 6'(READS);
             if (flush)
                 bins_tag <= window_tag;
             if (|bank_error || (sums_valid && active && !sums_taken

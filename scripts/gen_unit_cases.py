@@ -677,14 +677,15 @@ class StoreCase:
         self.tag = 0
         self.skips = 0
 
-    def event(self, period, links, end_phase=68, accept=(True,) * 4, rng=None):
-        verdict = 72 * (period + 1) + 1
+    def event(self, period, links, end_phase=68, accept=(True,) * 4, rng=None, shift=0):
+        # shift moves the whole event, as a RESYNC moves the event phase
+        verdict = 72 * (period + 1) + 1 + shift
         record = verdict + 1
         per_link = []
         for link in range(4):
             words = links[link]
-            frame_end = 72 * period + (end_phase if isinstance(end_phase, int)
-                                       else end_phase[link])
+            frame_end = 72 * period + shift + (end_phase if isinstance(end_phase, int)
+                                               else end_phase[link])
             for slot, cycle in enumerate(slot_cycles(len(words), frame_end, rng)):
                 self.inputs.append((cycle, 1, link, slot, words[slot]))
             self.inputs.append((frame_end, 2, link, 1, 0))
@@ -775,6 +776,17 @@ def store_cases():
         period += 1
     case.event(period, [[], [], [], []])
     cases["cs_overflow"] = case
+
+    # records 70, 71 and 72 cycles apart, full events whose rows overlap the next
+    # numbering, and a record 69 cycles on that is skipped
+    case = StoreCase(plain)
+    case.event(2, full, end_phase=71)
+    case.event(3, [list(reversed(words)) for words in full], end_phase=71, shift=-2)
+    case.event(4, one_link, end_phase=66, shift=-3)
+    case.stray(72 * 5 + 2 - 3 + 69)
+    case.event(5, balanced, end_phase=71, shift=-3)
+    case.event(6, full, end_phase=70, shift=-3)
+    cases["cs_spacing"] = case
     return cases
 
 
@@ -795,9 +807,16 @@ MET_AGE = 64                # MET word on record + 1 + 64
 
 
 class MetCase(StoreCase):
-    def event(self, period, links, end_phase=68, accept=(True,) * 4, rng=None):
-        record = 72 * (period + 1) + 2
-        super().event(period, links, end_phase, accept, rng)
+    last_record = None
+
+    def event(self, period, links, end_phase=68, accept=(True,) * 4, rng=None, shift=0):
+        record = 72 * (period + 1) + 2 + shift
+        # the prompt reads of the event before are cut short and its bins are not reported
+        if self.last_record is not None and record - self.last_record < 72:
+            bins = [index for index, item in enumerate(self.expect) if item[0] == 5][-64:]
+            self.expect = [item for index, item in enumerate(self.expect) if index not in bins]
+        self.last_record = record
+        super().event(period, links, end_phase, accept, rng, shift)
         self.expect = [item for item in self.expect if item[0] not in (1, 2, 3)]
         prompts = []
         for link in range(4):
@@ -878,6 +897,19 @@ def met_cases():
         case.event(period, links, end_phase=rng.randrange(66, 72))
         period += 1
     cases["met_events"] = case
+
+    # every track a prompt and a candidate, so the prompt reads of an event and the
+    # candidate reads of one 70 or 71 cycles after it would meet on both sides
+    both = decoder.DecoderSettings(prompt_quality_min=0, prompt_kappa_max=8191,
+                                   prompt_d0_max=1023, prompt_z0_max=1023, cand_quality_min=0,
+                                   cand_kappa_max=8191, cand_d0_min=0)
+    case = MetCase(both)
+    full = [[random_word(rng) for _ in range(20)] for _ in range(4)]
+    case.event(2, full, end_phase=71)
+    case.event(3, [list(reversed(words)) for words in full], end_phase=71, shift=-2)
+    case.event(4, full, end_phase=70, shift=-3)
+    case.event(5, full, end_phase=68, shift=-3)
+    cases["met_spacing"] = case
     return cases
 
 

@@ -13,7 +13,8 @@ EB_CASES := eb_frames eb_resync
 
 TD_CASES := td_random td_worst
 TD_QUEUE := fill overflow
-CS_CASES := cs_distribution cs_overflow
+CS_CASES := cs_distribution cs_overflow cs_spacing
+MET_CASES := met_events met_spacing
 
 .PHONY: all event-timing event-builder track-decoder candidate-store met-accumulator clean
 
@@ -72,7 +73,7 @@ $(BUILD)/met_accumulator/met_accumulator_tb: met_accumulator_tb.sv $(MET_RTL)
 	verilator $(VFLAGS) --top-module met_accumulator_tb -Mdir $(@D) -o $(@F) $^
 
 met-accumulator: $(BUILD)/met_accumulator/met_accumulator_tb
-	cd $(ROOT) && $< +case=met_events
+	cd $(ROOT) && for c in $(MET_CASES); do $< +case=$$c || exit 1; done
 	cd $(ROOT) && ! $< +case=met_events +fault
 
 clean:
