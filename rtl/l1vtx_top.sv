@@ -427,6 +427,7 @@ module l1vtx_top (
     logic                  cand_overflow;
     logic                  store_event_valid;
     logic [2:0]            store_event_tag;
+    logic                  unused_record_skip;
     logic [15:0]           unused_store_skips;
     logic                  store_skip;
     logic                  store_error;
@@ -465,6 +466,7 @@ module l1vtx_top (
         .cand_overflow   (cand_overflow),
         .event_valid     (store_event_valid),
         .event_tag       (store_event_tag),
+        .record_skip     (unused_record_skip),
         .skip_count      (unused_store_skips),
         .skip            (store_skip),
         .read_error      (store_error)
@@ -721,7 +723,11 @@ module l1vtx_top (
     // its first vote row to its result. The result comes a fixed number of
     // cycles after event_start, so every entry counts down to it instead of
     // being matched by order or by event phase, and an event released before
-    // a RESYNC keeps its own schedule.
+    // a RESYNC keeps its own schedule. The drop figures come DONE_CYCLE after
+    // event_start, which is after the next event_start when a RESYNC brings
+    // that one 70 cycles on, so they are matched by the count as well.
+    localparam int DONE_CYCLE = 71;
+
     typedef struct packed {
         logic [2:0] tag;
         logic [7:0] outside;
@@ -783,10 +789,12 @@ module l1vtx_top (
             end
             if (last_row)
                 flight[flight_last].carried.outside <= outside_total;
-            if (event_done) begin
-                flight[flight_last].carried.drops    <= event_dropcount;
-                flight[flight_last].carried.votedrop <= event_votedrop;
-            end
+            for (int k = 0; k < 3; k++)
+                if (event_done && flight[k].active
+                    && flight[k].count == 8'(RESULT_CYCLE - DONE_CYCLE)) begin
+                    flight[k].carried.drops    <= event_dropcount;
+                    flight[k].carried.votedrop <= event_votedrop;
+                end
         end
     end
 
