@@ -71,7 +71,7 @@ clk120 cycles, 366 ns), the earlier frame is sent whole and on time, and the lat
 belongs to event 0, the first event on the new phase, is not sent. No frame is ever delayed. The
 missing frame is not counted in EVENTS and nothing in the next frame marks it. That frame carries
 the resync flag by the rule of the specification (Event Builder, Phase Moves). When the interval
-is 44 to 71 cycles, the later frame is sent on time with its header and link fields and zero in
+is 44 to 69 cycles, the later frame is sent on time with its header and link fields and zero in
 every other field.
 
 A lost frame lights the error LED and is counted in FRAMES_LOST, which adds one for every event

@@ -427,7 +427,6 @@ module l1vtx_top (
     logic                  cand_overflow;
     logic                  store_event_valid;
     logic [2:0]            store_event_tag;
-    logic                  unused_record_skip;
     logic [15:0]           unused_store_skips;
     logic                  store_skip;
     logic                  store_error;
@@ -466,7 +465,6 @@ module l1vtx_top (
         .cand_overflow   (cand_overflow),
         .event_valid     (store_event_valid),
         .event_tag       (store_event_tag),
-        .record_skip     (unused_record_skip),
         .skip_count      (unused_store_skips),
         .skip            (store_skip),
         .read_error      (store_error)

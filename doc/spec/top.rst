@@ -138,11 +138,12 @@ event_builder                  every part is written into the slot of its tag
 
 The tag of the due event is held in a list of three entries in the top level. An entry is opened
 by ``event_start`` with the tag of the store's last ``count_valid``, collects the outside count
-over rows 0 to 61 and the drop figures of ``event_done``, and counts down to ``RESULT_CYCLE``. On
-``result_due`` the entry that reaches zero gives the tag, the statistics and ``result_event``,
-which are presented on the next cycle together with ``result_strobe``. Because the entries are
-matched by time from the event's own row 0, and not by order or by event phase, every event keeps
-the schedule of its own release across a RESYNC. A ``result_due`` without an entry sets
+over rows 0 to 61, and counts down to ``RESULT_CYCLE``. The drop figures of ``event_done`` go to
+the entry whose count shows 71 cycles since its ``event_start``, because after a RESYNC they can
+follow the next ``event_start``. On ``result_due`` the entry that reaches zero gives the tag, the
+statistics and ``result_event``, which are presented on the next cycle together with
+``result_strobe``. Because the entries are matched by time from the event's own row 0, and not by
+order or by event phase, every event keeps the schedule of its own release across a RESYNC. A ``result_due`` without an entry sets
 ``flight_error`` until reset.
 
 The outside count is the number of ``vote_outside`` bits of the eight engines over the 62 rows,

@@ -272,9 +272,10 @@ and resolves it in three pipelined cycles, so nothing feeds back but ``t`` and e
 leaves the store every cycle whatever the distribution of candidates over the links. The first
 32 candidates are kept, and the overflow flag is set when there are more.
 
-A record less than 72 cycles after the last accepted one, which only a RESYNC can cause, is
-skipped, so that no event is cut short. The skip is pulsed on ``skip`` and counted in
-``skip_count``. The store reports every accepted event on ``event_valid`` with its tag.
+A record is accepted when it comes at least 70 cycles after the last accepted one, the least
+spacing of Event Builder, Phase Moves. A record closer than that, which only a RESYNC can cause,
+is skipped, asserts ``skip`` for its cycle and is counted in ``skip_count``. The store reports
+every accepted event on ``event_valid`` with its tag.
 
 Broadcast
 ~~~~~~~~~
@@ -372,6 +373,12 @@ counts as zero, so no clearing pass is needed, and the map of touched bins of ev
 kept beside the bank. The bank word is registered before the add, so the three updates ahead of
 an add are forwarded from their stages. The last of them is written on the same edge as the read.
 
+The prompt reads of an event and the candidate reads of the next one fill the decoder read ports
+on all 72 cycles of an event period. When the next event is accepted less than 72 cycles after
+the last, its first candidate read takes the ports before the prompt window ends. The window then
+stops short, the last ``72 - S`` reads of each side (``S`` the spacing) are not made, and
+``bins_valid`` is not asserted for that tag, whose bins stay incomplete.
+
 The bin read port returns ``bin_px`` and ``bin_py``, the sum of both banks, four cycles after an
 accepted request. A request is accepted when ``bin_read_ready`` is high, which is every cycle in
 which neither bank takes a prompt word, at least 32 cycles of every 72. Bins of a tag stay valid
@@ -442,8 +449,39 @@ marks the loss. That frame belongs to event 1 and carries the resync flag by the
 Phase and Flags. A bad BC0 that only the lost record reported appears in no frame and is still
 counted in ``bc0_error_count``.
 
-The candidate store also skips a record that comes less than 72 cycles after the one before
-(Candidate Store). When the release of event 0 follows the one before by 44 to 71 cycles, its frame is therefore sent on time with only its header and link fields. Every other
+Two records must be at least 70 cycles apart for the later event to be processed, so moves of
+one and two cycles lose nothing. The least spacing that each unit behind the release takes
+without a change to its results is listed below, from its RTL and its section. Every unit
+follows each event from its own start, and the result list of the top level matches the drop
+figures of ``event_done``, which come 71 cycles after ``event_start``, by the entry's count.
+
+==========================  =======  ========================================================
+Unit                        Spacing  Reason
+==========================  =======  ========================================================
+event builder               44       one frame holds the link for 44 cycles
+engine settings (top)       51       Z_WINDOW is kept from the release to row 24 (``R + 51``)
+vertex detail pass          57       occupancy of the pass (Top Level, Throughput)
+store rows and engines      62       row 61 (``R + 88``) before the next row 0
+result list (top)           62       the outside count closes with row 61
+vote admission              63       the flush (cycle 62) before the next row 0
+MET accumulator             65       the MET word (``R + 66``) before the next ``event_valid``
+clustering                  67       a pending report waits at most 11 cycles, below 12
+grid copies                 71       clear of a copy before the event three after fills it
+decoder read ports          72       prompt reads of the z0 bins, then next candidate reads
+==========================  =======  ========================================================
+
+The least spacing is set by the grid copies (Vote Grid, Latency). When one of three spacings is
+70, the first entry of the event three after can reach the bank 152 cycles after the token edge,
+7.9 ns before the latest release and clear of the copy end. A bank can then wait one clk80 cycle
+for its copy and set ``hold_error``, with its bins and the result unchanged, so 70 is taken. The
+decoder read ports give way instead, and the z0 bins of the event before a spacing below 72 are
+left incomplete (MET Accumulator, z0 Bins), which no frame uses. Admission drains its credit
+over the cycles up to the next ``event_start``, which ``grid.admit`` reproduces with the period
+set to the spacing.
+
+The candidate store skips a record that comes less than 70 cycles after the one before
+(Candidate Store). When the release of event 0 follows the one before by 44 to 69
+cycles, its frame is therefore sent on time with only its header and link fields. Every other
 part is sent as zero, and the frame is counted in ``late_count``.
 
 Each frame not sent (``skip``) and each frame sent with a part missing (``late``, the pulse that

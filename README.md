@@ -129,11 +129,15 @@ row says otherwise they hold at the commit that last changed this file.
    compares the frames with the model (R3-5).
 8. **A RESYNC that moves the event phase** keeps the frames of the events released before it at
    their fixed latency, and a frame that would start inside the previous one is not sent
-   (Event Builder, Phase Moves). Event 0, the first event on the new phase, can still lose its
-   data. When it follows the previous release by less than 72 cycles, which every move forward
-   gives, the candidate store skips it because the decoder read ports are fully booked, so its
-   frame carries only its header and link fields. The top-level bench has no RESYNC move case
-   (R3-9).
+   (Event Builder, Phase Moves). Event 0 loses its data when its release follows the one before
+   by less than 70 cycles, a move forward of more than two cycles: the candidate store skips it,
+   so its frame carries only its header and link fields, and below 44 cycles its frame is not
+   sent. Either is counted in FRAMES_LOST. At 70 cycles a grid bank may wait one clk80 cycle for
+   its copy and set `hold_error`, which lights the error LED, and below 72 cycles the z0 bins of
+   the event before stay incomplete (no frame uses them yet; the second MET sum will). The model
+   runs admission over 72 cycles for every event, so under heavy traffic the event before a
+   short spacing may differ from the model. The top-level move cases use light traffic, and no
+   case runs a short spacing at the grid's worst-case load (R3-9).
 9. **The first frame after a reset** closes the period that began at the free phase before the
    first RESYNC when that RESYNC is decoded on phase 71, and is event 0 otherwise. It carries a
    number counted since the reset in the first case, and its link fields, resync flag and
