@@ -123,11 +123,7 @@ row says otherwise they hold at the commit that last changed this file.
 6. **Engine residual for opposite charges.** The single curvature correction leaves up to 10 mm
    at |sin dphi| 0.1 for two 2 GeV tracks of opposite charge, against the 2 mm of its design
    target. Four spec-derived tests stay in as strict expected failures.
-7. **Settings written while events run.** Every event uses one value of each event-path setting
-   (Top Level, Event-Path Settings), and the engine bench checks the cycles at which the engines
-   take MIN_DPHI and Z_WINDOW, but no top-level case yet writes settings while events run and
-   compares the frames with the model (R3-5).
-8. **A RESYNC that moves the event phase** keeps the frames of the events released before it at
+7. **A RESYNC that moves the event phase** keeps the frames of the events released before it at
    their fixed latency, and a frame that would start inside the previous one is not sent
    (Event Builder, Phase Moves). Event 0 loses its data when its release follows the one before
    by less than 70 cycles, a move forward of more than two cycles: the candidate store skips it,
@@ -138,43 +134,55 @@ row says otherwise they hold at the commit that last changed this file.
    runs admission over 72 cycles for every event, so under heavy traffic the event before a
    short spacing may differ from the model. The top-level move cases use light traffic, and no
    case runs a short spacing at the grid's worst-case load (R3-9).
-9. **The first frame after a reset** closes the period that began at the free phase before the
+8. **The first frame after a reset** closes the period that began at the free phase before the
    first RESYNC when that RESYNC is decoded on phase 71, and is event 0 otherwise. It carries a
    number counted since the reset in the first case, and its link fields, resync flag and
    content depend on where the link frames fell against the free phase, as the specification
    says (Event Phase and Flags).
-10. **No eye centring.** DELAYF is held at a fixed value and the edge-clock insertion delay is
+9. **No eye centring.** DELAYF is held at a fixed value and the edge-clock insertion delay is
    not modelled, so the sampling point of an input lane is not proven (R3-10).
-11. **One RESYNC_OFFSET for four links.** Links whose cables differ by more than the acceptance
+10. **One RESYNC_OFFSET for four links.** Links whose cables differ by more than the acceptance
     window cannot all be accepted, since no per-link arrival delay is built (R3-4).
-12. **Not built:** the input-frame spy buffers (reads answer `BUS_ERROR`), ICMP echo, and the
+11. **Not built:** the input-frame spy buffers (reads answer `BUS_ERROR`), ICMP echo, and the
     second MET sum, which follows release 1 on the same pins and clocks.
-13. **Clustering after a lost result** takes every later result one event late until the next
+12. **Clustering after a lost result** takes every later result one event late until the next
     grid-invalid event; this only follows a `cluster_error`.
-14. **Block RAM behaviour taken from synthesis.** The grid banks rely on the synchronous output
+13. **Block RAM behaviour taken from synthesis.** The grid banks rely on the synchronous output
     reset and the NORMAL write mode of DP16KD as yosys maps them, and no simulation model of
     DP16KD is run, so these are checked only in RTL simulation.
-15. **Admission relies on tight bounds.** A bank queue flags `staging_error` at level 15 and the
+14. **Admission relies on tight bounds.** A bank queue flags `staging_error` at level 15 and the
     derived worst level is 14 (Vote Grid, Queue Bound), which depends on the RAM 0 read count
     meeting its routed bound. A bank that stalls now overflows its queue. Its eight-way selects are
     LUT4, PFUMX and L6MUX21 cells written out by hand, simulated with yosys's cell models in the
     grid bench but not as a synthesized netlist.
-16. **Decoder queue corner.** The decoder bench now fills a link queue to its 16 entries without
+15. **Decoder queue corner.** The decoder bench now fills a link queue to its 16 entries without
     an overflow and sets `queue_overflow` on the next push, so the flip-flop cut did not shorten
     the queue. The specification does not say which cycle of the free-running count is 0 modulo 3,
     whether a push and a leave on one cycle at 16 entries overflow, or what becomes of the track
     that meets a full queue, and the bench checks none of these.
-17. **Release runs not yet done:** four-seed timing with hold, line coverage, the smoke test on
+16. **Release runs not yet done:** four-seed timing with hold, line coverage, the smoke test on
     the synthesized netlist, the four-state Icarus run of the top level (Icarus does not yet parse
     `link_receiver`, `met_accumulator` and `grid_bank`), and the bitstream of the full design.
-18. **Assumed figures.** Track-finder resolutions, the timing command format, PHY delays, DELAYF
+17. **Assumed figures.** Track-finder resolutions, the timing command format, PHY delays, DELAYF
     step, IDDRX2F bit order and the I/O timing figures are assumed and marked so in the
     specification.
-19. **nextpnr prints hold results only when it finds a violation**, so the hold check reads the
+18. **nextpnr prints hold results only when it finds a violation**, so the hold check reads the
     absence of that line together with a completed routing.
-20. **Crossing bounds not checked on every net.** The committed crossing rules class all 721
+19. **Crossing bounds not checked on every net.** The committed crossing rules class all 721
     crossing endpoints of the packed netlist, and the check classes the pin and clock cell nets
     that nextpnr leaves unclocked, but it has not run on a routed report of the whole design.
     nextpnr does not time LUT RAM from its write clock, so the 2 Td bound of the vote-drop FIFO
     and the admission queues is not checked. The command, MDIO and flash pins have no I/O
     budget in the specification.
+20. **Smaller open points.** CORE_LOCK_LOSSES and TOP_LOCK_LOSSES stop at 65,535 losses since
+    configuration, after which a clear no longer restarts them. The MET accuracy bounds beyond
+    1,024 GeV rest on a worked bound, not on the search (`scripts/met_cordic_bounds.py`). The
+    crossing check adds the clock-to-output time to nextpnr's arrival time, which may already
+    hold it, so its bounds may be tighter than the rule. The committed crossing endpoint list
+    (`tests/cases/crossings/design_crossings.tsv`) is made from a synthesized and packed
+    netlist outside CI and can fall behind the RTL. The rewritten LINK_REALIGN capture was
+    compared with the previous one by co-simulation only, as its equivalence proof timed out.
+    The FRAMES_LOST gathering count's bound of 5 is derived, and no test reaches it. The
+    management bench cuts a frame with a phy_rx_clk reset only in its payload, not in its
+    preamble or the frame gap. The committed stand-in case `tests/cases/top/selftest` no longer
+    equals what the top-level generator writes today.
