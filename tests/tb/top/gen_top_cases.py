@@ -265,13 +265,12 @@ class Scenario:
     setting_writes: list[tuple[str, int, int]] = field(default_factory=list)
     # event phase moves: frame shift in clk120 cycles (positive is earlier)
     shifts: dict = field(default_factory=dict)            # frame -> cycles
-    other_shifts: dict = field(default_factory=dict)      # frame -> second allowed shift
     skipped: set = field(default_factory=set)             # frames whose output is not sent
     unlinked: set = field(default_factory=set)            # frames no link frame reaches
     phase_moves: list[tuple[float, float]] = field(default_factory=list)
     position_tolerance_ps: float = 0.0
-    # RESYNCs decoded before phase 71 whose cut period keeps its own number
-    cut_kept: set = field(default_factory=set)            # crossings
+    # RESYNCs decoded on phase 71 whose running period runs on as event 0
+    run_on: set = field(default_factory=set)              # crossings
     register_reads: list[tuple[str, str, int]] = field(default_factory=list)
     # bench self-check: another ENGINE_SETTINGS word for one frame, and the
     # expectations with a wrong value or a wrong schedule
@@ -336,14 +335,13 @@ def decode_position(crossing: int) -> tuple[int, int]:
 def numbering(scenario: Scenario) -> list[int | None]:
     """The board's local event number of each frame, None before the first
     RESYNC. A RESYNC or EC0 restarts the count from the period it is decoded
-    in, and a RESYNC decoded at phase 71, or one whose cut period keeps its
-    own number, restarts it from the next one."""
+    in. One decoded at phase 71 ends that period, which keeps its number, and
+    restarts it from the next one, unless it is a RESYNC whose period runs on."""
     restarts = set()
     for crossing, code in scenario.commands:
         if code in (CODE_RESYNC, CODE_EC0):
             frame, phase = decode_position(crossing)
-            kept = phase == PERIOD_CYCLES - 1 or (code == CODE_RESYNC and
-                                                  crossing in scenario.cut_kept)
+            kept = phase == PERIOD_CYCLES - 1 and crossing not in scenario.run_on
             restarts.add(frame + 1 if kept else frame)
     numbers: list[int | None] = []
     current = None
@@ -584,9 +582,6 @@ def expected_frames(scenario: Scenario, numbers: list[int | None]) -> list[Expec
             continue
         optional = frame in scenario.optional or frame >= last_data
         shift_ps = -scenario.shifts.get(frame, 0) * CLK120_PS
-        other_shift_ps = None
-        if frame in scenario.other_shifts:
-            other_shift_ps = -scenario.other_shifts[frame] * CLK120_PS
         if board is None:
             expected.append(Expected(frame, number, 0, 0, optional, None, [], shift_ps))
             continue
@@ -672,8 +667,7 @@ def expected_frames(scenario: Scenario, numbers: list[int | None]) -> list[Expec
         if wrong in variants:
             raise ValueError(f"frame {frame}: the wrong setting value gives a frame of the case")
         expected.append(Expected(frame, number, must, may, optional, variants,
-                                 values if scenario.setting_values else [], shift_ps, wrong,
-                                 other_shift_ps))
+                                 values if scenario.setting_values else [], shift_ps, wrong))
     return expected
 
 
@@ -1239,19 +1233,20 @@ def case_resync_move(name: str, short: bool) -> Scenario:
     return scenario
 
 
-# ---- RESYNC that closes a whole period -------------------------------------------
-# Decoded at phase 71 of world event 8, the RESYNC closes a whole period, so
-# event 8 is released next under its own number and world event 9 is event 0.
-# An offset of 1 releases event 8 on the next cycle, so it and every later
-# event move one cycle ahead. Offsets 71 and 70 release it on the next phase 1
-# after a wrap, one and two cycles late. With an offset of 2 the next phase 1
-# is event 0's, and event 8 may leave one cycle early or on its old cycle.
-# The large move is decoded at phase 41 with offset 71, so event 8 is released
-# 43 cycles after event 7. Its frame is not sent, event 0 follows one period
-# later, and no link frame reaches a window after the RESYNC. Links are placed
+# ---- RESYNC decoded on the wrap ---------------------------------------------------
+# A RESYNC decoded on phase 71 of world event 8 ends that period, so event 8
+# keeps its number and its own release, and world event 9 is event 0. Offsets 1
+# and 2 release it 71 and 70 cycles after event 8. An offset of 36 or more
+# moves the phase back instead: the decode cycle ends no period, and event 8
+# runs on to the next wrap on the new phase as event 0, one cycle longer with
+# offset 71 and two with 70. The large move is decoded on phase 41 with offset
+# 71, so event 8 is event 0 and is released 43 cycles after event 7. Its frame
+# is not sent, event 1 follows one period later, 29 cycles ahead of the old
+# phase, and no link frame reaches a window after the RESYNC. Links are placed
 # so that they stay in the acceptance window on both phases.
-CUT_MOVES   = {"p1": (1, 71, 0), "p2": (2, 71, -1), "m1": (-1, 71, 1), "m2": (-2, 71, 1),
-               "large": (29, 41, 0)}
+CUT_MOVES       = {"p1": (1, 71, 0), "p2": (2, 71, -1), "m1": (-1, 71, 1), "m2": (-2, 71, 1),
+                   "large": (29, 41, 0)}
+RUN_ON_OFFSET   = 36
 LOST_READ_EVENT = MOVE_EVENT + 8
 
 
@@ -1275,30 +1270,41 @@ def case_resync_wrap(name: str, short: bool) -> Scenario:
     if decode_position(crossing) != (frame_of(MOVE_EVENT), phase):
         raise ValueError(f"RESYNC at crossing {crossing} is decoded at {decode_position(crossing)}")
     scenario.commands.append((crossing, CODE_RESYNC))
-    scenario.cut_kept.add(crossing)
 
-    cut = frame_of(MOVE_EVENT)
-    for frame in range(cut, len(scenario.events)):
+    # release of event 0 after the release before it, counted from the decode cycle
+    ends_period = phase == PERIOD_CYCLES - 1 and offset < RUN_ON_OFFSET
+    if ends_period:
+        spacing = PERIOD_CYCLES - offset
+    else:
+        spacing = PERIOD_CYCLES + 1 + phase - offset
+        if phase == PERIOD_CYCLES - 1:
+            scenario.run_on.add(crossing)
+    if spacing != PERIOD_CYCLES - move:
+        raise ValueError(f"event 0 is released {spacing} cycles after the release before it")
+
+    # every release before event 0 keeps its own schedule
+    first = frame_of(MOVE_EVENT) + int(ends_period)
+    for frame in range(first, len(scenario.events)):
         scenario.shifts[frame] = move
+    first_sent = first
     lost = 0
-    if phase < PERIOD_CYCLES - 1:
-        spacing = phase + (RELEASE_PHASE - offset) % PERIOD_CYCLES
-        if spacing >= FRAME_CYCLES:
-            raise ValueError(f"the releases around the RESYNC are {spacing} cycles apart")
-        scenario.skipped.add(cut)
-        scenario.unlinked.update(range(cut, len(scenario.events)))
+    if spacing < FRAME_CYCLES:
+        # a move this large also takes every later verdict out of the window
+        scenario.skipped.add(first)
+        scenario.unlinked.update(range(first, len(scenario.events)))
+        first_sent = first + 1
         lost = 1
-    elif offset > RELEASE_PHASE and move > 0:
-        scenario.shifts[cut] = 1
-        scenario.other_shifts[cut] = 0
-    scenario.phase_moves.append((decode_time_ps(crossing),
-                                 period_start_ps(cut + 1 + FRAME_RELEASE_PERIODS)
-                                 - move * CLK120_PS + 0.8 * EVENT_PS))
+
+    # the interval before the first moved frame differs, and the cadence holds after it
+    moved_start = period_start_ps(first_sent + FRAME_RELEASE_PERIODS) - move * CLK120_PS
+    scenario.phase_moves.append((moved_start - 0.4 * EVENT_PS, moved_start + 0.6 * EVENT_PS))
     read_register(scenario, period_start_ps(frame_of(LOST_READ_EVENT)) + 30 * CLK120_PS,
                   FRAMES_LOST_ADDRESS, lost, "FRAMES_LOST", "frames_lost")
     scenario.position_tolerance_ps = 10.0
     scenario.notes.append(f"RESYNC_OFFSET {offset}, RESYNC decoded at phase {phase} of world "
-                          f"event {MOVE_EVENT}, links {late_cycles} cycles late")
+                          f"event {MOVE_EVENT}, event 0 is world event "
+                          f"{first - frame_of(0)} released {spacing} cycles after the release "
+                          f"before it, links {late_cycles} cycles late")
     return scenario
 
 

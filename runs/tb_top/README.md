@@ -176,15 +176,16 @@ pins: `skip_count`, which no register reads.
 Five cases were added to the long set, `resync_wrap_p1`, `_p2`, `_m1`, `_m2` and `_large`. The
 first four decode the RESYNC on phase 71 of world event 8 with `RESYNC_OFFSET` 1, 2, 71 and 70,
 so the cut period is whole. The decode cycle follows from the Command Decoder's 26 cycles from
-the start bit to the loaded phase, and the generator checks it. Event 8 must leave under its own
-number and world event 9 as event 0, with the resync flag by Event Phase and Flags. Every frame
-must match the model at its position to 10 ps, from event 0 on moved by the offset. Event 8
-moves one cycle ahead with offset 1 and one or two cycles back with 71 and 70. With offset 2
-the next phase 1 belongs to event 0, so event 8 may leave on its old cycle or one cycle ahead,
-and the bench takes either. The large move is decoded on phase 41 with offset 71, so event 8 is
-released 43 cycles after event 7. Its frame must not be sent, no frame may be delayed, and event
-0 follows one period later, 29 cycles ahead of the old phase. Each case reads FRAMES_LOST over
-RGMII in event 16 and expects 0, or 1 for the large move.
+the start bit to the loaded phase, and the generator checks it. At this commit the cases
+required event 8 to leave under its own number and world event 9 as event 0, with the resync
+flag by Event Phase and Flags. Every frame had to match the model at its position to 10 ps,
+from event 0 on moved by the offset. Event 8 was expected one cycle ahead with offset 1 and one
+or two cycles back with 71 and 70. With offset 2 event 8 could leave on its old cycle or one
+cycle ahead, and the bench took either. The large move is decoded on phase 41 with offset 71,
+and event 8 was expected 43 cycles after event 7, not sent, with event 0 one period later, 29
+cycles ahead of the old phase. Each case reads FRAMES_LOST over RGMII in event 16 and expected
+0, or 1 for the large move. These expectations were later revised to the period rules (see the
+next section).
 
 Every new case fails on this RTL, as expected until the mends land. The full long set ran in
 3 minutes 3 seconds, and the 19 earlier cases and `settings_mid_event` passed with unchanged
@@ -230,3 +231,64 @@ second, while `settings_mid_event` takes 14 seconds to generate. `make tb-top-sh
 to 38 seconds with the board build up to date (a cold build adds 29 seconds). Adding the eight
 failing move cases once they pass would add about 22 seconds more. The whole of `make ci` was
 not run, so its total time with the longer stage was not measured.
+
+## Wrap cases under the revised period rules at 58f3ed3
+
+The five `resync_wrap` cases now follow the period rules of Event Phase and Flags and Phase
+Moves. A period ends only on a wrap, so every event released before the RESYNC, and the period
+ended by a RESYNC decoded on phase 71, keeps its own release and leaves at its own fixed latency.
+A RESYNC decoded on phase 71 that loads a phase of 36 or more ends no period, and the running
+period runs on to the next wrap as event 0. A RESYNC decoded on another phase renumbers the
+running period 0. The case names, the RESYNC timing, the traffic and every check are kept. The
+revised expectations are listed below.
+
+| Case | Decoded on phase | `RESYNC_OFFSET` | Event 0 | Release after the one before | Frames moved | FRAMES_LOST |
+|---|---|---|---|---|---|---|
+| `resync_wrap_p1` | 71 | 1 | world event 9 | 71 cycles | from event 0, 1 cycle ahead | 0 |
+| `resync_wrap_p2` | 71 | 2 | world event 9 | 70 cycles | from event 0, 2 cycles ahead | 0 |
+| `resync_wrap_m1` | 71 | 71 | world event 8, run on | 73 cycles | from event 0, 1 cycle back | 0 |
+| `resync_wrap_m2` | 71 | 70 | world event 8, run on | 74 cycles | from event 0, 2 cycles back | 0 |
+| `resync_wrap_large` | 41 | 71 | world event 8, not sent | 43 cycles | from event 1, 29 cycles ahead | 1 |
+
+Event 8 of `_p1` had been expected one cycle ahead of its own position, and in `_p2` on either of
+two cycles, so `_p2` no longer uses a second allowed shift. The window in which the frame
+spacing may differ from one period now spans only the start of the first moved frame, from 0.4
+of a period before its expected start to 0.6 after. It used to open at the decode cycle, so the
+spacing of the frames in flight at the RESYNC is now checked as well. The generated files of
+every other case are byte for byte those of the generator before the change (compared over the
+whole long set).
+
+The ten RESYNC cases were run on the RTL of 58f3ed3 with the old and the revised expectations,
+after `make tb-top-build`, with
+`gen_top_cases.py --out build/tb_top/long --cases <the ten> --long` and
+`build/tb_top/board/tb +case_dir=build/tb_top/long/<case>`.
+
+| Case | Old expectations | Revised expectations |
+|---|---|---|
+| `resync_move_p1` | 128 passed, 1 failed | 128 passed, 1 failed |
+| `resync_move_p2` | 128 passed, 1 failed | 128 passed, 1 failed |
+| `resync_move_m1` | 129 passed, 0 failed | 129 passed, 0 failed |
+| `resync_move_m2` | 128 passed, 0 failed | 128 passed, 0 failed |
+| `resync_move_large` | 124 passed, 0 failed | 124 passed, 0 failed |
+| `resync_wrap_p1` | 126 passed, 6 failed | 134 passed, 3 failed |
+| `resync_wrap_p2` | 129 passed, 3 failed | 134 passed, 3 failed |
+| `resync_wrap_m1` | 104 passed, 26 failed | 127 passed, 10 failed |
+| `resync_wrap_m2` | 103 passed, 27 failed | 127 passed, 7 failed |
+| `resync_wrap_large` | 107 passed, 20 failed | 131 passed, 0 failed |
+
+`resync_wrap_large` passes: events 0 to 7 leave at their own positions, event 0 is not sent,
+event 1 leaves 29 cycles ahead with every link masked and the resync flag, the frames after it
+keep the period, and FRAMES_LOST reads 1. `make tb-top-selftest` passed as before (76 and 90
+checks on the replays, every refused input refused).
+
+The remaining failures are all in the RTL, as listed below.
+
+| Case | Seen at the pins | Cause |
+|---|---|---|
+| `resync_wrap_p1`, `_p2`, `resync_move_p1`, `_p2` | frame of event 0 sent with its header and link fields only, `FRAMES_LOST reads 1 with status 0, expected 0` | the candidate store skips a record less than 72 cycles after the one before, and event 0 follows by 71 or 70 |
+| `resync_wrap_m1` | frame of event 0 at event 8's own position (`-8316.7 ps off its expected position`), masked on every link, the next frame 292 bits later, FRAMES_LOST 1 | `event_timing` takes the decode cycle and the loaded phase 71 as two wraps, so two periods end one cycle apart and the second is not sent (why the frame sent carries 0 and not 8 was not traced) |
+| `resync_wrap_m2` | `frame of event 8 not expected here`, `frame 8 (event 0) not seen`, the next frame 296 bits later, FRAMES_LOST 1 | the decode cycle ends period 8 under its own number, and the wrap two cycles later ends an event 0 of two cycles, which is not sent |
+| `resync_wrap_m1`, `_m2` | frames of events 6 and 7, released before the RESYNC, differ from the model in word 4 and the CRC | not traced; seen only where two releases come one or two cycles apart, and the same with the old expectations |
+
+Not run: `make tb-top-short`, the rest of the long set on the board and `make ci`. The other
+cases were not rerun because neither their generated files nor the bench changed.
