@@ -290,5 +290,7 @@ The remaining failures are all in the RTL, as listed below.
 | `resync_wrap_m2` | `frame of event 8 not expected here`, `frame 8 (event 0) not seen`, the next frame 296 bits later, FRAMES_LOST 1 | the decode cycle ends period 8 under its own number, and the wrap two cycles later ends an event 0 of two cycles, which is not sent |
 | `resync_wrap_m1`, `_m2` | frames of events 6 and 7, released before the RESYNC, differ from the model in word 4 and the CRC | not traced; seen only where two releases come one or two cycles apart, and the same with the old expectations |
 
-Not run: `make tb-top-short`, the rest of the long set on the board and `make ci`. The other
-cases were not rerun because neither their generated files nor the bench changed.
+`make tb-top-short` passed, all ten cases, after the revision only
+(smoke 73, orbit_resync 243, settings_mid_event 217, resync_move_m2 128, resync_move_large 124).
+Not run: the rest of the long set on the board and `make ci`, because neither the generated
+files of those cases nor the bench changed.
