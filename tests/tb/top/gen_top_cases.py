@@ -1387,8 +1387,9 @@ CASES = {
 }
 
 SHORT_SET = ["smoke", "latency_link0_early", "grid_one_bin", "release_back_to_back",
-             "reset_clk80", "orbit_resync", "fault_crc", "resync_move_m2", "resync_move_large",
-             "settings_mid_event"]
+             "reset_clk80", "orbit_resync", "fault_crc", "settings_mid_event"] + \
+            [f"resync_{kind}_{move}" for kind in ("move", "wrap")
+             for move in ("p1", "p2", "m1", "m2", "large")]
 LONG_SET = [name for name in CASES if not name.startswith("selftest")]
 
 
