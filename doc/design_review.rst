@@ -217,17 +217,21 @@ its severity, the fix taken in the specification and the test or run that covers
      - Every frame starts when its record is ``FRAME_DELAY`` cycles old, whatever the phase, and
        the result list counts from each event's own row 0, so every event keeps the schedule of
        its release. A frame that would start less than 44 cycles after the one before is not
-       sent and is counted, and no frame is delayed (Event Builder, Phase Moves). A period ends
-       only on a wrap, and its link decision and release follow that wrap whatever phase a
-       RESYNC loads. A RESYNC off phase 71, or on it with a move back, renumbers the running
-       period 0 and cuts no period, so one interval between releases, ``72 - m`` cycles for a
-       move of ``m``, differs from an event period (Event Timing). The output link makes its idle words on clk240, so a frame may
-       start on any cycle. Event 0 after a move forward still loses its data in the candidate
-       store, which is a known issue.
+       sent and is counted in FRAMES_LOST, and no frame is delayed (Event Builder, Phase Moves).
+       A period ends only on a wrap, and its link decision and release follow that wrap whatever
+       phase a RESYNC loads. A RESYNC off phase 71, or on it with a move back, renumbers the
+       running period 0 and cuts no period, so one interval between releases, ``72 - m`` cycles
+       for a move of ``m``, differs from an event period (Event Timing). The candidate store takes
+       a record 70 cycles or more after the last one, and the prompt reads give way to the next
+       event, so moves of up to two cycles lose nothing. The output link makes its idle words on
+       clk240, so a frame may start on any cycle.
      - Builder unit case with records 70, 71, 73 and 74 cycles apart and frame starts 1, 43, 44
        and 50 cycles apart, with the bits ahead of every frame checked for a cut idle word.
        Event timing sweep of every ``RESYNC_OFFSET`` from every decode phase against the rules of
-       Event Timing. The top-level bench has no RESYNC move case yet.
+       Event Timing. Store and MET unit cases with records 70, 71 and 72 cycles apart.
+       Management bench reads FRAMES_LOST. Top-level cases resync_move and resync_wrap: moves of
+       plus and minus one and two cycles decoded on phases 68 and 71, and large moves with frame
+       starts 43 cycles apart, FRAMES_LOST read over RGMII.
    * - R3-10
      - major
      - DELAYF is held fixed and the edge-clock insertion delay is unknown, so the sampling point
