@@ -68,14 +68,14 @@ row says otherwise they hold at the commit that last changed this file.
 |---|---|
 | Specification, interface, review table | written; review rows DR-01 to DR-11, R2-1 to R2-5 and R3-1 to R3-13 |
 | Pin and bank plan | frozen; I/O skeleton packed, placed and routed on four seeds with every clock met (`runs/skeleton`) |
-| Bit-exact model | every unit; 545 model and script tests pass, 4 listed misses run as strict expected failures |
+| Bit-exact model | every unit; 644 model and script tests pass, 4 listed misses run as strict expected failures |
 | Vertex efficiency | 97.65 % within two bins at 80 tracks an event, quality ranked ahead of count (`runs/efficiency`) |
 | Register protocol model check | both Murphi models pass at e0909f2, with the registered lookup compares; seven planted protocol faults caught (`runs/model`) |
 | RTL | every unit of the event path and the management unit, at full size |
 | Unit benches | every unit against the model, each shown to fail on a planted fault; MDIO and flash decoded at the pins; the management bench resets phy_rx_clk in mid-frame and answers the next request |
 | Planted-fault table | eight active rows caught (one in the constraints), five shown equivalent or not building and replaced (`tests/mutants/table.tsv`) |
-| Top-level bench, short cases (CI) | 7 of 7 match the model bit for bit at the pins |
-| Top-level bench, full-length cases | 19 of 19 pass at 8fdfdca, f19f500, 6cd7c38, b722ac5 and 5d7f8d8 (`runs/tb_top`) |
+| Top-level bench, short cases (CI) | 18 of 18 match the model bit for bit at the pins, among them ENGINE_SETTINGS written while events run and RESYNC moves of plus and minus one and two cycles and large moves, decoded on phases 68 and 71 |
+| Top-level bench, full-length cases | 30 of 30 pass at b8f51d1, the 19 earlier ones also at 8fdfdca, f19f500, 6cd7c38, b722ac5 and 5d7f8d8 (`runs/tb_top`) |
 | Latency | 2,956.6 ns on time, at most 2,973.2 ns, fixed per event (`doc/spec/top.rst`); 2,942.9 to 2,968.0 ns measured at the pins at f19f500, b722ac5 and 5d7f8d8, every frame ending 3,487.8 ns after its event's nominal start |
 | Out-of-context timing | every unit meets its clock plus a third on every seed run, vote admission since 6714e33 and the management unit since 3c1579b; margins thin on admission clk120 and the grid's clk80 (`runs/ooc/README.md`) |
 | Full-size implementation | synthesized and packed at e879ac3: 68,188 logic cells (81.5 %), 53,975 flip-flops (64.5 %), 206 of 208 EBR, 146 of 156 multipliers; every multiplier and block RAM on a fixed site (`flow/floorplan.py`, 77e741a); placed on the static and HeAP placers, no routing completed: router2 stalls near 51,000 overused wires with the floorplan, down from about 89,000 without it (`runs/full`, runs 5 to 9) |
@@ -133,7 +133,10 @@ row says otherwise they hold at the commit that last changed this file.
    the event before stay incomplete (no frame uses them yet; the second MET sum will). The model
    runs admission over 72 cycles for every event, so under heavy traffic the event before a
    short spacing may differ from the model. The top-level move cases use light traffic, and no
-   case runs a short spacing at the grid's worst-case load (R3-9).
+   case runs a short spacing at the grid's worst-case load. No case decodes a RESYNC on phase 0
+   with a large move forward, which releases twice within two cycles. Before the period rule
+   for a move back decoded on phase 71, two releases one or two cycles apart left the vertex
+   words of the two events released before them wrong; that cause was not traced (R3-9).
 8. **The first frame after a reset** closes the period that began at the free phase before the
    first RESYNC when that RESYNC is decoded on phase 71, and is event 0 otherwise. It carries a
    number counted since the reset in the first case, and its link fields, resync flag and

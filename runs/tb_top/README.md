@@ -294,3 +294,43 @@ The remaining failures are all in the RTL, as listed below.
 (smoke 73, orbit_resync 243, settings_mid_event 217, resync_move_m2 128, resync_move_large 124).
 Not run: the rest of the long set on the board and `make ci`, because neither the generated
 files of those cases nor the bench changed.
+
+## Full-length run at b8f51d1
+
+With the 70-cycle store spacing, FRAMES_LOST counting each event once, the run-on period for a
+move back decoded on phase 71 and the revised wrap cases, `make tb-top-long` passed all 30 cases.
+The 18 cases of the short set, the RESYNC move and wrap cases among them, passed in
+`make tb-top-short` in about a minute.
+
+```
+smoke                    pass  73 passed, 0 failed
+latency_link0_early      pass  163 passed, 0 failed
+latency_link0_late       pass  163 passed, 0 failed
+latency_balanced_early   pass  163 passed, 0 failed
+latency_balanced_late    pass  163 passed, 0 failed
+latency_spread           pass  163 passed, 0 failed
+grid_one_bin             pass  58 passed, 0 failed
+grid_beamline            pass  58 passed, 0 failed
+grid_one_bank            pass  58 passed, 0 failed
+grid_back_to_back        pass  163 passed, 0 failed
+release_back_to_back     pass  203 passed, 0 failed
+reset_clk120             pass  216 passed, 0 failed
+reset_clk80              pass  283 passed, 0 failed
+orbit_resync             pass  1643 passed, 0 failed
+fault_crc                pass  283 passed, 0 failed
+fault_align              pass  283 passed, 0 failed
+fault_clock              pass  283 passed, 0 failed
+fault_event_number       pass  283 passed, 0 failed
+long_run                 pass  1543 passed, 0 failed
+settings_mid_event       pass  217 passed, 0 failed
+resync_move_p1           pass  129 passed, 0 failed
+resync_move_p2           pass  129 passed, 0 failed
+resync_move_m1           pass  129 passed, 0 failed
+resync_move_m2           pass  128 passed, 0 failed
+resync_move_large        pass  124 passed, 0 failed
+resync_wrap_p1           pass  137 passed, 0 failed
+resync_wrap_p2           pass  137 passed, 0 failed
+resync_wrap_m1           pass  137 passed, 0 failed
+resync_wrap_m2           pass  136 passed, 0 failed
+resync_wrap_large        pass  131 passed, 0 failed
+```
