@@ -142,6 +142,12 @@ latency spread            the latency moves by no more than the input drift plus
 frame position            the end of every output frame lies at the same time after its
                           event's nominal start, within 1 ps
 end                       the run reaches the end time of the case, with at least one frame
+answers                   every management answer equals the register protocol model, byte
+                          for byte
+setting value             a frame matches the model with exactly one value of ENGINE_SETTINGS,
+                          and a write answered in period ``P`` is first used by event ``P`` or
+                          ``P + 1`` and never undone before the next write
+FRAMES_LOST               the register reads the count that the case expects
 ========================  ====================================================================
 
 The variants of an event cover the choices that the specification leaves open, and nothing
@@ -157,8 +163,10 @@ to the next event, because later events would then have no single expectation.
 Cases
 -----
 
-The cases are listed below. The short versions make up the CI run, and the long versions run
-outside CI.
+The cases are listed below. The short versions of the set named in ``tests/tb/top/top.mk``
+make up the CI run, and the long versions of every case run outside CI. The bench sends
+management requests on the RGMII pins from a timed list that the generator writes with the
+frames of the register protocol model.
 
 ============================  ====================================================================
 Case                          Stimulus and what it shows
@@ -193,6 +201,15 @@ Case                          Stimulus and what it shows
 ``fault_event_number``        link 0 one event out of step between two RESYNCs
 ``long_run``                  300 events of the model generator's stress mode, 80 tracks and
                               at least 32 candidates each (long only)
+``settings_mid_event``        16 pairs an event near MIN_DPHI and Z_WINDOW, ENGINE_SETTINGS
+                              written five times with answers at phases 2 to 68 (R3-5)
+``resync_move_*``             RESYNC decoded on phase 68 with a move of +1, +2, -1 or -2 cycles
+                              (``_p1`` to ``_m2``), or on phase 20 with a move of 40 cycles
+                              (``_large``) (R3-9)
+``resync_wrap_*``             RESYNC decoded on phase 71 with RESYNC_OFFSET 1, 2, 71 or 70
+                              (``_p1`` to ``_m2``), FRAMES_LOST read 0, or on phase 41 with
+                              RESYNC_OFFSET 71 (``_large``), so event 0 is released 43 cycles
+                              after event 7 and not sent, FRAMES_LOST read 1 (R3-9)
 ============================  ====================================================================
 
 A domain reset alone is forced on the hierarchical point named by ``TB_RESET_CLK120`` or
