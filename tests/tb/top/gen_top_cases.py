@@ -1196,11 +1196,13 @@ MOVES       = {"p1": (1, 68, 0), "p2": (2, 68, 0), "m1": (-1, 68, 1), "m2": (-2,
 FRAME_CYCLES = 44
 
 
-def case_resync_move(name: str, short: bool) -> Scenario:
-    move, phase, late_cycles = MOVES[name]
+def resync_scenario(name: str, description: str, seed: int, move: int, phase: int,
+                    late_cycles: int) -> tuple[Scenario, int, int]:
+    """Light traffic around a RESYNC decoded on a phase of world event MOVE_EVENT,
+    with RESYNC_OFFSET written ahead for the move; gives the offset and the
+    RESYNC's crossing."""
     events = MOVE_EVENT + 6
-    scenario = base_scenario(f"resync_move_{name}", f"RESYNC moving the event phase {move:+d} "
-                             "clk120 cycles, light traffic", 1001, events)
+    scenario = base_scenario(name, description, seed, events)
     rng = random.Random(scenario.seed)
     for event in range(events):
         fill_event(scenario, event, mixed_event(rng, [2, 2, 2, 2], 20))
@@ -1215,6 +1217,14 @@ def case_resync_move(name: str, short: bool) -> Scenario:
     if decode_position(crossing) != (frame_of(MOVE_EVENT), phase):
         raise ValueError(f"RESYNC at crossing {crossing} is decoded at {decode_position(crossing)}")
     scenario.commands.append((crossing, CODE_RESYNC))
+    return scenario, offset, crossing
+
+
+def case_resync_move(name: str, short: bool) -> Scenario:
+    move, phase, late_cycles = MOVES[name]
+    scenario, offset, crossing = resync_scenario(
+        f"resync_move_{name}", f"RESYNC moving the event phase {move:+d} clk120 cycles, light "
+        "traffic", 1001, move, phase, late_cycles)
 
     moved = frame_of(MOVE_EVENT)
     for frame in range(moved, len(scenario.events)):
@@ -1252,24 +1262,9 @@ LOST_READ_EVENT = MOVE_EVENT + 8
 
 def case_resync_wrap(name: str, short: bool) -> Scenario:
     move, phase, late_cycles = CUT_MOVES[name]
-    events = MOVE_EVENT + 6
-    scenario = base_scenario(f"resync_wrap_{name}", f"RESYNC decoded at phase {phase} moving "
-                             f"the event phase {move:+d} clk120 cycles, light traffic", 1101,
-                             events)
-    rng = random.Random(scenario.seed)
-    for event in range(events):
-        fill_event(scenario, event, mixed_event(rng, [2, 2, 2, 2], 20))
-    for timing in scenario.timing:
-        timing.offset_ps = late_cycles * CLK120_PS
-
-    offset = (phase + 1 + move) % PERIOD_CYCLES
-    open_session(scenario, period_start_ps(frame_of(1)))
-    write_register(scenario, period_start_ps(frame_of(3)) + 30 * CLK120_PS, RESYNC_OFFSET_ADDRESS,
-                   offset, "resync_offset")
-    crossing = resync_crossing(MOVE_EVENT + 1) - (PERIOD_CYCLES - 1 - phase) // 3
-    if decode_position(crossing) != (frame_of(MOVE_EVENT), phase):
-        raise ValueError(f"RESYNC at crossing {crossing} is decoded at {decode_position(crossing)}")
-    scenario.commands.append((crossing, CODE_RESYNC))
+    scenario, offset, crossing = resync_scenario(
+        f"resync_wrap_{name}", f"RESYNC decoded at phase {phase} moving the event phase "
+        f"{move:+d} clk120 cycles, light traffic", 1101, move, phase, late_cycles)
 
     # release of event 0 after the release before it, counted from the decode cycle
     ends_period = phase == PERIOD_CYCLES - 1 and offset < RUN_ON_OFFSET
