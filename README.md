@@ -46,18 +46,19 @@ the specification).
 - `scripts/check_timing.py` passes a seed when every clock of `flow/clocks.tsv` is in its report
   at no less than its frequency, its log shows a completed routing and no hold violation, and
   nextpnr exited with 0. Timing is signed off when seed 1 and one other seed pass and the run
-  output of every seed can be read.
+  output of every seed can be read, and every seed must report every clock.
 - `scripts/check_crossings.py` gives every crossing net of seed 1 the bound of the first class of
   `flow/crossings.tsv` that matches its cells, chosen by the driving flop where synthesis keeps
   its name: min(Ts, Td) for Gray pointer bits, multi-bit synchronizer buses and handshake words,
-  Td for single-bit levels, toggles and running flags, and none for reset requests.
+  Td for single-bit levels, toggles and running flags, and none for reset requests. Nets with
+  an unclocked end at a pin or clock cell are classed by their own rules, each with its reason,
+  and any other unclocked net fails.
 
 No full-size routing has completed, so neither check has run on a routed design. Both run in CI on
-the reports of `tests/cases`. The timing check passes the four routed seeds of the I/O skeleton,
-which carries the same eleven clocks. The crossing check was run on a report built from the
-flop-to-flop crossings of the synthesized netlist at 1bbf810: it placed 693 of 697 crossing
-endpoints in their classes and failed on the other four (`runs/full/signoff_checks.md`, known issue
-20).
+the reports of `tests/cases`, the crossing rules on all 721 crossing endpoints of the packed
+netlist with one pointer bit made too slow in each failing case. The timing check passes the
+four routed seeds of the I/O skeleton, which carries the same eleven clocks
+(`runs/full/signoff_checks.md`, known issue 19).
 
 ## Status
 
