@@ -188,5 +188,8 @@ row says otherwise they hold at the commit that last changed this file.
     compared with the previous one by co-simulation only, as its equivalence proof timed out.
     The FRAMES_LOST gathering count's bound of 5 is derived, and no test reaches it. The
     management bench cuts a frame with a phy_rx_clk reset only in its payload, not in its
-    preamble or the frame gap. The committed stand-in case `tests/cases/top/selftest` no longer
+    preamble or the frame gap. A link receive FIFO closes a frame cut by an rx_clk reset only by
+    the flush after a missing heartbeat, so it relies on that reset lasting more than 16 clk120
+    cycles; the power-up sequencer's pulse of 16 osc_clk cycles (about 77) meets it, and the
+    specification does not state the dependence. The committed stand-in case `tests/cases/top/selftest` no longer
     equals what the top-level generator writes today.
