@@ -68,7 +68,9 @@ A RESYNC that moves the event phase leaves the frames of the events released bef
 own times, and the frames of later events follow the new phase, so one interval between frame
 starts differs from an event period. When that interval would be shorter than one frame (44
 clk120 cycles, 366 ns), the earlier frame is sent whole and on time, and the later one, which
-belongs to event 0, the first event on the new phase, is not sent. No frame is ever delayed. The
+belongs to event 0, the first event on the new phase, is not sent. No frame is ever delayed, and
+the frames of the events released before the RESYNC are complete whatever the offset and the
+phase the RESYNC is decoded on. The
 missing frame is not counted in EVENTS and nothing in the next frame marks it. That frame carries
 the resync flag by the rule of the specification (Event Builder, Phase Moves). When the interval
 is 44 to 69 cycles, the later frame is sent on time with its header and link fields and zero in

@@ -20,11 +20,13 @@ A RESYNC decoded on phase ``d`` with ``RESYNC_OFFSET`` ``k`` moves the phase by 
 cycles, or when ``d`` is 71 by ``m = k`` for ``k`` below 36 and by ``m = k - 72`` otherwise, and it
 is in phase when ``m`` is 0. The release of
 event 0 then follows the release of the last period ended by the decode cycle by ``72 - m``
-cycles, from 1 cycle for the largest move forward to 143 cycles for the largest move back, and
+cycles, from 2 cycles for the largest move forward to 143 cycles for the largest move back, and
 every later release follows 72 cycles after the one before. Every later step of an event, its
 output frame included, is timed from its own release, so the events released before the RESYNC
-leave at their fixed latency and the events after it follow the new phase. A frame that would start less than 44 cycles after the
-previous one is not sent, and no frame is delayed (Event Builder, Phase Moves). Because the
+leave at their fixed latency and the events after it follow the new phase. A release that comes
+less than 44 cycles after the last sent one is not sent, one that comes less than 70 cycles after
+the last taken one is not processed, and neither changes the work on the releases before it
+(Releases and Their Use, Event Builder, Phase Moves). Because the
 timing command stream is sampled on clk120 and the event phase lives on clk120, the event path
 has no crossing from clk40, and every cycle named below is a fixed clk120 cycle of the event
 phase.

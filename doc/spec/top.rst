@@ -115,36 +115,40 @@ R + 329  42     word 10 loaded
 A candidate is written on the cycle before the first row that names it, since row ``r`` names
 candidates up to ``r + 5``. The engines write their vote records from ``R + 56`` to ``R + 117``
 and the detail pass reads them from ``R + 243`` to ``R + 288``. The same record slot is written
-again by the event four after, from ``R + 344``.
+again by the fourth accepted event after, from ``R + 344`` at the steady spacing and from
+``R + 336`` at the least spacing of 70.
 
-Builder Tags
-------------
+Builder Tags and Engine Slots
+-----------------------------
 
-``event_timing`` gives every released event a 3-bit tag (``record_tag``), which names the event's
-slot in the builder. The tag reaches the units as listed below.
+``event_timing`` gives every sent release a 3-bit tag (``record_tag``), which names the event's
+slot in the builder, and the store gives every accepted event a 2-bit engine slot
+(``count_slot``), which names its vote record slot in the engines and its candidate table half.
+The two differ after a release that is sent and not taken, which takes a tag and no engine slot.
+They reach the units as listed below.
 
 =============================  ===================================================================
-Unit                           Use of the tag
+Unit                           Use of the tag and the engine slot
 =============================  ===================================================================
 candidate_store                takes ``record_tag`` with the record and returns it as
-                               ``count_tag`` and ``event_tag``
-pair_engine                    ``pair_table`` is tag bit 0, ``pair_event`` (the record slot) is
-                               tag bits 1 and 0
+                               ``count_tag`` and ``event_tag``; counts the engine slot
+pair_engine                    ``pair_table`` is slot bit 0, ``pair_event`` (the record slot) is
+                               the engine slot
 met_accumulator                takes ``event_tag`` of the store and returns it as ``met_tag``
 vertex_detail                  ``result_tag`` is the tag of the due event and ``result_event``
-                               its bits 1 and 0, so the pass reads the slot the engines wrote
+                               its engine slot, so the pass reads the slot the engines wrote
 event_builder                  every part is written into the slot of its tag
 =============================  ===================================================================
 
-The tag of the due event is held in a list of three entries in the top level. An entry is opened
-by ``event_start`` with the tag of the store's last ``count_valid``, collects the outside count
-over rows 0 to 61, and counts down to ``RESULT_CYCLE``. The drop figures of ``event_done`` go to
-the entry whose count shows 71 cycles since its ``event_start``, because after a RESYNC they can
-follow the next ``event_start``. On ``result_due`` the entry that reaches zero gives the tag, the
-statistics and ``result_event``, which are presented on the next cycle together with
-``result_strobe``. Because the entries are matched by time from the event's own row 0, and not by
-order or by event phase, every event keeps the schedule of its own release across a RESYNC. A ``result_due`` without an entry sets
-``flight_error`` until reset.
+The tag and engine slot of the due event are held in a list of three entries in the top level.
+An entry is opened by ``event_start`` with the tag and slot of the store's last ``count_valid``,
+collects the outside count over rows 0 to 61, and counts down to ``RESULT_CYCLE``. The drop
+figures of ``event_done`` go to the entry whose count shows 71 cycles since its ``event_start``,
+because after a RESYNC they can follow the next ``event_start``. On ``result_due`` the entry that
+reaches zero gives the tag, the statistics and ``result_event``, which are presented on the next
+cycle together with ``result_strobe``. Because the entries are matched by time from the event's
+own row 0, and not by order or by event phase, every event keeps the schedule of its own release
+across a RESYNC. A ``result_due`` without an entry sets ``flight_error`` until reset.
 
 The outside count is the number of ``vote_outside`` bits of the eight engines over the 62 rows,
 saturated at 255.
@@ -168,7 +172,7 @@ UNMASK_FRAMES           compared for the link decision                   ``R - 2
 LINK_ENABLE             accept bits to the decoders and the builder,     ``R``
                         resync flag of the record
 ENGINE_SETTINGS         MIN_DPHI and Z_WINDOW of rows 0 to 61, kept      ``R + 31`` to
-                        from ``R``                                       ``R + 113``
+                        from ``R`` of a taken release                    ``R + 113``
 ======================  ===============================================  ====================
 
 The first track of a frame follows the frame end before it by at least 12 cycles (Link
@@ -181,8 +185,9 @@ keeps ``MIN_DPHI`` and ``Z_WINDOW`` from ``R``. An engine uses ``MIN_DPHI`` as p
 after a row and ``Z_WINDOW`` as presented 25 cycles after it (Pair Engine Implementation), so the
 kept values are registered for the engines with rows 3 and 24 and reach their ports on
 ``R + 31`` and ``R + 52``. Every row of ``E`` then meets its own values and no row of another
-event does, even when the rows of two events follow without a gap. The next release must come
-no earlier than ``R + 51``, the cycle of row 24.
+event does, even when the rows of two events follow without a gap. The kept values are loaded on
+taken releases only, so a release that is not taken leaves them to ``E``, and the next taken
+release must come no earlier than ``R + 51``, the cycle of row 24.
 
 ``LINK_ENABLE`` masks a link by clearing its accept bit on the way to the decoders and the
 builder, and the reason flags of a disabled link are sent as the receiver reports them. A RESYNC

@@ -115,16 +115,39 @@ takes the flag state from before the RESYNC and never disarms it. It is the rele
 ended by the wrap on or just before the decode cycle when the RESYNC is decoded on phase 0, or on
 phase 71 without a move back, and the release of event 0 otherwise.
 
+Releases and Their Use
+~~~~~~~~~~~~~~~~~~~~~~
+
+Releases follow each other by 72 cycles except after a RESYNC, which can bring the release of
+event 0, and after a further RESYNC the release of a later event 0, as close as two cycles to the
+release before it. Two flags, decided on the release cycle, say what the units behind it make of
+each release, so that no release can cut or overwrite the work on an earlier one.
+
+* A release is **sent** when it comes 44 cycles or more after the last sent release, or is the
+  first since the reset. Only a sent release gets a builder slot and a frame, and sent releases
+  are counted modulo 8 for the slot tag.
+* A release is **taken** when it comes 70 cycles or more after the last taken release, or is the
+  first since the reset. Only a taken release is decoded into the store, paired, summed, voted and
+  given vertices. Every taken release is also sent, because 70 is more than 44.
+
+Both rules count from the last release that met them, not from the release just before, so a
+run of close releases cannot push a later one out. The decoders, the store, the accumulator, the
+engines and the top-level engine settings act on taken releases only. A release that is not sent
+is counted in ``skip_count`` of the builder on its record cycle (Event Builder, Phase Moves).
+
 The record follows the release by one cycle. Its fields are listed below.
 
-=================  =====  ==========================================================
+=================  =====  ==================================================================
 Field              Width  Content
-=================  =====  ==========================================================
-``record_tag``     3      release count modulo 8, the event's tag in every later unit
+=================  =====  ==================================================================
+``record_tag``     3      sent releases counted modulo 8, the event's builder slot; a record
+                          that is not sent carries the tag the next sent release will take
+``record_send``    1      the release is sent
+``record_take``    1      the release is taken
 ``record_event``   24     local event number on the wrap that ended the event's period
 ``record_resync``  1      resync flag of the event
 ``record_orbit``   1      a bad BC0 since the previous record
-=================  =====  ==========================================================
+=================  =====  ==================================================================
 
 Ports
 ~~~~~
@@ -143,7 +166,8 @@ Port                 Dir    Width  Function
 ``period_end``       out    1      first cycle after a wrap, the link decision
 ``release_cycle``    out    1      second cycle after a wrap, also before the first RESYNC
 ``release_strobe``   out    1      release cycle of an event, from the first RESYNC on
-``record_*``         out    30     record of the released event, with ``record_valid``
+``release_take``     out    1      with ``release_strobe``, the release is taken
+``record_*``         out    32     record of the released event, with ``record_valid``
 ``command_locked``   out    1      the bit phase has been found
 ``command_valid``    out    1      a command was decoded, with ``command_code``
 ``bc0_error_count``  out    16     BC0 at an unexpected phase
@@ -209,11 +233,17 @@ Commit RAM and Release
 Each link keeps four frames in the commit RAM, at address ``{link, frame mod 4, slot}``. A word
 holds record bits 143 to 7, the prompt flag and a 4-bit frame tag. The candidate and prompt
 flags of a frame are collected as its tracks arrive and are closed by a good ``frame_end``. On the
-verdict the flags of the closed frame, or zero for a rejected link, are registered for the store
-and the accumulator together with the frame number. The prompt sums of a frame are closed when
-its marker leaves the pipeline, and they are presented 32 cycles after the verdict. The error
-outputs ``queue_overflow``, ``sum_late`` and ``release_unclosed`` report a full queue, sums not
-closed by then and an accepted verdict without a fresh frame.
+verdict of a taken release (``verdict_take``) the flags of the closed frame, or zero for a
+rejected link, are registered for the store and the accumulator together with the frame number,
+and they are held until the next taken release. The prompt sums of a frame are closed when its
+marker leaves the pipeline, and those of a taken release are presented 32 cycles after its
+verdict. A verdict of a release that is not taken changes none of these, so the store reads the
+flags on ``R + 1``, the accumulator copies them on ``R + 42`` and the sums are taken on ``R + 32``
+for the taken release ``R`` whatever releases follow it. A link frame fills the event period
+(Link Receiver), so the marker of the next frame leaves the pipeline more than 32 cycles after
+the verdict, and the closed sums are still those of the released frame when they are taken. The
+error outputs ``queue_overflow``, ``sum_late`` and ``release_unclosed`` report a full queue, sums
+not closed by then and an accepted verdict, taken or not, without a fresh frame.
 
 The read port answers a read of ``{link, frame, slot}`` three cycles later with the full record,
 whose link and slot fields are filled from the address. ``record_stale`` follows one cycle later
@@ -239,11 +269,12 @@ Port                    Dir    Width     Function
 ``track_valid``         in     2 x 1     from the receivers, with ``track_slot`` and ``track_word``
 ``frame_end``           in     2 x 1     from the receivers, with ``frame_good``
 ``verdict_valid``       in     2 x 1     from the receivers, with ``verdict_accept``
-``release_valid``       out    1         the cycle after the verdict
+``verdict_take``        in     1         with ``verdict_valid``, the release is taken
+``release_valid``       out    1         the cycle after the verdict of a taken release
 ``release_cand``        out    2 x 20    candidate flags by slot, zero for a rejected link
 ``release_prompt``      out    2 x 20    prompt flags by slot, zero for a rejected link
 ``release_frame``       out    2 x 4     frame number of the released frame
-``sums_valid``          out    1         33 cycles after the verdict
+``sums_valid``          out    1         33 cycles after the verdict of a taken release
 ``sum_px``              out    2 x 19    prompt px sum of the released frame, zero when rejected
 ``sum_py``              out    2 x 19    prompt py sum, zero when rejected
 ``sum_pt``              out    2 x 19    prompt pt sum, zero when rejected
@@ -272,10 +303,14 @@ and resolves it in three pipelined cycles, so nothing feeds back but ``t`` and e
 leaves the store every cycle whatever the distribution of candidates over the links. The first
 32 candidates are kept, and the overflow flag is set when there are more.
 
-A record is accepted when it comes at least 70 cycles after the last accepted one, the least
-spacing of Event Builder, Phase Moves. A record closer than that, which only a RESYNC can cause,
-is skipped, asserts ``skip`` for its cycle and is counted in ``skip_count``. The store reports
-every accepted event on ``event_valid`` with its tag.
+A record is accepted when ``record_take`` is set, that is when its release came at least 70
+cycles after the last taken release, the least spacing of Event Builder, Phase Moves. A record
+closer than that, which only a RESYNC can cause, is skipped, asserts ``skip`` for its cycle and is
+counted in ``skip_count``. The store reports every accepted event on ``event_valid`` with its
+tag. It also counts the accepted events modulo 4 and gives each its count as the event's engine
+slot (``count_slot``), which names the vote record slot in the engines and, by its bit 0, the
+candidate table half. A skipped record takes no engine slot, so the slot of an accepted event is
+written again only by the fourth accepted event after it, and a table half only by the second.
 
 Broadcast
 ~~~~~~~~~
@@ -283,15 +318,16 @@ Broadcast
 Each read goes to the side of its link through ``TRANSIT`` register stages. Only the side that was
 read answers on a cycle, so the record is chosen by the valid flags before the first stage back, and
 a single 144-bit word returns through as many stages. The number of the read waits in a delay line
-and becomes the table address ``{tag bit 0, t}``. The record then passes a tree of registered
+and becomes the table address ``{slot bit 0, t}``. The record then passes a tree of registered
 copies, one root, one, two and four. Each copy of the last level drives the ports of the two engines
 of one half-row, so that placement can carry it towards them. The register blocks of the tree carry
 the ``keep`` attribute, because synthesis otherwise merges the equal copies into one flop a bit. The
 pair rows pass a tree of the same depth that carries the row number, the pair valid flags and the
-tag, and the pairs of each engine are read from the row table into the engine's own registers at the
-last level. The table half is the parity of the release count rather than of the local event number,
-because an EC0 or RESYNC can give two consecutive events the same event number parity, and
-consecutive events must use different halves. The half is not seen in any output word.
+engine slot, and the pairs of each engine are read from the row table into the engine's own
+registers at the last level. The table half is the parity of the engine slot rather than of the
+local event number or the builder tag, because an EC0 or RESYNC can give two consecutive events
+the same event number parity, a skipped record can give them the same tag parity, and
+consecutive accepted events must use different halves. The half is not seen in any output word.
 
 Scheduler Start
 ~~~~~~~~~~~~~~~
@@ -326,7 +362,8 @@ The ports of ``candidate_store`` are listed below. All are on clk120.
 ====================  =====  ========  ==============================================================
 Port                  Dir    Width     Function
 ====================  =====  ========  ==============================================================
-``record_valid``      in     1         record of ``event_timing``, with ``record_tag``
+``record_valid``      in     1         record of ``event_timing``, with ``record_tag`` and
+                                       ``record_take``
 ``link_candidates``   in     4 x 20    ``release_cand`` of both sides, link order
 ``link_frame``        in     4 x 4     ``release_frame`` of both sides
 ``read_*``            out    2 x 11    read request to each side, valid, link, frame, slot
@@ -341,9 +378,9 @@ Port                  Dir    Width     Function
 ``pair_j``            out    8 x 5     higher candidate number
 ``pair_table``        out    8 x 1     table half of the row's event
 ``pair_row``          out    8 x 6     row number
-``pair_event``        out    8 x 2     tag modulo 4, the vote record slot
-``count_valid``       out    1         ``R + 7``, with ``count_tag``, ``cand_count``,
-                                       ``cand_overflow``
+``pair_event``        out    8 x 2     engine slot of the row's event, the vote record slot
+``count_valid``       out    1         ``R + 7``, with ``count_tag``, ``count_slot``,
+                                       ``cand_count``, ``cand_overflow``
 ``event_valid``       out    1         an accepted event, with ``event_tag``
 ``skip_count``        out    16        records skipped after a RESYNC
 ``skip``              out    1         a record is skipped on this cycle
@@ -420,9 +457,12 @@ Event Builder
 Event Slots
 ~~~~~~~~~~~
 
-Every part of an event is written into the slot named by the event's tag. The record writes the
-header fields, with the link verdicts captured one cycle earlier, and clears the slot's other
-parts, so every part must arrive after the record. The count, the MET word, the vote statistics,
+Every part of an event is written into the slot named by the event's tag. The record of a sent
+release writes the header fields, with the link verdicts captured one cycle earlier, and clears
+the slot's other parts, so every part must arrive after the record. A record that is not sent
+touches no slot. A slot is read until its frame's word 10 is loaded, ``S + 42``, which is
+``R + 329`` (Top Level), and the eighth sent release after it, the next to take the same tag, comes at least
+8 x 44 = 352 cycles later. The count, the MET word, the vote statistics,
 the four vertex blocks and the second MET word arrive with their own tags.
 
 The builder starts the frame of an event on the cycle on which the event's record is exactly
@@ -435,29 +475,36 @@ Phase Moves
 
 A RESYNC that moves the event phase by ``m`` cycles puts ``72 - m`` cycles before the release of
 event 0 (Event Timing). The events released before it keep the frame times of their own
-releases, and event 0 and the events after it follow the new phase. When two frame starts come
-closer than 44 cycles, the following rule applies:
+releases, and event 0 and the events after it follow the new phase. A frame lasts 44 cycles, and
+frame starts come closer than that only when releases do, since every frame starts
+``FRAME_DELAY`` after its record. The rule is decided on the release (Releases and Their Use):
 
-* the earlier frame is sent whole and on time,
-* the frame that would start inside it is not sent, and its event expires unsent and is counted
-  in ``skip_count``,
+* a release that comes less than 44 cycles after the last sent release is not sent, its record
+  takes no slot and is counted in ``skip_count`` on its record cycle,
+* every sent release keeps its slot to the end of its frame, and its frame is sent whole and on
+  time,
 * no frame is delayed, so every frame that leaves does so at its fixed latency.
 
-Only event 0 can be lost in this way, when its release follows the one before by less than 44
-cycles, and no frame is lost when it follows by 44 cycles or more. Nothing in the next frame
+Only an event 0 can be lost in this way, when its release follows the last sent one by less than
+44 cycles, and no frame is lost when it follows by 44 cycles or more. Nothing in the next frame
 marks the loss. That frame belongs to event 1 and carries the resync flag by the rule of Event
 Phase and Flags. A bad BC0 that only the lost record reported appears in no frame and is still
 counted in ``bc0_error_count``.
 
-Two records must be at least 70 cycles apart for the later event to be processed, so moves of
-one and two cycles lose nothing. The least spacing that each unit behind the release takes
-without a change to its results is listed below, from its RTL and its section. Every unit
-follows each event from its own start, and the result list of the top level matches the drop
-figures of ``event_done``, which come 71 cycles after ``event_start``, by the entry's count.
+A release must come at least 70 cycles after the last taken release to be taken, so moves of one
+and two cycles lose nothing. The least spacing of two taken releases that each unit behind the
+release needs without a change to its results is listed below, from its RTL and its section.
+Every unit follows each taken event from its own start and keeps its state for it until its
+work is done, because a release that is not taken changes no state of the decoders, the store,
+the accumulator, the engines or the top-level engine settings, and takes no engine slot. The
+result list of the top level matches the drop figures of ``event_done``, which come 71 cycles
+after ``event_start``, by the entry's count.
 
 ==========================  =======  ========================================================
 Unit                        Spacing  Reason
 ==========================  =======  ========================================================
+decoder sums                33       the sums of a taken release are taken on ``R + 32``
+decoder release flags       43       the accumulator copies them on ``R + 42``
 event builder               44       one frame holds the link for 44 cycles
 engine settings (top)       51       Z_WINDOW is kept from the release to row 24 (``R + 51``)
 vertex detail pass          57       occupancy of the pass (Top Level, Throughput)
@@ -477,14 +524,17 @@ for its copy and set ``hold_error``, with its bins and the result unchanged, so 
 decoder read ports give way instead, and the z0 bins of the event before a spacing below 72 are
 left incomplete (MET Accumulator, z0 Bins), which no frame uses. Admission drains its credit
 over the cycles up to the next ``event_start``, which ``grid.admit`` reproduces with the period
-set to the spacing.
+set to the spacing. The state kept over more than one spacing is safe as well: the engines write
+a vote record slot from ``R + 56`` and the detail pass reads it up to ``R + 288``, and the fourth
+accepted event after, the next in that slot, writes it from 4 x 70 + 56 = 336 cycles on; a
+candidate table half is read up to row 61 and written again by the second accepted event after,
+from ``R + 161``.
 
-The candidate store skips a record that comes less than 70 cycles after the one before
-(Candidate Store). When the release of event 0 follows the one before by 44 to 69
-cycles, its frame is therefore sent on time with only its header and link fields. Every other
-part is sent as zero, and the frame is counted in ``late_count``.
+When the release of event 0 follows the last taken release by 44 to 69 cycles, it is sent and
+not taken. Its frame is sent on time with only its header and link fields, every other part is
+sent as zero, and the frame is counted in ``late_count``.
 
-Each frame not sent (``skip``) and each frame sent with a part missing (``late``, the pulse that
+Each release not sent (``skip``) and each frame sent with a part missing (``late``, the pulse that
 ``late_count`` counts) adds one to FRAMES_LOST, so an event is counted at most once. Either, and a
 record skipped by the store, lights the error LED.
 
@@ -530,7 +580,7 @@ Port                    Dir    Width     Function
 ======================  =====  ========  ===========================================================
 ``verdict_valid``       in     1         verdicts of the receivers, with ``verdict_accept`` (4) and
                                          ``verdict_flags`` (4 x 5)
-``record_*``            in     30        record of ``event_timing``
+``record_*``            in     31        record of ``event_timing``, with ``record_send``
 ``count_*``             in     11        count of the store
 ``met_*``               in     49        MET word of the accumulator
 ``stats_valid``         in     1         with ``stats_tag``, ``grid_invalid``, ``vote_drop``,
@@ -542,8 +592,10 @@ Port                    Dir    Width     Function
                                          to the 43rd
 ``frame_count``         out    16        frames sent
 ``late_count``          out    16        frames with a part sent as zero
-``skip_count``          out    16        events that expired unsent
-``skip``                out    1         an event expires unsent on this cycle
+``skip_count``          out    16        records not sent, and events that came due while a frame
+                                         held the link (none, by the sent rule)
+``skip``                out    1         a record not sent, or an event due while a frame holds the
+                                         link, on this cycle
 ``late``                out    1         a frame with a part missing ends on this cycle
 ======================  =====  ========  ===========================================================
 
