@@ -10,6 +10,7 @@ module candidate_store #(
 
     input  logic                record_valid,
     input  logic [2:0]          record_tag,
+    input  logic                record_take,
     input  logic [3:0][19:0]    link_candidates,
     input  logic [3:0][3:0]     link_frame,
 
@@ -39,6 +40,7 @@ module candidate_store #(
 
     output logic                count_valid,
     output logic [2:0]          count_tag,
+    output logic [1:0]          count_slot,
     output logic [5:0]          cand_count,
     output logic                cand_overflow,
 
@@ -66,7 +68,6 @@ module candidate_store #(
     localparam int WRITE_AGE = REQUEST_AGE + 2 * TRANSIT + SIDE_LATENCY + TREE_DEPTH;
     localparam int SEQUENCE_AGE = REQUEST_AGE - 3;
     localparam int COUNT_AGE = 5;
-    localparam int FINISH_AGE = 69;
 
     function automatic int pair_high(input int pair);
         int high = 1;
@@ -88,30 +89,35 @@ module candidate_store #(
     localparam int ROW_ROOT_AGE = SCHEDULE_AGE - TREE_DEPTH;
 
     // ---- Event age -------------------------------------------------------------
-    // A record is taken 70 cycles or more after the last one. Only a RESYNC
-    // brings one closer, and it is skipped because the units behind the store
-    // are not built for a shorter spacing.
+    // Event timing takes a record 70 cycles or more after the last taken one.
+    // Only a RESYNC brings one closer, and it is skipped because the units
+    // behind the store are not built for a shorter spacing. The engine slot
+    // counts the taken records alone, so a skipped one never reuses the vote
+    // records or the table half of an event still in the engines.
     logic [6:0] age;
     logic       running;
     logic       start;
     logic [2:0] tag;
+    logic [1:0] engine_slot;
 
-    assign start       = record_valid && (!running || age >= 7'(FINISH_AGE));
-    assign skip        = record_valid && !start;
+    assign start       = record_valid && record_take;
+    assign skip        = record_valid && !record_take;
     assign event_valid = running && age == 7'd0;
     assign event_tag   = tag;
 
     always_ff @(posedge clk120 or posedge reset120) begin
         if (reset120) begin
-            age        <= '0;
-            running    <= 1'b0;
-            tag        <= '0;
-            skip_count <= '0;
+            age         <= '0;
+            running     <= 1'b0;
+            tag         <= '0;
+            engine_slot <= 2'd3;
+            skip_count  <= '0;
         end else begin
             if (start) begin
-                age     <= '0;
-                running <= 1'b1;
-                tag     <= record_tag;
+                age         <= '0;
+                running     <= 1'b1;
+                tag         <= record_tag;
+                engine_slot <= engine_slot + 2'd1;
             end else if (running && age != 7'h7f) begin
                 age <= age + 7'd1;
             end
@@ -172,12 +178,14 @@ module candidate_store #(
         if (reset120) begin
             count_valid   <= 1'b0;
             count_tag     <= '0;
+            count_slot    <= '0;
             cand_count    <= '0;
             cand_overflow <= 1'b0;
         end else begin
             count_valid <= running && age == 7'(COUNT_AGE - 1);
             if (running && age == 7'(COUNT_AGE - 1)) begin
                 count_tag     <= tag;
+                count_slot    <= engine_slot;
                 cand_count    <= total > 7'(KEPT) ? 6'(KEPT) : 6'(total);
                 cand_overflow <= total > 7'(KEPT);
             end
@@ -423,7 +431,7 @@ module candidate_store #(
     end
 
     (* keep *) always_ff @(posedge clk120) begin
-        root_addr   <= {tag[0], pending_number[RETURN_DELAY]};
+        root_addr   <= {engine_slot[0], pending_number[RETURN_DELAY]};
         root_data   <= back_data[TRANSIT];
         level1_addr <= root_addr;
         level1_data <= root_data;
@@ -500,7 +508,7 @@ module candidate_store #(
             row_run   <= 1'b1;
             row       <= '0;
             row_limit <= PAIR_LIMIT[cand_count];
-            row_event <= tag[1:0];
+            row_event <= engine_slot;
         end else if (row_run) begin
             row <= row + 6'd1;
             if (row == 6'(ROWS - 1))

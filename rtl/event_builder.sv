@@ -14,6 +14,7 @@ module event_builder #(
 
     input  logic        record_valid,
     input  logic [2:0]  record_tag,
+    input  logic        record_send,
     input  logic [23:0] record_event,
     input  logic        record_resync,
     input  logic        record_orbit,
@@ -79,7 +80,12 @@ module event_builder #(
     // ---- Event slots -----------------------------------------------------------
     // Every source writes the slot named by the release tag of its event, and
     // the record of a new event clears the slot's other parts, so a source must
-    // deliver after the record (one cycle after release).
+    // deliver after the record (one cycle after release). A record that is not
+    // sent comes less than a frame after the last sent one and touches no slot.
+    logic        record_write;
+
+    assign record_write = record_valid && record_send;
+
     logic [9:0]  now;
     logic [9:0]  now_next;
     logic [9:0]  due_at      [SLOTS];
@@ -98,7 +104,7 @@ module event_builder #(
     logic [4*SLOTS-1:0] vertex_full;
 
     always_ff @(posedge clk120) begin
-        if (record_valid) begin
+        if (record_write) begin
             due_at[record_tag]     <= now + 10'(FRAME_DELAY);
             header_ram[record_tag] <= {record_event, record_resync, record_orbit, link_mask,
                                        link_reasons};
@@ -144,7 +150,7 @@ module event_builder #(
     end
 
     assign start = due_any && !frame_busy;
-    assign skip  = due_any && !start;
+    assign skip  = (due_any && !start) || (record_valid && !record_send);
 
     // ---- Sequencer -------------------------------------------------------------
     logic [2:0]  send_slot;
@@ -221,7 +227,7 @@ module event_builder #(
                 frame_busy <= 1'b0;
 
             // slot bookkeeping
-            if (record_valid) begin
+            if (record_write) begin
                 header_full[record_tag]            <= 1'b1;
                 count_full[record_tag]             <= 1'b0;
                 met_full[record_tag]               <= 1'b0;

@@ -17,9 +17,12 @@ module event_timing (
     output logic        period_end,
     output logic        release_cycle,
     output logic        release_strobe,
+    output logic        release_take,
 
     output logic        record_valid,
     output logic [2:0]  record_tag,
+    output logic        record_send,
+    output logic        record_take,
     output logic [23:0] record_event,
     output logic        record_resync,
     output logic        record_orbit,
@@ -31,8 +34,10 @@ module event_timing (
     output logic [15:0] unknown_count
 );
 
-    localparam int PERIOD = 72;
-    localparam int HALF   = 36;
+    localparam int PERIOD     = 72;
+    localparam int HALF       = 36;
+    localparam int SEND_SPACE = 44;
+    localparam int TAKE_SPACE = 70;
 
     localparam logic [6:0] CODE_BC0    = 7'h01;
     localparam logic [6:0] CODE_RESYNC = 7'h02;
@@ -195,6 +200,52 @@ module event_timing (
         end
     end
 
+    // ---- Sent and taken releases ---------------------------------------------------
+    // The spacings count from the last release that met them, so a run of close
+    // releases after several RESYNCs cannot push a later one out. The ages are
+    // tested on period_end, the cycle before the release, when they equal the
+    // spacing to that release.
+    logic [6:0] send_age;
+    logic [6:0] take_age;
+    logic       sent_any;
+    logic       taken_any;
+    logic       send_next;
+    logic       take_next;
+    logic       release_send;
+
+    assign send_next = period_end && phase_valid
+                    && (!sent_any || send_age >= 7'(SEND_SPACE));
+    assign take_next = period_end && phase_valid
+                    && (!taken_any || take_age >= 7'(TAKE_SPACE));
+
+    always_ff @(posedge clk120 or posedge reset120) begin
+        if (reset120) begin
+            send_age     <= '0;
+            take_age     <= '0;
+            sent_any     <= 1'b0;
+            taken_any    <= 1'b0;
+            release_send <= 1'b0;
+            release_take <= 1'b0;
+        end else begin
+            release_send <= send_next;
+            release_take <= take_next;
+
+            if (send_next) begin
+                send_age <= 7'd1;
+                sent_any <= 1'b1;
+            end else if (send_age != 7'h7f) begin
+                send_age <= send_age + 7'd1;
+            end
+
+            if (take_next) begin
+                take_age  <= 7'd1;
+                taken_any <= 1'b1;
+            end else if (take_age != 7'h7f) begin
+                take_age <= take_age + 7'd1;
+            end
+        end
+    end
+
     // ---- Orbit check -----------------------------------------------------------
     // After a good BC0 the next one is expected half an event period away,
     // because an orbit holds 148.5 events.
@@ -255,14 +306,21 @@ module event_timing (
             orbit_pending   <= 1'b0;
             record_valid   <= 1'b0;
             record_tag     <= '0;
+            record_send    <= 1'b0;
+            record_take    <= 1'b0;
             record_event   <= '0;
             record_resync  <= 1'b0;
             record_orbit   <= 1'b0;
         end else begin
             record_valid <= release_strobe;
+            record_send  <= release_send;
+            record_take  <= release_take;
+
+            // a record that is not sent repeats the tag of the last sent one
+            if (release_send)
+                record_tag <= record_tag + 3'd1;
 
             if (release_strobe) begin
-                record_tag    <= record_tag + 3'd1;
                 record_event  <= previous_event;
                 record_resync <= (closing_release ? prior_pending : resync_pending) && !links_back;
                 record_orbit  <= orbit_pending || bc0_bad;

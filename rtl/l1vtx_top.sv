@@ -193,8 +193,11 @@ module l1vtx_top (
     logic        period_end;
     logic        release_cycle;
     logic        release_strobe;
+    logic        release_take;
     logic        record_valid;
     logic [2:0]  record_tag;
+    logic        record_send;
+    logic        record_take;
     logic [23:0] record_event;
     logic        record_resync;
     logic        record_orbit;
@@ -216,8 +219,11 @@ module l1vtx_top (
         .period_end      (period_end),
         .release_cycle   (release_cycle),
         .release_strobe  (release_strobe),
+        .release_take    (release_take),
         .record_valid    (record_valid),
         .record_tag      (record_tag),
+        .record_send     (record_send),
+        .record_take     (record_take),
         .record_event    (record_event),
         .record_resync   (record_resync),
         .record_orbit    (record_orbit),
@@ -384,6 +390,7 @@ module l1vtx_top (
             .frame_good         (frame_good[2*side +: 2]),
             .verdict_valid      (verdict_valid[2*side +: 2]),
             .verdict_accept     (link_taken[2*side +: 2]),
+            .verdict_take       (release_take),
             .release_valid      (unused_release_valid[side]),
             .release_cand       (release_cand[2*side +: 2]),
             .release_prompt     (release_prompt[2*side +: 2]),
@@ -423,6 +430,7 @@ module l1vtx_top (
 
     logic                  count_valid;
     logic [2:0]            count_tag;
+    logic [1:0]            count_slot;
     logic [5:0]            cand_count;
     logic                  cand_overflow;
     logic                  store_event_valid;
@@ -436,6 +444,7 @@ module l1vtx_top (
         .reset120        (reset120),
         .record_valid    (record_valid),
         .record_tag      (record_tag),
+        .record_take     (record_take),
         .link_candidates (release_cand),
         .link_frame      (release_frame),
         .read_valid      (side_read_valid),
@@ -461,6 +470,7 @@ module l1vtx_top (
         .pair_event      (pair_event),
         .count_valid     (count_valid),
         .count_tag       (count_tag),
+        .count_slot      (count_slot),
         .cand_count      (cand_count),
         .cand_overflow   (cand_overflow),
         .event_valid     (store_event_valid),
@@ -542,7 +552,7 @@ module l1vtx_top (
     // ---- Settings of an event in the engines --------------------------------------
     // The settings unit switches on the release cycle while the rows of the event
     // released then run on into the next period, so its engine settings are kept
-    // from that cycle. An engine takes MIN_DPHI from its port 4 cycles and
+    // from that cycle, and only a taken release, whose rows follow, loads them. An engine takes MIN_DPHI from its port 4 cycles and
     // Z_WINDOW 25 cycles after a row, so they are loaded here a cycle ahead, with
     // rows 3 and 24. Every row of an event then sees one value, even when the rows
     // of two events follow without a gap.
@@ -553,7 +563,7 @@ module l1vtx_top (
     assign unused_engine_bits = {engine_settings[31:24], engine_settings[15:11]};
 
     always_ff @(posedge clk120) begin
-        if (settings_release) begin
+        if (release_take) begin
             release_min_dphi <= engine_settings[10:0];
             release_z_window <= engine_settings[23:16];
         end
@@ -728,6 +738,7 @@ module l1vtx_top (
 
     typedef struct packed {
         logic [2:0] tag;
+        logic [1:0] slot;
         logic [7:0] outside;
         logic [7:0] drops;
         logic       votedrop;
@@ -740,6 +751,7 @@ module l1vtx_top (
     } flight_t;
 
     logic [2:0]  store_tag;
+    logic [1:0]  store_slot;
     flight_t     flight [3];
     logic [1:0]  flight_next;
     logic [1:0]  flight_last;
@@ -758,6 +770,7 @@ module l1vtx_top (
     always_ff @(posedge clk120 or posedge reset120) begin
         if (reset120) begin
             store_tag     <= '0;
+            store_slot    <= '0;
             outside_count <= '0;
             flight_next   <= '0;
             flight_last   <= '0;
@@ -765,8 +778,10 @@ module l1vtx_top (
                 flight[k] <= '0;
         end else begin
             // the store counts an event's candidates before its first row
-            if (count_valid)
-                store_tag <= count_tag;
+            if (count_valid) begin
+                store_tag  <= count_tag;
+                store_slot <= count_slot;
+            end
 
             if (vote_issue[0])
                 outside_count <= outside_total;
@@ -781,7 +796,8 @@ module l1vtx_top (
             if (event_start) begin
                 flight[flight_next].active      <= 1'b1;
                 flight[flight_next].count       <= 8'(RESULT_CYCLE - 1);
-                flight[flight_next].carried.tag <= store_tag;
+                flight[flight_next].carried.tag  <= store_tag;
+                flight[flight_next].carried.slot <= store_slot;
                 flight_last <= flight_next;
                 flight_next <= flight_next == 2'd2 ? 2'd0 : flight_next + 2'd1;
             end
@@ -801,6 +817,7 @@ module l1vtx_top (
     carried_t   due_event;
     logic       stats_valid;
     logic [2:0] stats_tag;
+    logic [1:0] stats_slot;
     logic       stats_gridinvalid;
     logic       stats_votedrop;
     logic [7:0] stats_drops;
@@ -823,6 +840,7 @@ module l1vtx_top (
         if (reset120) begin
             stats_valid       <= 1'b0;
             stats_tag         <= '0;
+            stats_slot        <= '0;
             stats_gridinvalid <= 1'b0;
             stats_votedrop    <= 1'b0;
             stats_drops       <= '0;
@@ -832,6 +850,7 @@ module l1vtx_top (
             stats_valid <= result_due && due_found;
             if (result_due) begin
                 stats_tag         <= due_event.tag;
+                stats_slot        <= due_event.slot;
                 stats_gridinvalid <= result_gridinvalid;
                 stats_votedrop    <= due_event.votedrop;
                 stats_drops       <= due_event.drops;
@@ -856,7 +875,7 @@ module l1vtx_top (
         .rst120           (reset120),
         .result_strobe    (result_strobe),
         .result_vertices  (result_vertices),
-        .result_event     (stats_tag[1:0]),
+        .result_event     (stats_slot),
         .result_tag       (stats_tag),
         .record_address   (record_address),
         .record_even_data (record_even_data),
@@ -890,6 +909,7 @@ module l1vtx_top (
         .verdict_flags  (verdict_flags),
         .record_valid  (record_valid),
         .record_tag    (record_tag),
+        .record_send   (record_send),
         .record_event  (record_event),
         .record_resync (record_resync),
         .record_orbit  (record_orbit),

@@ -25,6 +25,7 @@ module track_decoder #(
     input  logic [1:0]         frame_good,
     input  logic [1:0]         verdict_valid,
     input  logic [1:0]         verdict_accept,
+    input  logic               verdict_take,
 
     output logic               release_valid,
     output logic [1:0][19:0]   release_cand,
@@ -568,26 +569,32 @@ module track_decoder #(
         end
 
         // ---- Release ---------------------------------------------------------
+        // Only a taken release loads the flags and starts the sums. The store and
+        // the accumulator read them up to R + 42, and an untaken release can come
+        // two cycles after a taken one.
         logic [19:0] release_cand_q;
         logic [19:0] release_prompt_q;
         logic [3:0]  release_frame_q;
         logic        accepted;
+        logic        taken;
+
+        assign taken = verdict_valid[link] && verdict_take;
 
         always_ff @(posedge clk120 or posedge reset120) begin
             if (reset120) begin
                 release_frame_q <= '0;
                 accepted        <= 1'b0;
-            end else if (verdict_valid[link]) begin
+            end else if (taken) begin
                 release_frame_q <= closed_frame;
                 accepted        <= verdict_accept[link];
             end
         end
 
         always_ff @(posedge clk120) begin
-            if (clear || (verdict_valid[link] && !verdict_accept[link])) begin
+            if (clear || (taken && !verdict_accept[link])) begin
                 release_cand_q   <= '0;
                 release_prompt_q <= '0;
-            end else if (verdict_valid[link]) begin
+            end else if (taken) begin
                 release_cand_q   <= closed_candidates;
                 release_prompt_q <= closed_prompts;
             end
@@ -597,7 +604,7 @@ module track_decoder #(
         assign release_prompt[link] = release_prompt_q;
         assign release_frame[link]  = release_frame_q;
 
-        // sums are taken SUM_DELAY cycles after the verdict, by when the marker
+        // sums are taken SUM_DELAY cycles after a taken verdict, by when the marker
         // of the released frame has passed the pipeline
         logic [5:0]         sum_timer;
         logic               sum_take;
@@ -613,7 +620,7 @@ module track_decoder #(
                 sum_timer <= '0;
                 late      <= 1'b0;
             end else begin
-                if (verdict_valid[link])
+                if (taken)
                     sum_timer <= 6'(SUM_DELAY);
                 else if (sum_timer != 6'd0)
                     sum_timer <= sum_timer - 6'd1;
@@ -647,7 +654,7 @@ module track_decoder #(
             release_valid <= 1'b0;
             sums_valid    <= 1'b0;
         end else begin
-            release_valid <= verdict_valid[0];
+            release_valid <= verdict_valid[0] && verdict_take;
             sums_valid    <= g_link[0].sum_take;
         end
     end

@@ -141,7 +141,7 @@ The record follows the release by one cycle. Its fields are listed below.
 Field              Width  Content
 =================  =====  ==================================================================
 ``record_tag``     3      sent releases counted modulo 8, the event's builder slot; a record
-                          that is not sent carries the tag the next sent release will take
+                          that is not sent repeats the tag of the last sent one
 ``record_send``    1      the release is sent
 ``record_take``    1      the release is taken
 ``record_event``   24     local event number on the wrap that ended the event's period
