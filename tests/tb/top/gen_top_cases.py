@@ -271,6 +271,16 @@ class Scenario:
     position_tolerance_ps: float = 0.0
     # RESYNCs decoded on phase 71 whose running period runs on as event 0
     run_on: set = field(default_factory=set)              # crossings
+    # event phase ahead of the nominal one from a RESYNC on, in clk120 cycles
+    phase_offsets: list[tuple[int, int]] = field(default_factory=list)   # (crossing, cycles)
+    # RESYNCs whose event 0 receives no link frame, so the next frame is event 1
+    frameless_zero: set = field(default_factory=set)      # crossings
+    untaken: set = field(default_factory=set)             # frames of releases not taken,
+                                                          # sent with header and link fields
+    spacing: dict = field(default_factory=dict)           # frame -> cycles to the next taken
+                                                          # release, when not 72
+    content: set = field(default_factory=set)             # frames that must carry MET and vertex
+                                                          # words, compared exactly
     register_reads: list[tuple[str, str, int]] = field(default_factory=list)
     # bench self-check: another ENGINE_SETTINGS word for one frame, and the
     # expectations with a wrong value or a wrong schedule
@@ -326,9 +336,12 @@ def decode_time_ps(crossing: int) -> float:
     return load_ps(crossing) - CLK120_PS
 
 
-def decode_position(crossing: int) -> tuple[int, int]:
-    """Link frame and event phase of the cycle that decodes a command."""
+def decode_position(crossing: int, scenario: Scenario | None = None) -> tuple[int, int]:
+    """Link frame and event phase of the cycle that decodes a command, with the
+    phase moved by the earlier RESYNCs that the scenario lists."""
     cycles = round((decode_time_ps(crossing) - PHASE_ZERO_PS) / CLK120_PS)
+    if scenario is not None:
+        cycles += sum(offset for at, offset in scenario.phase_offsets if at < crossing)
     return WARMUP_EVENTS + cycles // PERIOD_CYCLES, cycles % PERIOD_CYCLES
 
 
@@ -336,18 +349,19 @@ def numbering(scenario: Scenario) -> list[int | None]:
     """The board's local event number of each frame, None before the first
     RESYNC. A RESYNC or EC0 restarts the count from the period it is decoded
     in. One decoded at phase 71 ends that period, which keeps its number, and
-    restarts it from the next one, unless it is a RESYNC whose period runs on."""
-    restarts = set()
+    restarts it from the next one, unless it is a RESYNC whose period runs on.
+    After a RESYNC whose event 0 gets no link frame the count restarts at 1."""
+    restarts = {}
     for crossing, code in scenario.commands:
         if code in (CODE_RESYNC, CODE_EC0):
-            frame, phase = decode_position(crossing)
+            frame, phase = decode_position(crossing, scenario)
             kept = phase == PERIOD_CYCLES - 1 and crossing not in scenario.run_on
-            restarts.add(frame + 1 if kept else frame)
+            restarts[frame + 1 if kept else frame] = int(crossing in scenario.frameless_zero)
     numbers: list[int | None] = []
     current = None
     for frame in range(len(scenario.events)):
         if frame in restarts:
-            current = 0
+            current = restarts[frame]
         elif current is not None:
             current = (current + 1) & 0xFFFFFF
         numbers.append(current)
@@ -365,7 +379,7 @@ def orbit_frames(scenario: Scenario) -> set[int]:
             expect_half = None
         if code != CODE_BC0:
             continue
-        frame, phase = decode_position(crossing)
+        frame, phase = decode_position(crossing, scenario)
         good = (phase == 0 and expect_half is not True) or (phase == 36 and expect_half is not False)
         if good:
             expect_half = phase == 0
@@ -563,15 +577,56 @@ def nominal_values(scenario: Scenario, numbers: list[int | None]) -> dict[int, i
     return values
 
 
+def armed_frames(scenario: Scenario) -> set[int]:
+    """Frames from which a RESYNC arms the resync flag. The first release after
+    the RESYNC keeps the flag state from before it. Decoded on phase 0, or on
+    phase 71 without a move back, that release belongs to the period before,
+    so event 0 is armed. Otherwise it is event 0, and event 1 is armed. An
+    event 0 without a link frame is masked and leaves the flag armed."""
+    armed = set()
+    for crossing, code in scenario.commands:
+        if code != CODE_RESYNC:
+            continue
+        frame, phase = decode_position(crossing, scenario)
+        if phase == PERIOD_CYCLES - 1 and crossing not in scenario.run_on:
+            armed.add(frame + 1)
+        elif phase == 0 or crossing in scenario.frameless_zero:
+            armed.add(frame)
+        else:
+            armed.add(frame + 1)
+    return armed
+
+
+def untaken_words(number: int, result) -> list[int]:
+    """Frame of a release that is sent and not taken: the header, the link fields
+    and the record's flags, zero in every other part."""
+    seen = result.flags
+    flags = outframe.ErrorFlags(crc=seen.crc, align=seen.align, clock=seen.clock,
+                                window=seen.window, evmismatch=seen.evmismatch,
+                                resync=seen.resync, orbit=seen.orbit)
+    return outframe.frame(number, result.mask, 0, False, 0, 0, 0, flags, [])
+
+
+def content_missing(words: list[int]) -> str:
+    """What a frame lacks of a MET word and a vertex with its tracks."""
+    joined = 0
+    for word in words[3:9]:
+        joined = (joined << 48) | word
+    block = joined >> 216
+    missing = []
+    if words[1] == 0:
+        missing.append("MET word")
+    if not block >> 71 & 1 or not block >> 16 & 0xFFF or not block >> 2 & 0x3FFF:
+        missing.append("vertex block 0 with nsum and tracks")
+    return " and ".join(missing)
+
+
 def expected_frames(scenario: Scenario, numbers: list[int | None]) -> list[Expected]:
     """Every allowed output frame of every event, from the board model."""
     expected = []
     state = board.BoardState() if board is not None else None
     orbit = orbit_frames(scenario)
-    resync_frames = {frame for frame in range(1, len(numbers))
-                     if numbers[frame] == 0 and any(
-                         code == CODE_RESYNC and decode_position(crossing)[0] in (frame, frame - 1)
-                         for crossing, code in scenario.commands)}
+    armed = armed_frames(scenario)
     pending_values = {False}
     last_data = len(scenario.events) - TAIL_EVENTS
     nominal = nominal_values(scenario, numbers)
@@ -588,7 +643,7 @@ def expected_frames(scenario: Scenario, numbers: list[int | None]) -> list[Expec
 
         if frame in scenario.grid_resets:
             state.grid = board.grid.GridState()
-        if frame in resync_frames:
+        if frame in armed:
             pending_values = {True}
         state.event = number
         inputs = link_frames(scenario, frame, number)
@@ -618,6 +673,7 @@ def expected_frames(scenario: Scenario, numbers: list[int | None]) -> list[Expec
         masks = []
         outcomes = set()
         nominal_state = None
+        nominal_result = None
         wrong = None
         for combination in itertools.product(settings, *choices, grid_values,
                                              sorted(pending_values)):
@@ -642,19 +698,30 @@ def expected_frames(scenario: Scenario, numbers: list[int | None]) -> list[Expec
                     copy.deepcopy(flags)).words
             trial = copy.deepcopy(state)
             result = board.process(trial, inputs, mask, setting, flags)
-            if result.words not in variants:
-                variants.append(result.words)
+            words = untaken_words(number, result) if frame in scenario.untaken else result.words
+            if words not in variants:
+                variants.append(words)
                 values.append(0)
-            values[variants.index(result.words)] |= value_bit
+            values[variants.index(words)] |= value_bit
             masks.append(result.mask)
             outcomes.add(pending and result.mask != 0)
             if nominal_state is None:
                 nominal_state = trial
+                nominal_result = result
             elif trial.grid.credit != nominal_state.grid.credit:
                 raise ValueError(f"frame {frame}: the admission credit after the event depends "
                                  "on the link mask or the setting value, so later events have "
                                  "no single expectation")
-        state = nominal_state
+        # admission over the real spacing must leave the credit of 72 cycles
+        if frame in scenario.spacing:
+            early = copy.deepcopy(state.grid)
+            board.grid.admit(early, nominal_result.votes, early.copy, scenario.spacing[frame])
+            if early.credit != nominal_state.grid.credit:
+                raise ValueError(f"frame {frame}: the admission credit after the event depends "
+                                 f"on the spacing of {scenario.spacing[frame]} cycles")
+        # a release that is not taken leaves every unit as it was
+        if frame not in scenario.untaken:
+            state = nominal_state
         pending_values = outcomes
         # the mask rule comes from the injected faults, and the model must agree
         must, may = fault_mask(scenario, frame)
@@ -662,6 +729,12 @@ def expected_frames(scenario: Scenario, numbers: list[int | None]) -> list[Expec
             if mask & must != must or mask & ~(must | may):
                 raise ValueError(f"frame {frame}: the model masks links {mask:x}, the injected "
                                  f"faults need {must:x} and allow {may:x}")
+        if frame in scenario.content:
+            if optional or frame in scenario.skipped or len(variants) != 1:
+                raise ValueError(f"frame {frame} must be compared exactly, with one variant")
+            if content_missing(variants[0]):
+                raise ValueError(f"frame {frame} has no {content_missing(variants[0])}, so the "
+                                 "case could pass without them")
         if frame in scenario.skipped:
             continue
         if wrong in variants:
