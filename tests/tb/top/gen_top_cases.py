@@ -17,6 +17,8 @@ import sys
 import zlib
 from dataclasses import dataclass, field
 
+import numpy as np
+
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT / "model"))
 
@@ -1376,6 +1378,146 @@ def case_resync_wrap(name: str, short: bool) -> Scenario:
     return scenario
 
 
+# ---- Close releases after a RESYNC -----------------------------------------------
+# A RESYNC decoded on phase d with RESYNC_OFFSET k releases event 0 73 + d - k
+# cycles after the release before it. The three events released before the
+# RESYNC carry vertices and a MET sum and are compared word for word. Commands
+# decode on phases 2 modulo 3 after the settling RESYNCs, so a decode on phase 0
+# first takes a RESYNC with offset 1 on phase 71, which moves the phase one
+# cycle ahead and releases its own event 0 after 71 cycles. Link verdicts are
+# placed at least a cycle inside the acceptance window on the phases that reach
+# it and two cycles outside it on the others, whichever way the moves fall.
+# On the board RTL a link without offset has its verdict on phase 67, two
+# cycles before the middle that RX_LATENCY_CYCLES aims at, and a shift of a
+# fraction of a cycle can move it by one cycle either way.
+CLOSE_EVENT     = 12
+CLOSE_FIRST     = 5
+CLOSE_LINK_SIZE = (6, 16)
+CLOSE_DRAWS     = 50
+SENT_SPACING    = 44
+TAKEN_SPACING   = 70
+VERDICT_PHASE   = 67
+
+
+def window_margin(phase: int, inside: bool) -> int:
+    """Cycles by which a verdict phase lies inside or outside the acceptance window."""
+    if WINDOW_FIRST <= phase <= WINDOW_LAST:
+        return min(phase - WINDOW_FIRST, WINDOW_LAST - phase) if inside else -1
+    if inside:
+        return -1
+    return min(WINDOW_FIRST - phase, phase + PERIOD_CYCLES - WINDOW_LAST) - 1
+
+
+def vertex_event(rng, number: int) -> list[list[int]]:
+    """A generator event of 24 to 64 tracks with one to four decays, drawn again
+    until the model gives it a MET sum and a vertex with its tracks."""
+    for _ in range(CLOSE_DRAWS):
+        size = int(rng.integers(CLOSE_LINK_SIZE[0], CLOSE_LINK_SIZE[1] + 1))
+        settings = dataclasses.replace(generator.SUSTAINED, tracks_per_link=size)
+        drawn = generator.generate_event(rng, number, settings)
+        per_link = [[track.pack() for track in link] for link in drawn.links]
+        if board is None or not content_missing(board.process(board.BoardState(), per_link).words):
+            return per_link
+    raise ValueError(f"event {number}: no draw gives a MET sum and a vertex")
+
+
+def close_resync_scenario(name: str, seed: int, phase: int, offset: int) -> Scenario:
+    spacing = 73 + phase - offset
+    if phase % 3 == 1 or not 2 <= spacing <= PERIOD_CYCLES:
+        raise ValueError(f"no RESYNC on phase {phase} with offset {offset} in this layout")
+    events = CLOSE_EVENT + 6
+    scenario = base_scenario(name, f"RESYNC decoded on phase {phase} with RESYNC_OFFSET "
+                             f"{offset}, event 0 released {spacing} cycles after the release "
+                             "before it, vertex traffic", seed, events)
+    rng = np.random.default_rng(seed)
+    for event in range(events):
+        scenario.events[frame_of(event)] = vertex_event(rng, event)
+
+    # verdict phase before, between and after the RESYNCs
+    ahead = int(phase % 3 == 0)
+    best = None
+    for late in (0, 1, -1, 2):
+        verdict = VERDICT_PHASE + late
+        after = (verdict + ahead - spacing) % PERIOD_CYCLES
+        linked = WINDOW_FIRST <= after <= WINDOW_LAST
+        margin = min(window_margin(verdict, True), window_margin(verdict + ahead, True),
+                     window_margin(after, linked))
+        if best is None or margin > best[0]:
+            best = (margin, late, linked)
+    margin, late, linked = best
+    if margin < 1:
+        raise ValueError("no link placement keeps the verdicts off the window edges")
+    for timing in scenario.timing:
+        timing.offset_ps = late * CLK120_PS
+    open_session(scenario, period_start_ps(frame_of(1)))
+
+    # RESYNC with offset 1 on phase 71, so that commands decode on phase 0
+    if ahead:
+        write_register(scenario, period_start_ps(frame_of(3)) + 30 * CLK120_PS,
+                       RESYNC_OFFSET_ADDRESS, 1, "resync_offset_first")
+        first = resync_crossing(CLOSE_FIRST + 1)
+        if decode_position(first) != (frame_of(CLOSE_FIRST), PERIOD_CYCLES - 1):
+            raise ValueError(f"first RESYNC is decoded at {decode_position(first)}")
+        scenario.commands.append((first, CODE_RESYNC))
+        scenario.phase_offsets.append((first, 1))
+        scenario.spacing[frame_of(CLOSE_FIRST)] = PERIOD_CYCLES - 1
+        for frame in range(frame_of(CLOSE_FIRST + 1), len(scenario.events)):
+            scenario.shifts[frame] = 1
+        moved_start = period_start_ps(frame_of(CLOSE_FIRST + 1) + FRAME_RELEASE_PERIODS) \
+            - CLK120_PS
+        scenario.phase_moves.append((moved_start - 0.4 * EVENT_PS, moved_start + 0.6 * EVENT_PS))
+
+    # offset write, then the RESYNC three periods after its answer
+    write_register(scenario, period_start_ps(frame_of(CLOSE_EVENT - 4)) + 30 * CLK120_PS,
+                   RESYNC_OFFSET_ADDRESS, offset, "resync_offset")
+    nominal = resync_crossing(CLOSE_EVENT + 1) - (PERIOD_CYCLES - 1 - phase) // 3
+    crossing = next((candidate for candidate in range(nominal - 2, nominal + 3)
+                     if decode_position(candidate, scenario) == (frame_of(CLOSE_EVENT), phase)),
+                    None)
+    if crossing is None:
+        raise ValueError(f"no crossing decodes a RESYNC on phase {phase}")
+    scenario.commands.append((crossing, CODE_RESYNC))
+
+    # Event 0 takes link frame CLOSE_EVENT when its verdict falls before the
+    # wrap that ends event 0, and event 1 takes it otherwise
+    resync = frame_of(CLOSE_EVENT)
+    frameless = linked and VERDICT_PHASE + late + ahead >= spacing
+    if frameless:
+        scenario.frameless_zero.add(crossing)
+    move = ahead - spacing + (0 if frameless else PERIOD_CYCLES)
+    for frame in range(resync, len(scenario.events)):
+        scenario.shifts[frame] = move
+    if not linked:
+        scenario.unlinked.update(range(resync, len(scenario.events)))
+    if not frameless and spacing < TAKEN_SPACING:
+        scenario.untaken.add(resync)
+        if spacing < SENT_SPACING:
+            scenario.skipped.add(resync)
+    first_sent = resync + int(resync in scenario.skipped)
+    taken_after = spacing if spacing >= TAKEN_SPACING else spacing + PERIOD_CYCLES
+    if taken_after != PERIOD_CYCLES:
+        scenario.spacing[resync - 1] = taken_after
+    moved_start = period_start_ps(first_sent + FRAME_RELEASE_PERIODS) - move * CLK120_PS
+    scenario.phase_moves.append((moved_start - 0.4 * EVENT_PS, moved_start + 0.6 * EVENT_PS))
+    scenario.content.update(range(resync - 3, resync))
+
+    lost = int(spacing < TAKEN_SPACING)
+    read_register(scenario, period_start_ps(frame_of(CLOSE_EVENT + 8)) + 30 * CLK120_PS,
+                  FRAMES_LOST_ADDRESS, lost, "FRAMES_LOST", "frames_lost")
+    scenario.position_tolerance_ps = 10.0
+    zero = "no link frame" if frameless else ("not sent" if spacing < SENT_SPACING else
+                                             "header only" if spacing < TAKEN_SPACING else "taken")
+    scenario.notes.append(f"links {late} cycles late, verdicts {'inside' if linked else 'outside'}"
+                          f" the windows after the RESYNC, event 0 {zero}, FRAMES_LOST {lost}")
+    return scenario
+
+
+CLOSE_CASES = {f"resync_close_phase{phase}_{offset}": (phase, offset)
+               for phase, offset in ((0, 70), (0, 71), (2, 70), (2, 71), (20, 71))}
+SPACING_CASES = {f"resync_spacing_phase{phase}_{spacing:02d}": (phase, 73 + phase - spacing)
+                 for phase in (0, 2) for spacing in range(2 + phase, PERIOD_CYCLES + 1)}
+
+
 def case_selftest_settings(short: bool) -> Scenario:
     events = 10
     scenario = base_scenario("selftest_settings", "ENGINE_SETTINGS writes replayed by the "
@@ -1450,6 +1592,10 @@ CASES = {
     "resync_wrap_m1":         lambda short: case_resync_wrap("m1", short),
     "resync_wrap_m2":         lambda short: case_resync_wrap("m2", short),
     "resync_wrap_large":      lambda short: case_resync_wrap("large", short),
+    **{name: (lambda short, name=name, seed=seed: close_resync_scenario(
+        name, seed, *CLOSE_CASES[name])) for seed, name in enumerate(CLOSE_CASES, 1201)},
+    **{name: (lambda short, name=name, seed=seed: close_resync_scenario(
+        name, seed, *SPACING_CASES[name])) for seed, name in enumerate(SPACING_CASES, 1301)},
     "selftest":               lambda short: case_selftest(short),
     "selftest_settings":      lambda short: case_selftest_settings(short),
 }
@@ -1457,7 +1603,7 @@ CASES = {
 SHORT_SET = ["smoke", "latency_link0_early", "grid_one_bin", "release_back_to_back",
              "reset_clk80", "orbit_resync", "fault_crc", "settings_mid_event"] + \
             [f"resync_{kind}_{move}" for kind in ("move", "wrap")
-             for move in ("p1", "p2", "m1", "m2", "large")]
+             for move in ("p1", "p2", "m1", "m2", "large")] + list(CLOSE_CASES)
 LONG_SET = [name for name in CASES if not name.startswith("selftest")]
 
 

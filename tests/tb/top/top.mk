@@ -12,7 +12,9 @@ TB_TOP_BENCH   := tests/tb/sim_lib/ecp5_io_models.sv tests/tb/top/tb_link_source
 TB_TOP_SHORT   := smoke latency_link0_early grid_one_bin release_back_to_back reset_clk80 \
                   orbit_resync fault_crc settings_mid_event resync_move_p1 resync_move_p2 \
                   resync_move_m1 resync_move_m2 resync_move_large resync_wrap_p1 resync_wrap_p2 \
-                  resync_wrap_m1 resync_wrap_m2 resync_wrap_large
+                  resync_wrap_m1 resync_wrap_m2 resync_wrap_large resync_close_phase0_70 \
+                  resync_close_phase0_71 resync_close_phase2_70 resync_close_phase2_71 \
+                  resync_close_phase20_71
 tb_top_comma   := ,
 tb_top_space   := $(subst ,, )
 
