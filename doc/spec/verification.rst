@@ -210,6 +210,18 @@ Case                          Stimulus and what it shows
                               (``_p1`` to ``_m2``), FRAMES_LOST read 0, or on phase 41 with
                               RESYNC_OFFSET 71 (``_large``), so event 0 is released 43 cycles
                               after event 7 and not sent, FRAMES_LOST read 1 (R3-9)
+``resync_close_*``            model generator events of 24 to 64 tracks with one to four decays,
+                              and a RESYNC decoded on phase 0 or 2 with RESYNC_OFFSET 70 or 71
+                              (``_phase0_70`` to ``_phase2_71``) or on phase 20 with 71, so event
+                              0 follows the release before it by 2 to 5 or 22 cycles and is not
+                              sent, FRAMES_LOST read 1. A first RESYNC with RESYNC_OFFSET 1 on
+                              phase 71 makes phase 0 a decode phase. The three frames released
+                              before the RESYNC must carry a MET word and a vertex with its
+                              tracks, and every word of them is compared with the model
+``resync_spacing_*``          as above, with event 0 released 2 to 72 cycles after the release
+                              before it on phase 0 and 4 to 72 cycles on phase 2, one case each
+                              (long only). From 44 cycles event 0 is sent with its header and
+                              link fields alone, and from 70 cycles it is sent whole
 ============================  ====================================================================
 
 A domain reset alone is forced on the hierarchical point named by ``TB_RESET_CLK120`` or
