@@ -221,17 +221,21 @@ its severity, the fix taken in the specification and the test or run that covers
        A period ends only on a wrap, and its link decision and release follow that wrap whatever
        phase a RESYNC loads. A RESYNC off phase 71, or on it with a move back, renumbers the
        running period 0 and cuts no period, so one interval between releases, ``72 - m`` cycles
-       for a move of ``m``, differs from an event period (Event Timing). The candidate store takes
-       a record 70 cycles or more after the last one, and the prompt reads give way to the next
-       event, so moves of up to two cycles lose nothing. The output link makes its idle words on
-       clk240, so a frame may start on any cycle.
+       for a move of ``m``, differs from an event period (Event Timing). A release is sent 44
+       cycles or more after the last sent one and taken 70 cycles or more after the last taken
+       one, and a release that is not taken changes no state kept for an earlier event (Releases
+       and Their Use), and the prompt reads give way to the next event, so moves of up to two
+       cycles lose nothing and no move changes the frames released before it. The output link
+       makes its idle words on clk240, so a frame may start on any cycle.
      - Builder unit case with records 70, 71, 73 and 74 cycles apart and frame starts 1, 43, 44
        and 50 cycles apart, with the bits ahead of every frame checked for a cut idle word.
        Event timing sweep of every ``RESYNC_OFFSET`` from every decode phase against the rules of
        Event Timing. Store and MET unit cases with records 70, 71 and 72 cycles apart.
        Management bench reads FRAMES_LOST. Top-level cases resync_move and resync_wrap: moves of
        plus and minus one and two cycles decoded on phases 68 and 71, and large moves with frame
-       starts 43 cycles apart, FRAMES_LOST read over RGMII.
+       starts 43 cycles apart, FRAMES_LOST read over RGMII. Top-level cases resync_close and
+       resync_spacing: vertex traffic, event 0 released 2 to 72 cycles after the release before
+       it, every word of the three frames before the RESYNC compared with the model.
    * - R3-10
      - major
      - DELAYF is held fixed and the edge-clock insertion delay is unknown, so the sampling point

@@ -110,7 +110,7 @@ module candidate_store #(
             age         <= '0;
             running     <= 1'b0;
             tag         <= '0;
-            engine_slot <= 2'd3;
+            engine_slot <= '0;
             skip_count  <= '0;
         end else begin
             if (start) begin

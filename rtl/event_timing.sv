@@ -202,7 +202,8 @@ module event_timing (
 
     // ---- Sent and taken releases ---------------------------------------------------
     // The spacings count from the last release that met them, so a run of close
-    // releases after several RESYNCs cannot push a later one out. The ages are
+    // releases after several RESYNCs cannot push a later one out. A taken release
+    // must also be sent, since its parts go to the slot of its tag. The ages are
     // tested on period_end, the cycle before the release, when they equal the
     // spacing to that release.
     logic [6:0] send_age;
@@ -215,8 +216,7 @@ module event_timing (
 
     assign send_next = period_end && phase_valid
                     && (!sent_any || send_age >= 7'(SEND_SPACE));
-    assign take_next = period_end && phase_valid
-                    && (!taken_any || take_age >= 7'(TAKE_SPACE));
+    assign take_next = send_next && (!taken_any || take_age >= 7'(TAKE_SPACE));
 
     always_ff @(posedge clk120 or posedge reset120) begin
         if (reset120) begin

@@ -124,7 +124,8 @@ Builder Tags and Engine Slots
 ``event_timing`` gives every sent release a 3-bit tag (``record_tag``), which names the event's
 slot in the builder, and the store gives every accepted event a 2-bit engine slot
 (``count_slot``), which names its vote record slot in the engines and its candidate table half.
-The two differ after a release that is sent and not taken, which takes a tag and no engine slot.
+Both count from 0 at reset, so the first accepted event has tag 1 and engine slot 1, and they
+part after a release that is sent and not taken, which takes a tag and no engine slot.
 They reach the units as listed below.
 
 =============================  ===================================================================

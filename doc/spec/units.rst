@@ -126,9 +126,11 @@ each release, so that no release can cut or overwrite the work on an earlier one
 * A release is **sent** when it comes 44 cycles or more after the last sent release, or is the
   first since the reset. Only a sent release gets a builder slot and a frame, and sent releases
   are counted modulo 8 for the slot tag.
-* A release is **taken** when it comes 70 cycles or more after the last taken release, or is the
-  first since the reset. Only a taken release is decoded into the store, paired, summed, voted and
-  given vertices. Every taken release is also sent, because 70 is more than 44.
+* A release is **taken** when it is sent and comes 70 cycles or more after the last taken
+  release, or is the first since the reset. Only a taken release is decoded into the store,
+  paired, summed, voted and given vertices. A release 70 cycles after the last taken one but
+  less than 44 after a sent one that was not taken is neither, because its parts would go to the
+  slot of that sent one.
 
 Both rules count from the last release that met them, not from the release just before, so a
 run of close releases cannot push a later one out. The decoders, the store, the accumulator, the

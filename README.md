@@ -124,20 +124,20 @@ row says otherwise they hold at the commit that last changed this file.
 6. **Engine residual for opposite charges.** The single curvature correction leaves up to 10 mm
    at |sin dphi| 0.1 for two 2 GeV tracks of opposite charge, against the 2 mm of its design
    target. Four spec-derived tests stay in as strict expected failures.
-7. **A RESYNC that moves the event phase** keeps the frames of the events released before it at
-   their fixed latency, and a frame that would start inside the previous one is not sent
-   (Event Builder, Phase Moves). Event 0 loses its data when its release follows the one before
-   by less than 70 cycles, a move forward of more than two cycles: the candidate store skips it,
-   so its frame carries only its header and link fields, and below 44 cycles its frame is not
-   sent. Either is counted in FRAMES_LOST. At 70 cycles a grid bank may wait one clk80 cycle for
-   its copy and set `hold_error`, which lights the error LED, and below 72 cycles the z0 bins of
-   the event before stay incomplete (no frame uses them yet; the second MET sum will). The model
-   runs admission over 72 cycles for every event, so under heavy traffic the event before a
-   short spacing may differ from the model. The top-level move cases use light traffic, and no
-   case runs a short spacing at the grid's worst-case load. No case decodes a RESYNC on phase 0
-   with a large move forward, which releases twice within two cycles. Before the period rule
-   for a move back decoded on phase 71, two releases one or two cycles apart left the vertex
-   words of the two events released before them wrong; that cause was not traced (R3-9).
+7. **A RESYNC that moves the event phase** keeps the frames of the events released before it
+   whole and at their fixed latency, and the close-release cases compare them word for word
+   with the model for event 0 released 2 to 72 cycles after the release before it (Event
+   Builder, Phase Moves). Event 0 loses its data when its release follows the last taken release
+   by less than 70 cycles, a move forward of more than two cycles: its frame carries only its
+   header and link fields, and below 44 cycles it is not sent. Either is counted in FRAMES_LOST.
+   At 70 cycles a grid bank may wait one clk80 cycle for its copy and set `hold_error`, which
+   lights the error LED, and below 72 cycles the z0 bins of the event before stay incomplete (no
+   frame uses them yet; the second MET sum will). The model runs admission over 72 cycles for
+   every event, so under heavy traffic the event before a short spacing may differ from the
+   model. The close-release generator refuses traffic whose admission credit depends on the
+   spacing, so no top-level case runs that load. Each spacing runs one traffic seed, and from 4
+   to 68 cycles no link frame reaches a window after the RESYNC, so those cases carry no tracks
+   after it. Several RESYNCs in close succession are run only in the event timing unit bench.
 8. **The first frame after a reset** closes the period that began at the free phase before the
    first RESYNC when that RESYNC is decoded on phase 71, and is event 0 otherwise. It carries a
    number counted since the reset in the first case, and its link fields, resync flag and
@@ -192,4 +192,9 @@ row says otherwise they hold at the commit that last changed this file.
     the flush after a missing heartbeat, so it relies on that reset lasting more than 16 clk120
     cycles; the power-up sequencer's pulse of 16 osc_clk cycles (about 77) meets it, and the
     specification does not state the dependence. The committed stand-in case `tests/cases/top/selftest` no longer
-    equals what the top-level generator writes today.
+    equals what the top-level generator writes today. The top-level generator places links by
+    a trailer-to-verdict figure of 14 cycles, meant to put a link without offset in the middle
+    of the acceptance window, but on the board RTL such a link has its verdict on phase 67, and
+    a shift of a fraction of a cycle moves it by one cycle. The cases resync_wrap_p2 and
+    resync_wrap_m2 therefore sit on the window edge; the close-release cases place their links
+    from phase 67.
