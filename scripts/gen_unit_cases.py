@@ -30,10 +30,22 @@ def write_hex(path, lines, comment=""):
 # a register, and step() computes the values it holds after one clk120 edge.
 PERIOD = 72
 CODE_BC0, CODE_RESYNC, CODE_EC0 = 0x01, 0x02, 0x03
+SEND_SPACING = 44
+TAKE_SPACING = 70
 
 
 class EventTiming:
-    def __init__(self):
+    # naive counts the spacings from the release just before, which the
+    # rules forbid; it only writes the expectation that a case must fail
+    def __init__(self, naive=False):
+        self.naive = naive
+        self.cycle = 0
+        self.last_sent = None
+        self.last_taken = None
+        self.last_release = None
+        self.sent_count = 0
+        self.release_send = 0
+        self.release_take = 0
         self.sync = [1, 1]
         self.locked = 0
         self.bit_cycle = 0
@@ -64,6 +76,8 @@ class EventTiming:
         self.record_event = 0
         self.record_resync = 0
         self.record_orbit = 0
+        self.record_send = 0
+        self.record_take = 0
 
     def step(self, line, offset, enable, accept):
         old = copy.copy(self)
@@ -125,6 +139,9 @@ class EventTiming:
         self.phase_valid = int(old.phase_valid or is_resync)
         self.period_end = int(ends)
         self.release = int(old.period_end and old.phase_valid)
+        self.cycle = old.cycle + 1
+        if self.release:
+            self.decide(self.cycle)
         if ends:
             self.previous_event = old.event
         if is_resync or is_ec0:
@@ -154,7 +171,9 @@ class EventTiming:
         back = all((accept >> l) & 1 or not (enable >> l) & 1 for l in range(4))
         self.record_valid = old.release
         if old.release:
-            self.record_tag = (old.record_tag + 1) & 7
+            self.record_send = old.release_send
+            self.record_take = old.release_take
+            self.record_tag = self.sent_count & 7
             self.record_event = old.previous_event
             pending = old.prior_pending if old.closing else old.resync_pending
             self.record_resync = int(pending and not back)
@@ -172,6 +191,21 @@ class EventTiming:
         elif bad:
             self.orbit_pending = 1
 
+    def decide(self, cycle):
+        """Sent and taken flags of a release on `cycle`. A taken release must
+        also be sent, or its parts would land in the slot of the last sent one."""
+        last_sent = self.last_release if self.naive else self.last_sent
+        last_taken = self.last_release if self.naive else self.last_taken
+        send = last_sent is None or cycle - last_sent >= SEND_SPACING
+        take = send and (last_taken is None or cycle - last_taken >= TAKE_SPACING)
+        self.release_send, self.release_take = int(send), int(take)
+        self.last_release = cycle
+        if send:
+            self.last_sent = cycle
+            self.sent_count += 1
+        if take:
+            self.last_taken = cycle
+
 
 def observe(state, cycle):
     """Observations the testbench checks, as (type, cycle, payload)."""
@@ -179,19 +213,20 @@ def observe(state, cycle):
     if state.command_valid:
         seen.append((1, cycle, (state.command_code << 32) | (state.phase << 24) | state.event))
     if state.record_valid:
-        seen.append((2, cycle, (state.record_tag << 32) | (state.record_resync << 29)
+        seen.append((2, cycle, (state.record_tag << 32) | (state.record_send << 31)
+                     | (state.record_take << 30) | (state.record_resync << 29)
                      | (state.record_orbit << 28) | state.record_event))
     if state.release:
-        seen.append((3, cycle, (state.phase << 24) | state.event))
+        seen.append((3, cycle, (state.release_take << 31) | (state.phase << 24) | state.event))
     return seen
 
 
 class TimingCase:
     """Builds a command line and settings cycle by cycle and runs the reference."""
 
-    def __init__(self, crossing_phase, line_low_at_start=0):
+    def __init__(self, crossing_phase, line_low_at_start=0, naive=False):
         self.crossing_phase = crossing_phase
-        self.reference = EventTiming()
+        self.reference = EventTiming(naive)
         self.cycle = 0
         self.line = 1
         self.offset = 0
@@ -251,6 +286,29 @@ class TimingCase:
                 return
             self.run(3)
         raise SystemExit(f"cannot place code {code:#x} at phase {phase}")
+
+    def send_train(self, offsets, phase):
+        """RESYNCs back to back, the first decoded at `phase`, each loading its own offset."""
+        for _ in range(3 * PERIOD):
+            if self.decode_delay(CODE_RESYNC)[2] == phase:
+                break
+            self.run(3)
+        else:
+            raise SystemExit(f"cannot place a RESYNC train at phase {phase}")
+        self.align()
+        bits = []
+        for _ in offsets:
+            bits += [0] + [(CODE_RESYNC >> (6 - k)) & 1 for k in range(7)]
+        self.pending = [b for b in bits for _ in range(3)]
+        self.offset = offsets[0]
+        decoded = 0
+        while decoded < len(offsets):
+            self.run(1)
+            if self.reference.command_valid:
+                # the decode cycle loads the offset presented on it
+                self.offset = offsets[decoded]
+                decoded += 1
+        self.run(1)
 
 
 def timing_cases():
@@ -312,16 +370,71 @@ def timing_cases():
     case.send_at_phase(CODE_BC0, 36)
     case.run(200)
     cases["et_orbit"] = case
+    cases["et_burst"] = burst_case()
     return cases
+
+
+def burst_case(naive=False):
+    """Runs of close releases, whose flags count from the last sent and the
+    last taken release and never from the release just before."""
+    case = TimingCase(crossing_phase=0, naive=naive)
+    case.run(40)
+    case.offset = 1
+    case.send(CODE_RESYNC)
+    case.run(200)
+    case.accept = 0xF
+
+    # releases 2 and 68 cycles apart, the second taken 70 after the first
+    case.send_train([71, 27], 0)
+    case.run(200)
+
+    # a move of one cycle puts the decode grid back on phase 0
+    case.offset = 7
+    case.send_at_phase(CODE_RESYNC, 5)
+    case.run(200)
+
+    # releases 3, 23, 24, 24 and 24 cycles apart; the one 74 after the last
+    # taken and 24 after the last sent is neither sent nor taken
+    case.send_train([70, 71, 71, 71, 71], 0)
+    case.run(300)
+
+    # releases 50, 50, 69 and 44 cycles apart
+    for phase, offset in ((10, 33), (11, 34), (12, 16), (12, 41)):
+        case.offset = offset
+        case.send_at_phase(CODE_RESYNC, phase)
+    case.run(300)
+    return case
 
 
 # Counts the cases were written to produce, checked so that a change of the
 # reference cannot pass unnoticed.
-TIMING_INTENT = {"et_basic": (2, 1), "et_resync": (0, 0), "et_orbit": (1, 0)}
+TIMING_INTENT = {"et_basic": (2, 1), "et_resync": (0, 0), "et_orbit": (1, 0), "et_burst": (0, 0)}
+
+# Gap to the release before, sent and taken, of every release of et_burst
+# that does not follow the one before by a period
+BURST_INTENT = [(2, 0, 0), (68, 1, 1), (71, 1, 1), (3, 0, 0), (23, 0, 0), (24, 1, 0),
+                (24, 0, 0), (24, 1, 1), (50, 1, 0), (50, 1, 1), (69, 1, 0), (44, 1, 1)]
+
+
+def release_flags(case):
+    records = [(cycle, (payload >> 31) & 1, (payload >> 30) & 1)
+               for kind, cycle, payload in case.seen if kind == 2]
+    return [(cycle - before[0], send, take)
+            for before, (cycle, send, take) in zip(records, records[1:])
+            if cycle - before[0] != PERIOD]
+
+
+def timing_expect(case):
+    final = case.reference
+    expect = [f"{kind:x}_{c:05x}_{payload:010x}" for kind, c, payload in case.seen]
+    expect.append(f"f_{case.cycle:05x}_{final.bc0_errors:04x}{final.unknowns:04x}"
+                  f"{final.locked:02x}")
+    return expect
 
 
 def write_timing(directory):
-    for name, case in timing_cases().items():
+    cases = timing_cases()
+    for name, case in cases.items():
         counts = (case.reference.bc0_errors, case.reference.unknowns)
         if counts != TIMING_INTENT[name]:
             raise SystemExit(f"{name}: BC0 errors and unknown codes {counts}, "
@@ -331,12 +444,18 @@ def write_timing(directory):
         stimulus.append(f"{case.cycle:05x}_f_ff_f_f")
         write_hex(os.path.join(directory, f"{name}_stim.hex"), stimulus,
                   "cycle line offset enable accept, last line ends the run")
-        final = case.reference
-        expect = [f"{kind:x}_{c:05x}_{payload:010x}" for kind, c, payload in case.seen]
-        expect.append(f"f_{case.cycle:05x}_{final.bc0_errors:04x}{final.unknowns:04x}"
-                      f"{final.locked:02x}")
-        write_hex(os.path.join(directory, f"{name}_expect.hex"), expect,
+        write_hex(os.path.join(directory, f"{name}_expect.hex"), timing_expect(case),
                   "type cycle payload: 1 command, 2 record, 3 release, f final")
+
+    # the burst against spacings counted from the release just before, which must fail
+    burst = cases["et_burst"]
+    if release_flags(burst) != BURST_INTENT:
+        raise SystemExit(f"et_burst: releases {release_flags(burst)}, intended {BURST_INTENT}")
+    naive = burst_case(naive=True)
+    if naive.changes != burst.changes or release_flags(naive) == BURST_INTENT:
+        raise SystemExit("et_burst: the naive rules give the same stimulus and other flags")
+    write_hex(os.path.join(directory, "et_burst_naive_expect.hex"), timing_expect(naive),
+              "et_burst with spacings counted from the release before, a planted fault")
 
 
 # ---- Event builder and output link -------------------------------------------

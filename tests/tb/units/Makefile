@@ -8,7 +8,8 @@ VFLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 -I$(ROOT)/rtl -
 
 SIM_LIB  := $(ROOT)/tests/tb/sim_lib/ecp5_io_models.sv
 
-ET_CASES := et_basic et_resync et_orbit
+ET_CASES := et_basic et_resync et_orbit et_burst
+ET_FAULTS := send take tag
 EB_CASES := eb_frames eb_resync
 
 TD_CASES := td_random td_worst
@@ -28,8 +29,10 @@ $(BUILD)/event_timing/event_timing_tb: event_timing_tb.sv $(ROOT)/rtl/event_timi
 event-timing: $(BUILD)/event_timing/event_timing_tb
 	cd $(ROOT) && for c in $(ET_CASES); do $< +case=$$c || exit 1; done
 	cd $(ROOT) && ! $< +case=et_basic +fault
+	cd $(ROOT) && ! $< +case=et_burst +expect=et_burst_naive
 	cd $(ROOT) && $< +sweep
 	cd $(ROOT) && ! $< +sweep +fault
+	cd $(ROOT) && for f in $(ET_FAULTS); do ! $< +sweep +fault=$$f || exit 1; done
 
 # ---- Event builder and output link ------------------------------------------
 EB_RTL := $(ROOT)/rtl/event_builder.sv $(ROOT)/rtl/output_link.sv $(ROOT)/rtl/io/out_link_phy.sv

@@ -23,8 +23,11 @@ module event_timing_tb;
     logic        period_end;
     logic        release_cycle;
     logic        release_strobe;
+    logic        release_take;
     logic        record_valid;
     logic [2:0]  record_tag;
+    logic        record_send;
+    logic        record_take;
     logic [23:0] record_event;
     logic        record_resync;
     logic        record_orbit;
@@ -40,6 +43,8 @@ module event_timing_tb;
     logic [39:0] stimulus [MAX_LINES];
     logic [63:0] expected [MAX_LINES];
     string       name;
+    string       expect_name;
+    string       fault_name = "";
     int          errors = 0;
     int          checked = 0;
     int          next_expected = 0;
@@ -61,22 +66,34 @@ module event_timing_tb;
         int stimulus_index;
         int end_cycle;
 
+        // a bare +fault is the cycle fault, named ones are checks of the sweep
+        if (!$value$plusargs("fault=%s", fault_name) && $test$plusargs("fault"))
+            fault_name = "cycle";
+
+        // an unknown fault ends with success, so that the run expected to fail does not
+        if (!(fault_name inside {"", "cycle", "send", "take", "tag"})) begin
+            $display("FAIL unknown fault %s", fault_name);
+            $finish;
+        end
+
         if ($test$plusargs("sweep")) begin
             run_sweep();
             $finish;
         end
         if (!$value$plusargs("case=%s", name))
             name = "et_basic";
+        if (!$value$plusargs("expect=%s", expect_name))
+            expect_name = name;
         // a line nibble or type of f ends each file
         for (int line = 0; line < MAX_LINES; line++) begin
             stimulus[line] = '0;
             expected[line] = '0;
         end
         $readmemh({"tests/cases/units/", name, "_stim.hex"}, stimulus);
-        $readmemh({"tests/cases/units/", name, "_expect.hex"}, expected);
+        $readmemh({"tests/cases/units/", expect_name, "_expect.hex"}, expected);
 
         // the planted fault shifts one expected observation by a cycle
-        if ($test$plusargs("fault"))
+        if (fault_name == "cycle")
             expected[3][59:40] = expected[3][59:40] + 20'd1;
 
         stimulus_index = 0;
@@ -104,10 +121,10 @@ module event_timing_tb;
             if (command_valid)
                 check(4'h1, cycle + 1, {1'b0, command_code, 1'b0, event_phase, event_number});
             if (record_valid)
-                check(4'h2, cycle + 1, {5'd0, record_tag, 2'b00, record_resync, record_orbit,
-                                        4'd0, record_event});
+                check(4'h2, cycle + 1, {5'd0, record_tag, record_send, record_take, record_resync,
+                                        record_orbit, 4'd0, record_event});
             if (release_strobe)
-                check(4'h3, cycle + 1, {8'd0, 1'b0, event_phase, event_number});
+                check(4'h3, cycle + 1, {8'd0, release_take, event_phase, event_number});
         end
 
         check(4'hf, end_cycle, {bc0_error_count, unknown_count, 7'd0, command_locked});
@@ -132,7 +149,9 @@ module event_timing_tb;
     // every cycle is checked against the rules of Event Timing: a period ends
     // on every wrap but one that decodes a RESYNC loading phase 36 or more,
     // its release follows two cycles later and its record a cycle after that
-    // with the number the period had on its wrap.
+    // with the number the period had on its wrap. Every release is sent 44
+    // cycles or more after the last sent one and taken 70 or more after the
+    // last taken one, if it is also sent, and its tag counts the sent ones.
     localparam logic [6:0] CODE_RESYNC = 7'h02;
     localparam logic [6:0] CODE_EC0    = 7'h03;
 
@@ -152,6 +171,22 @@ module event_timing_tb;
     bit          seen_end [4];
     bit          seen_resync [4];
     bit          seen_ec0 [4];
+
+    // release rules
+    int          send_spacing;
+    int          take_spacing;
+    int          last_release = -1;
+    int          last_sent = -1;
+    int          last_taken = -1;
+    int          sent_count = 0;
+    int          release_count = 0;
+    bit          due_send;
+    bit          due_take;
+    logic [2:0]  due_tag;
+    int          unsent = 0;
+    int          untaken = 0;
+    int          not_from_previous = 0;
+    int          held_back = 0;
 
     task automatic sweep_error(input string text);
         if (sweep_errors < 10)
@@ -212,10 +247,51 @@ module event_timing_tb;
                                           record_event, seen_number[3]));
                 if (record_valid)
                     sweep_releases++;
+                check_release_rules();
                 sweep_checked++;
             end
         end
     end
+
+    task automatic check_release_rules();
+        bit naive_send;
+        bit naive_take;
+
+        if (release_strobe) begin
+            due_send = last_sent < 0 || sweep_cycle - last_sent >= send_spacing;
+            due_take = due_send && (last_taken < 0 || sweep_cycle - last_taken >= take_spacing);
+            naive_send = last_release < 0 || sweep_cycle - last_release >= send_spacing;
+            naive_take = naive_send && (last_release < 0
+                                        || sweep_cycle - last_release >= take_spacing);
+            if (naive_send != due_send || naive_take != due_take)
+                not_from_previous++;
+            if (!due_send && last_taken >= 0 && sweep_cycle - last_taken >= take_spacing)
+                held_back++;
+            release_count++;
+            if (due_send)
+                sent_count++;
+            due_tag = 3'(fault_name == "tag" ? release_count : sent_count);
+            if (!due_send)
+                unsent++;
+            else if (!due_take)
+                untaken++;
+            if (release_take != due_take)
+                sweep_error($sformatf("release_take %0b, %0d cycles after the last taken and %0d after the last sent",
+                                      release_take, sweep_cycle - last_taken,
+                                      sweep_cycle - last_sent));
+            last_release = sweep_cycle;
+            if (due_send)
+                last_sent = sweep_cycle;
+            if (due_take)
+                last_taken = sweep_cycle;
+        end
+
+        if (record_valid && (record_send != due_send || record_take != due_take
+                             || record_tag != due_tag))
+            sweep_error($sformatf("record send %0b take %0b tag %0d, expected %0b %0b %0d",
+                                  record_send, record_take, record_tag, due_send, due_take,
+                                  due_tag));
+    endtask
 
     // Tasks run half a cycle clear of the clock edges
     task automatic step(input int cycles);
@@ -268,7 +344,9 @@ module event_timing_tb;
     endtask
 
     task automatic run_sweep();
-        sweep_fault = $test$plusargs("fault");
+        sweep_fault  = fault_name == "cycle";
+        send_spacing = fault_name == "send" ? 43 : 44;
+        take_spacing = fault_name == "take" ? 69 : 70;
         step(3);
         reset120 = 1'b0;
         step(40);
@@ -285,10 +363,12 @@ module event_timing_tb;
         decode_delay = decode_cycle - grid_start;
         step(200);
 
-        // a first RESYNC puts the decode grid on the phase, the second is checked
+        // A first RESYNC puts the decode grid on the phase, the second is checked.
+        // On odd offsets the first loads 69 to 71, which moves the phase forward
+        // from most phases, so both RESYNCs can bring their releases close.
         for (int phase = 0; phase < 72; phase++) begin
             for (int offset = 0; offset < 72; offset++) begin
-                resync_on_grid(7'((phase + 1) % 3));
+                resync_on_grid(7'((phase + 1) % 3 + (offset % 2 == 1 ? 69 : 0)));
                 step(30);
                 resync_at(phase, 7'(offset));
                 step(160);
@@ -297,8 +377,9 @@ module event_timing_tb;
         sweeping = 1'b0;
 
         if (sweep_errors == 0)
-            $display("PASS et_sweep: %0d cycles checked, %0d releases", sweep_checked,
-                     sweep_releases);
+            $display("PASS et_sweep: %0d cycles checked, %0d releases, %0d not sent, %0d sent and not taken, %0d not decided by the release before, %0d not taken only because not sent",
+                     sweep_checked, sweep_releases, unsent, untaken, not_from_previous,
+                     held_back);
         else
             $display("FAIL et_sweep: %0d errors in %0d cycles", sweep_errors, sweep_checked);
         if (sweep_errors != 0)
