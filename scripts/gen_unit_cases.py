@@ -607,8 +607,9 @@ def write_builder(directory):
 # ---- Track decoder ----------------------------------------------------------------
 # Input lines: cycle, kind, link, argument, 64-bit value. Kinds: 0 settings, 1 track
 # (argument is the slot), 2 frame end (argument bit 0 is good), 3 verdict (argument
-# bit 0 is accept), 4 read (argument is frame tag and slot). Expected lines: kind,
-# cycle, 160-bit payload. Kinds: 1 release flags, 2 record and stale bit, 3 sums.
+# bit 0 is accept, bit 1 take), 4 read (argument is frame tag and slot), f end
+# (argument is release_unclosed). Expected lines: kind, cycle, 160-bit payload.
+# Kinds: 1 release flags, 2 record and stale bit, 3 sums.
 DECODER_SUM_DELAY = 32
 DECODER_READ_AT = 13        # side read port of candidate t at verdict + 13 + t, as the store reads
 OPEN_CUTS = decoder.DecoderSettings(cand_quality_min=0, cand_kappa_max=8191, cand_d0_min=0)
@@ -656,19 +657,29 @@ class DecoderCase:
         self.inputs = [(0, 0, 0, 0, settings_word(settings))]
         self.expect = []
         self.frames = [0, 0]        # good frames seen per link
+        self.fresh = [False, False]
+        self.unclosed = [False, False]
+
+    def verdict(self, cycle, link, accept, take):
+        if accept and not self.fresh[link]:
+            self.unclosed[link] = True
+        self.fresh[link] = False
+        self.inputs.append((cycle, 3, link, (int(take) << 1) | int(accept), 0))
 
     def event(self, period, links, end_phase=(68, 68), good=(True, True), accept=(True, True),
-              rng=None, reads=True):
-        verdict = 72 * (period + 1) + 1
+              rng=None, reads=True, shift=0):
+        # shift moves the whole event, as a RESYNC moves the event phase
+        verdict = 72 * (period + 1) + 1 + shift
         flags = []
         records = {}
         for link in range(2):
             words = links[link]
-            frame_end = 72 * period + end_phase[link]
+            frame_end = 72 * period + shift + end_phase[link]
             for slot, cycle in enumerate(slot_cycles(len(words), frame_end, rng)):
                 self.inputs.append((cycle, 1, link, slot, words[slot]))
             self.inputs.append((frame_end, 2, link, int(good[link]), 0))
-            self.inputs.append((verdict, 3, link, int(accept[link] and good[link]), 0))
+            self.fresh[link] = self.fresh[link] or good[link]
+            self.verdict(verdict, link, accept[link] and good[link], True)
             frame = self.frames[link]
             if good[link]:
                 self.frames[link] += 1
@@ -717,12 +728,19 @@ class DecoderCase:
             px, py, pt = getattr(self, f"sums{link}")
             sums = (sums << 57) | ((px & 0x7FFFF) << 38) | ((py & 0x7FFFF) << 19) | pt
         self.expect.append((3, verdict + DECODER_SUM_DELAY + 1, sums))
+        return verdict
+
+    def untaken(self, cycle, accept):
+        """Verdicts of a release that is not taken, which change no output."""
+        for link in range(2):
+            self.verdict(cycle, link, accept[link], False)
 
     def lines(self):
         inputs = sorted(self.inputs, key=lambda item: (item[0], item[1], item[2]))
         text_in = [f"{c:05x}_{k:x}_{l:x}_{a:03x}_{v:016x}" for c, k, l, a, v in inputs]
         end = max(item[0] for item in inputs) + 80
-        text_in.append(f"{end:05x}_f_0_000_{0:016x}")
+        unclosed = sum(int(flag) << link for link, flag in enumerate(self.unclosed))
+        text_in.append(f"{end:05x}_f_0_{unclosed:03x}_{0:016x}")
         expect = sorted(self.expect, key=lambda item: (item[1], item[0]))
         text_out = [f"{k:x}_{c:05x}_{v:040x}" for k, c, v in expect]
         text_out.append(f"f_{end:05x}_{0:040x}")
@@ -767,6 +785,25 @@ def decoder_cases():
         links = [[random_word(rng) for _ in range(20)] for _ in range(2)]
         case.event(period, links, end_phase=(71, 71), rng=rng if period % 2 else None)
     cases["td_worst"] = case
+
+    # Each taken release is followed 2 to 31 cycles later by verdicts of one
+    # that is not taken, as event 0 after a RESYNC, and the releases after it
+    # follow the new phase. Link 0 is accepted on some of them without a fresh
+    # frame, link 1 only rejected.
+    case = DecoderCase(overlap)
+    shift = 0
+    period = 2
+    gaps = (2, 31, 3, 16, 9, 13, 24, 2, 30, 5)
+    for index, links in enumerate(generated_links(41, len(gaps))):
+        if index % 3 == 2:
+            links = [[random_word(rng) for _ in range(20)] for _ in range(2)]
+        verdict = case.event(period, links, end_phase=(rng.randrange(66, 72), 71), shift=shift,
+                             rng=rng if index % 2 else None)
+        case.untaken(verdict + gaps[index], (index % 2 == 0, False))
+        shift += gaps[index]
+        period += 1
+    case.event(period, [[random_word(rng) for _ in range(12)] for _ in range(2)], shift=shift)
+    cases["td_untaken"] = case
     return cases
 
 

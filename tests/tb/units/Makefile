@@ -12,7 +12,7 @@ ET_CASES := et_basic et_resync et_orbit et_burst
 ET_FAULTS := send take tag
 EB_CASES := eb_frames eb_resync
 
-TD_CASES := td_random td_worst
+TD_CASES := td_random td_worst td_untaken
 TD_QUEUE := fill overflow
 CS_CASES := cs_distribution cs_overflow cs_spacing
 MET_CASES := met_events met_spacing
@@ -56,6 +56,7 @@ track-decoder: $(BUILD)/track_decoder/track_decoder_tb
 	cd $(ROOT) && for c in $(TD_CASES); do $< +case=$$c || exit 1; done
 	cd $(ROOT) && for q in $(TD_QUEUE); do $< +case=td_random +queue=$$q || exit 1; done
 	cd $(ROOT) && ! $< +case=td_random +fault
+	cd $(ROOT) && for f in take held; do ! $< +case=td_untaken +fault=$$f || exit 1; done
 
 # ---- Candidate store ----------------------------------------------------------
 CS_RTL := $(ROOT)/rtl/candidate_store.sv $(TD_RTL)

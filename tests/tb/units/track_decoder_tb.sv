@@ -28,6 +28,7 @@ module track_decoder_tb;
     logic [1:0]       frame_good = '0;
     logic [1:0]       verdict_valid = '0;
     logic [1:0]       verdict_accept = '0;
+    logic             verdict_take = 1'b0;
     logic             release_valid;
     logic [1:0][19:0] release_cand;
     logic [1:0][19:0] release_prompt;
@@ -67,6 +68,7 @@ module track_decoder_tb;
     logic [183:0] expected [MAX_LINES];
     string        name;
     string        queue_case;
+    string        fault_name = "";
     int           errors = 0;
     int           checked = 0;
     int           next_expected = 0;
@@ -235,12 +237,67 @@ module track_decoder_tb;
         end
     endtask
 
+    // ---- Held outputs ----------------------------------------------------------
+    // The release flags change only with release_valid and the sums only with
+    // sums_valid, so a verdict that is not taken leaves both to the taken one.
+    logic [1:0][19:0] held_cand;
+    logic [1:0][19:0] held_prompt;
+    logic [1:0][3:0]  held_frame;
+    logic [1:0][56:0] held_sums;
+    bit               release_seen = 1'b0;
+    bit               sums_seen = 1'b0;
+    bit               release_planted = 1'b0;
+    bit               sums_planted = 1'b0;
+
+    task automatic watch_held(input int cycle);
+        logic [1:0][56:0] sums;
+        for (int link = 0; link < 2; link++)
+            sums[link] = {sum_px[link], sum_py[link], sum_pt[link]};
+        if (release_valid) begin
+            held_cand    = release_cand;
+            held_prompt  = release_prompt;
+            held_frame   = release_frame;
+            // the planted fault misremembers the first flags and sums
+            if (fault_name == "held" && !release_planted)
+                held_frame[0][0] = !held_frame[0][0];
+            release_planted = 1'b1;
+            release_seen = 1'b1;
+        end else if (release_seen && (release_cand != held_cand || release_prompt != held_prompt
+                                      || release_frame != held_frame)) begin
+            if (errors < 10)
+                $display("MISMATCH %s cycle %0d: release flags changed without release_valid",
+                         name, cycle);
+            errors++;
+            release_seen = 1'b0;
+        end
+        if (sums_valid) begin
+            held_sums = sums;
+            if (fault_name == "held" && !sums_planted)
+                held_sums[0][0] = !held_sums[0][0];
+            sums_planted = 1'b1;
+            sums_seen = 1'b1;
+        end else if (sums_seen && sums != held_sums) begin
+            if (errors < 10)
+                $display("MISMATCH %s cycle %0d: sums changed without sums_valid", name, cycle);
+            errors++;
+            sums_seen = 1'b0;
+        end
+    endtask
+
     initial begin
         int input_index;
         int end_cycle;
+        logic [1:0] unclosed;
 
         if (!$value$plusargs("case=%s", name))
             name = "td_random";
+        // a bare +fault corrupts a record, +fault=take takes every verdict
+        if (!$value$plusargs("fault=%s", fault_name) && $test$plusargs("fault"))
+            fault_name = "record";
+        if (!(fault_name inside {"", "record", "take", "held"})) begin
+            $display("FAIL unknown fault %s", fault_name);
+            $finish;
+        end
         if (!$value$plusargs("queue=%s", queue_case))
             queue_case = "";
         for (int line = 0; line < MAX_LINES; line++) begin
@@ -254,6 +311,7 @@ module track_decoder_tb;
         while (input_index < MAX_LINES - 1 && inputs[input_index][83:80] != 4'hf)
             input_index++;
         end_cycle = int'(inputs[input_index][103:84]);
+        unclosed  = inputs[input_index][65:64];
         if (inputs[input_index][83:80] != 4'hf || expected[0] == '0) begin
             $display("FAIL %s: vectors missing or without an end line", name);
             $fatal(1);
@@ -263,7 +321,7 @@ module track_decoder_tb;
             form_bursts(input_index);
 
         // the planted fault corrupts one expected record
-        if ($test$plusargs("fault"))
+        if (fault_name == "record")
             for (int line = 0; line < MAX_LINES; line++)
                 if (expected[line][183:180] == 4'h2) begin
                     expected[line][100] = !expected[line][100];
@@ -281,6 +339,7 @@ module track_decoder_tb;
             track_valid   = '0;
             frame_end     = '0;
             verdict_valid = '0;
+            verdict_take  = 1'b0;
             read_valid    = 1'b0;
             while (int'(inputs[input_index][103:84]) == cycle) begin
                 logic [3:0]  kind;
@@ -304,6 +363,7 @@ module track_decoder_tb;
                     4'h3: begin
                         verdict_valid[link]  = 1'b1;
                         verdict_accept[link] = argument[0];
+                        verdict_take         = argument[1] || fault_name == "take";
                     end
                     4'h4: begin
                         read_valid = 1'b1;
@@ -322,6 +382,8 @@ module track_decoder_tb;
             @(posedge clk120);
             #1000;
             watch_overflow(cycle);
+            if (queue_case != "overflow")
+                watch_held(cycle + 1);
             if (release_valid)
                 check(4'h1, cycle + 1, {72'd0, release_cand[1], release_prompt[1],
                                         release_frame[1], release_cand[0], release_prompt[0],
@@ -350,7 +412,7 @@ module track_decoder_tb;
                 $display("MISMATCH %s: expected outputs remain after the run", name);
                 errors++;
             end
-            if (queue_overflow != '0 || sum_late != '0 || release_unclosed != '0) begin
+            if (queue_overflow != '0 || sum_late != '0 || release_unclosed != unclosed) begin
                 $display("MISMATCH %s: error flags overflow %b late %b unclosed %b", name,
                          queue_overflow, sum_late, release_unclosed);
                 errors++;
