@@ -818,20 +818,35 @@ def write_decoder(directory):
 
 # ---- Candidate store ------------------------------------------------------------
 # The store runs behind both decoder sides. Input lines are those of the decoder
-# cases for links 0 to 3, plus kind 5 (record, argument is the tag). Expected lines:
-# kind 1 count (tag, ncand, overflow), kind 2 candidate write (address, record),
-# kind 3 row (row, table, event, then valid, i and j of engines 7 to 0).
+# cases for links 0 to 3, plus kind 5 (record, argument bits 2:0 the tag, bit 3
+# take). Expected lines: kind 1 count (engine slot, tag, ncand, overflow), kind 2
+# candidate write (address, record), kind 3 row (row, table, engine slot, then
+# valid, i and j of engines 7 to 0).
 STORE_WRITE_AGE = 19        # candidate t on the engine ports at record + 1 + 19 + t
 STORE_SCHEDULE_AGE = 25     # row r on the engine ports at record + 1 + 25 + r
 
 
 class StoreCase:
-    def __init__(self, settings):
+    # tag_slots takes the engine slot from the tag, which the slot rule forbids;
+    # it only writes the expectation that a case must fail
+    def __init__(self, settings, tag_slots=False):
         self.settings = settings
+        self.tag_slots = tag_slots
         self.inputs = [(0, 0, 0, 0, settings_word(settings))]
         self.expect = []
         self.tag = 0
+        self.slot = 0
+        self.last_sent = None
         self.skips = 0
+
+    def record(self, cycle, take):
+        """A record whose tag counts the sent releases, by the 44-cycle rule."""
+        if self.last_sent is None or cycle - self.last_sent >= SEND_SPACING:
+            self.tag = (self.tag + 1) % 8
+            self.last_sent = cycle
+        elif take:
+            raise SystemExit(f"record on {cycle} is taken and not sent")
+        self.inputs.append((cycle, 5, 0, (int(take) << 3) | self.tag, 0))
 
     def event(self, period, links, end_phase=68, accept=(True,) * 4, rng=None, shift=0):
         # shift moves the whole event, as a RESYNC moves the event phase
@@ -845,29 +860,34 @@ class StoreCase:
             for slot, cycle in enumerate(slot_cycles(len(words), frame_end, rng)):
                 self.inputs.append((cycle, 1, link, slot, words[slot]))
             self.inputs.append((frame_end, 2, link, 1, 0))
-            self.inputs.append((verdict, 3, link, int(accept[link]), 0))
+            self.inputs.append((verdict, 3, link, 2 | int(accept[link]), 0))
             decoded = decoder.decode_link(words, link, self.settings) if accept[link] else []
             per_link.append([item.candidate for item in decoded])
-        self.tag = (self.tag + 1) % 8
-        self.inputs.append((record, 5, 0, self.tag, 0))
+        # slots count from 1 as tags do, so the two agree modulo 4 until a
+        # release is sent and not taken
+        self.record(record, True)
+        self.slot = (self.slot + 1) % 4
+        slot = self.tag % 4 if self.tag_slots else self.slot
 
         kept = store.number(per_link)
-        self.expect.append((1, record + 6, (self.tag << 8) | (kept.kept << 1) | kept.overflow))
+        self.expect.append((1, record + 6, (slot << 11) | (self.tag << 8) | (kept.kept << 1)
+                            | kept.overflow))
         for number, candidate in enumerate(kept.candidates):
-            address = ((self.tag & 1) << 5) | number
+            address = ((slot & 1) << 5) | number
             self.expect.append((2, record + 1 + STORE_WRITE_AGE + number,
                                 (address << 144) | candidate))
-        for row, line in enumerate(store.rows(kept.kept, self.tag & 1)):
-            payload = ((row << 3) | ((self.tag & 1) << 2) | (self.tag & 3))
+        for row, line in enumerate(store.rows(kept.kept, slot & 1)):
+            payload = ((row << 3) | ((slot & 1) << 2) | slot)
             for pair in reversed(line):
                 payload = (payload << 11) | (pair.valid << 10) | (pair.i << 5) | pair.j
             self.expect.append((3, record + 1 + STORE_SCHEDULE_AGE + row, payload))
-        return kept
+        return record
 
     def stray(self, cycle):
-        """A record that follows the last one too closely and must be skipped."""
-        self.tag = (self.tag + 1) % 8
-        self.inputs.append((cycle, 5, 0, self.tag, 0))
+        """A release that is not taken, its links rejected, whose record is skipped."""
+        for link in range(4):
+            self.inputs.append((cycle - 1, 3, link, 0, 0))
+        self.record(cycle, False)
         self.skips += 1
 
     def lines(self):
@@ -934,25 +954,57 @@ def store_cases():
     cases["cs_overflow"] = case
 
     # records 70, 71 and 72 cycles apart, full events whose rows overlap the next
-    # numbering, and a record 69 cycles on that is skipped
+    # numbering, and a record 43 cycles on that is skipped
     case = StoreCase(plain)
     case.event(2, full, end_phase=71)
     case.event(3, [list(reversed(words)) for words in full], end_phase=71, shift=-2)
     case.event(4, one_link, end_phase=66, shift=-3)
-    case.stray(72 * 5 + 2 - 3 + 69)
+    case.stray(72 * 5 + 2 - 3 + 43)
     case.event(5, balanced, end_phase=71, shift=-3)
     case.event(6, full, end_phase=70, shift=-3)
     cases["cs_spacing"] = case
+    cases["cs_untaken"] = untaken_case(plain, full, balanced, one_link)
+    cases["cs_untaken"].mutant = untaken_case(plain, full, balanced, one_link, tag_slots=True)
     return cases
 
 
+def untaken_case(settings, full, balanced, one_link, tag_slots=False):
+    """Records that are not taken, 2 to 74 cycles after the last taken one. The
+    sent ones among them take a tag and no engine slot, so tag and slot part."""
+    case = StoreCase(settings, tag_slots)
+    record = case.event(2, full, end_phase=71)
+    case.stray(record + 2)
+    case.stray(record + 43)
+    record = case.event(3, balanced, end_phase=71, shift=-2)
+
+    # sent and not taken, then 74 after the last taken but 30 after the last sent
+    case.stray(record + 44)
+    case.stray(record + 74)
+    record = case.event(4, one_link, end_phase=66, shift=14)
+    case.stray(record + 69)
+    record = case.event(5, full, end_phase=70, shift=55)
+    case.stray(record + 3)
+    case.event(6, [list(reversed(words)) for words in full], end_phase=71, shift=55)
+    case.event(7, balanced, end_phase=68, shift=55)
+    return case
+
+
 def write_store(directory):
-    for name, case in store_cases().items():
+    cases = store_cases()
+    for name, case in cases.items():
         text_in, text_out = case.lines()
         write_hex(os.path.join(directory, f"{name}_in.hex"), text_in,
                   "cycle kind link argument value, kind f ends the run with the skip count")
         write_hex(os.path.join(directory, f"{name}_expect.hex"), text_out,
                   "kind cycle payload: 1 count, 2 candidate write, 3 row, f end")
+
+    # cs_untaken with engine slots taken from the tag, which must fail
+    untaken = cases["cs_untaken"]
+    mutant_in, mutant_out = untaken.mutant.lines()
+    if mutant_in != untaken.lines()[0] or mutant_out == untaken.lines()[1]:
+        raise SystemExit("cs_untaken: the tag slots give other inputs or the same outputs")
+    write_hex(os.path.join(directory, "cs_untaken_tagslot_expect.hex"), mutant_out,
+              "cs_untaken with engine slots from the tag, a planted fault")
 
 
 # ---- MET accumulator ---------------------------------------------------------------

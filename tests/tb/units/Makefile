@@ -14,7 +14,7 @@ EB_CASES := eb_frames eb_resync
 
 TD_CASES := td_random td_worst td_untaken
 TD_QUEUE := fill overflow
-CS_CASES := cs_distribution cs_overflow cs_spacing
+CS_CASES := cs_distribution cs_overflow cs_spacing cs_untaken
 MET_CASES := met_events met_spacing
 
 .PHONY: all event-timing event-builder track-decoder candidate-store met-accumulator clean
@@ -68,6 +68,8 @@ $(BUILD)/candidate_store/candidate_store_tb: candidate_store_tb.sv $(CS_RTL)
 candidate-store: $(BUILD)/candidate_store/candidate_store_tb
 	cd $(ROOT) && for c in $(CS_CASES); do $< +case=$$c || exit 1; done
 	cd $(ROOT) && ! $< +case=cs_distribution +fault
+	cd $(ROOT) && ! $< +case=cs_untaken +fault=take
+	cd $(ROOT) && ! $< +case=cs_untaken +expect=cs_untaken_tagslot
 
 # ---- MET accumulator ----------------------------------------------------------
 MET_RTL := $(ROOT)/rtl/met_accumulator.sv $(CS_RTL)

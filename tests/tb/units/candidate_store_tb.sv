@@ -29,6 +29,7 @@ module candidate_store_tb;
     logic [3:0]       frame_good = '0;
     logic [3:0]       verdict_valid = '0;
     logic [3:0]       verdict_accept = '0;
+    logic [1:0]       verdict_take = '0;
 
     logic [1:0]            release_valid;
     logic [3:0][19:0]      release_cand;
@@ -70,6 +71,7 @@ module candidate_store_tb;
             .frame_good         (frame_good[2*side +: 2]),
             .verdict_valid      (verdict_valid[2*side +: 2]),
             .verdict_accept     (verdict_accept[2*side +: 2]),
+            .verdict_take       (verdict_take[side]),
             .release_valid      (release_valid[side]),
             .release_cand       (release_cand[2*side +: 2]),
             .release_prompt     (release_prompt[2*side +: 2]),
@@ -94,6 +96,8 @@ module candidate_store_tb;
     // ---- Store -------------------------------------------------------------------
     logic               record_valid = 1'b0;
     logic [2:0]         record_tag = '0;
+    logic               record_take = 1'b0;
+    logic               record_untaken = 1'b0;
     logic [7:0]         cand_we;
     logic [7:0][5:0]    cand_addr;
     logic [7:0][143:0]  cand_data;
@@ -106,9 +110,11 @@ module candidate_store_tb;
     logic [7:0][1:0]    pair_event;
     logic               count_valid;
     logic [2:0]         count_tag;
+    logic [1:0]         count_slot;
     logic [5:0]         cand_count;
     logic               cand_overflow;
     logic [15:0]        skip_count;
+    logic               skip;
     logic               read_error;
 
     candidate_store store (
@@ -116,6 +122,7 @@ module candidate_store_tb;
         .reset120        (reset120),
         .record_valid    (record_valid),
         .record_tag      (record_tag),
+        .record_take     (record_take),
         .link_candidates (release_cand),
         .link_frame      (release_frame),
         .read_valid      (read_valid),
@@ -141,11 +148,13 @@ module candidate_store_tb;
         .pair_event      (pair_event),
         .count_valid     (count_valid),
         .count_tag       (count_tag),
+        .count_slot      (count_slot),
         .cand_count      (cand_count),
         .cand_overflow   (cand_overflow),
         .event_valid     (),
         .event_tag       (),
         .skip_count      (skip_count),
+        .skip            (skip),
         .read_error      (read_error)
     );
 
@@ -190,12 +199,32 @@ module candidate_store_tb;
     logic [103:0] inputs   [MAX_LINES];
     logic [231:0] expected [MAX_LINES];
     string        name;
+    string        expect_name;
+    string        fault_name = "";
     int           errors = 0;
     int           checked = 0;
     int           next_expected = 0;
 
     // cycle on which each table word was last written, for the issue rule
     int written [64];
+
+    // ---- Skips -------------------------------------------------------------------
+    // A record is skipped on its own cycle exactly when the case does not take
+    // it, which the planted take fault hides from the store.
+    int skip_pulses = 0;
+    int case_cycle = -1;
+
+    always @(posedge clk120)
+        if (case_cycle >= 0) begin
+            if (skip)
+                skip_pulses++;
+            if (skip != (record_valid && record_untaken)) begin
+                if (errors < 10)
+                    $display("MISMATCH %s cycle %0d: skip %0b, record %0b untaken %0b", name,
+                             case_cycle, skip, record_valid, record_untaken);
+                errors++;
+            end
+        end
 
     task automatic check(input logic [3:0] kind, input int cycle, input logic [207:0] payload);
         logic [231:0] seen;
@@ -217,6 +246,15 @@ module candidate_store_tb;
 
         if (!$value$plusargs("case=%s", name))
             name = "cs_distribution";
+        if (!$value$plusargs("expect=%s", expect_name))
+            expect_name = name;
+        // a bare +fault moves a row, +fault=take takes every record
+        if (!$value$plusargs("fault=%s", fault_name) && $test$plusargs("fault"))
+            fault_name = "row";
+        if (!(fault_name inside {"", "row", "take"})) begin
+            $display("FAIL unknown fault %s", fault_name);
+            $finish;
+        end
         for (int line = 0; line < MAX_LINES; line++) begin
             inputs[line]   = '0;
             expected[line] = '0;
@@ -224,7 +262,7 @@ module candidate_store_tb;
         for (int word = 0; word < 64; word++)
             written[word] = -1000;
         $readmemh({"tests/cases/units/", name, "_in.hex"}, inputs);
-        $readmemh({"tests/cases/units/", name, "_expect.hex"}, expected);
+        $readmemh({"tests/cases/units/", expect_name, "_expect.hex"}, expected);
 
         input_index = 0;
         while (input_index < MAX_LINES - 1 && inputs[input_index][83:80] != 4'hf)
@@ -237,7 +275,7 @@ module candidate_store_tb;
         end
 
         // the planted fault moves one row a cycle earlier in the expectation
-        if ($test$plusargs("fault"))
+        if (fault_name == "row")
             for (int line = 0; line < MAX_LINES; line++)
                 if (expected[line][231:228] == 4'h3) begin
                     expected[line][227:208] = expected[line][227:208] - 20'd1;
@@ -252,10 +290,14 @@ module candidate_store_tb;
 
         input_index = 1;
         for (int cycle = 0; cycle < end_cycle; cycle++) begin
+            case_cycle    = cycle;
             track_valid   = '0;
             frame_end     = '0;
             verdict_valid = '0;
+            verdict_take  = '0;
             record_valid  = 1'b0;
+            record_take   = 1'b0;
+            record_untaken = 1'b0;
             while (int'(inputs[input_index][103:84]) == cycle) begin
                 logic [3:0]  kind;
                 logic [1:0]  link;
@@ -276,12 +318,15 @@ module candidate_store_tb;
                         frame_good[link] = argument[0];
                     end
                     4'h3: begin
-                        verdict_valid[link]  = 1'b1;
-                        verdict_accept[link] = argument[0];
+                        verdict_valid[link]     = 1'b1;
+                        verdict_accept[link]    = argument[0];
+                        verdict_take[link >> 1] = argument[1];
                     end
                     4'h5: begin
                         record_valid = 1'b1;
                         record_tag   = argument[2:0];
+                        record_take  = argument[3] || fault_name == "take";
+                        record_untaken = !argument[3];
                     end
                     default: begin
                         $display("FAIL %s: bad input kind %h", name, kind);
@@ -294,7 +339,8 @@ module candidate_store_tb;
             @(posedge clk120);
             #1000;
             if (count_valid)
-                check(4'h1, cycle + 1, {197'd0, count_tag, 1'b0, cand_count, cand_overflow});
+                check(4'h1, cycle + 1, {195'd0, count_slot, count_tag, 1'b0, cand_count,
+                                        cand_overflow});
             if (cand_we[0]) begin
                 check(4'h2, cycle + 1, {58'd0, cand_addr[0], cand_data[0]});
                 written[cand_addr[0]] = cycle + 1;
@@ -335,9 +381,10 @@ module candidate_store_tb;
             errors++;
         end
         if (read_error || queue_overflow != '0 || sum_late != '0 || release_unclosed != '0
-            || int'(skip_count) != skips) begin
-            $display("MISMATCH %s: read error %b, overflow %b, late %b, unclosed %b, skips %0d",
-                     name, read_error, queue_overflow, sum_late, release_unclosed, skip_count);
+            || int'(skip_count) != skips || skip_pulses != skips) begin
+            $display("MISMATCH %s: read error %b, overflow %b, late %b, unclosed %b, skips %0d and %0d pulses",
+                     name, read_error, queue_overflow, sum_late, release_unclosed, skip_count,
+                     skip_pulses);
             errors++;
         end
 

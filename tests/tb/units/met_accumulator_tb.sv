@@ -29,6 +29,7 @@ module met_accumulator_tb;
     logic [3:0]       frame_good = '0;
     logic [3:0]       verdict_valid = '0;
     logic [3:0]       verdict_accept = '0;
+    logic [1:0]       verdict_take = '0;
 
     logic [1:0]            release_valid;
     logic [3:0][19:0]      release_cand;
@@ -75,6 +76,7 @@ module met_accumulator_tb;
             .frame_good         (frame_good[2*side +: 2]),
             .verdict_valid      (verdict_valid[2*side +: 2]),
             .verdict_accept     (verdict_accept[2*side +: 2]),
+            .verdict_take       (verdict_take[side]),
             .release_valid      (release_valid[side]),
             .release_cand       (release_cand[2*side +: 2]),
             .release_prompt     (release_prompt[2*side +: 2]),
@@ -99,6 +101,7 @@ module met_accumulator_tb;
     // ---- Store -------------------------------------------------------------------
     logic               record_valid = 1'b0;
     logic [2:0]         record_tag = '0;
+    logic               record_take = 1'b0;
     logic [7:0]         cand_we;
     logic [7:0][5:0]    cand_addr;
     logic [7:0][143:0]  cand_data;
@@ -174,6 +177,7 @@ module met_accumulator_tb;
         .reset120        (reset120),
         .record_valid    (record_valid),
         .record_tag      (record_tag),
+        .record_take     (record_take),
         .link_candidates (release_cand),
         .link_frame      (release_frame),
         .read_valid      (read_valid),
@@ -199,11 +203,13 @@ module met_accumulator_tb;
         .pair_event      (pair_event),
         .count_valid     (count_valid),
         .count_tag       (count_tag),
+        .count_slot      (),
         .cand_count      (cand_count),
         .cand_overflow   (cand_overflow),
         .event_valid     (event_valid),
         .event_tag       (event_tag),
         .skip_count      (skip_count),
+        .skip            (),
         .read_error      (read_error)
     );
 
@@ -286,7 +292,9 @@ module met_accumulator_tb;
             track_valid   = '0;
             frame_end     = '0;
             verdict_valid = '0;
+            verdict_take  = '0;
             record_valid  = 1'b0;
+            record_take   = 1'b0;
             while (int'(inputs[input_index][103:84]) == cycle) begin
                 logic [3:0]  kind;
                 logic [1:0]  link;
@@ -307,12 +315,14 @@ module met_accumulator_tb;
                         frame_good[link] = argument[0];
                     end
                     4'h3: begin
-                        verdict_valid[link]  = 1'b1;
-                        verdict_accept[link] = argument[0];
+                        verdict_valid[link]     = 1'b1;
+                        verdict_accept[link]    = argument[0];
+                        verdict_take[link >> 1] = argument[1];
                     end
                     4'h5: begin
                         record_valid = 1'b1;
                         record_tag   = argument[2:0];
+                        record_take  = argument[3];
                     end
                     default: begin
                         $display("FAIL %s: bad input kind %h", name, kind);
