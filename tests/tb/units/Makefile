@@ -44,6 +44,7 @@ $(BUILD)/event_builder/event_builder_tb: event_builder_tb.sv $(EB_RTL) $(SIM_LIB
 event-builder: $(BUILD)/event_builder/event_builder_tb
 	cd $(ROOT) && for c in $(EB_CASES); do $< +case=$$c || exit 1; done
 	cd $(ROOT) && ! $< +case=eb_frames +fault
+	cd $(ROOT) && for c in $(EB_CASES); do ! $< +case=$$c +fault=send || exit 1; done
 
 # ---- Track decoder ----------------------------------------------------------
 TD_RTL := $(ROOT)/rtl/track_decoder.sv $(ROOT)/rtl/pair_math.sv

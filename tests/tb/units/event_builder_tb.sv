@@ -29,6 +29,7 @@ module event_builder_tb;
     logic [3:0]       verdict_accept = '0;
     logic [3:0][4:0]  verdict_flags = '0;
     logic             record_valid = 1'b0;
+    logic             record_send = 1'b0;
     logic [2:0]       record_tag = '0;
     logic [23:0]      record_event = '0;
     logic             record_resync = 1'b0;
@@ -70,12 +71,26 @@ module event_builder_tb;
         .FRAME_DELAY (FRAME_DELAY)
     ) builder (.*);
 
-    // ---- Late frame pulses -------------------------------------------------------
-    int late_pulses = 0;
+    // ---- Late frame pulses and skips --------------------------------------------
+    // A record that is not sent is skipped on its own cycle, and no other skip
+    // comes, because no sent frame starts inside another.
+    int    late_pulses = 0;
+    int    skip_pulses = 0;
+    int    cycle = -1;
+    bit    record_unsent = 1'b0;
+    int    errors = 0;
 
-    always @(posedge clk120)
+    always @(posedge clk120) begin
         if (late)
             late_pulses++;
+        if (skip)
+            skip_pulses++;
+        if (!reset120 && skip != (record_valid && record_unsent)) begin
+            $display("MISMATCH cycle %0d: skip %0b, record %0b not sent %0b", cycle, skip,
+                     record_valid, record_unsent);
+            errors++;
+        end
+    end
 
     output_link link (
         .clk120    (clk120),
@@ -123,7 +138,7 @@ module event_builder_tb;
     int              event_total;
     int              sent_total;
     int              sent_index [MAX_EVENTS];
-    int              errors = 0;
+    string           fault_name = "";
 
     // per-cycle delivery schedule, -1 when free
     int count_at  [MAX_CYCLES];
@@ -145,7 +160,6 @@ module event_builder_tb;
     endtask
 
     // ---- Stimulus --------------------------------------------------------------
-    int        cycle = 0;
     int        stray_cycle;
     logic [2:0] event_tag [MAX_EVENTS];
     realtime   start_time [MAX_EVENTS];
@@ -157,6 +171,13 @@ module event_builder_tb;
 
         if (!$value$plusargs("case=%s", name))
             name = "eb_frames";
+        // a bare +fault flips a MET bit, +fault=send sends every record
+        if (!$value$plusargs("fault=%s", fault_name) && $test$plusargs("fault"))
+            fault_name = "met";
+        if (!(fault_name inside {"", "met", "send"})) begin
+            $display("FAIL unknown fault %s", fault_name);
+            $finish;
+        end
         for (int index = 0; index < MAX_EVENTS; index++)
             lines[index] = '1;
         $readmemh({"tests/cases/units/", name, ".hex"}, lines);
@@ -176,7 +197,9 @@ module event_builder_tb;
         for (int index = 0; index < MAX_EVENTS; index++)
             start_time[index] = -1.0;
 
-        // Every frame that is sent starts FRAME_DELAY cycles after its record.
+        // Every frame that is sent starts FRAME_DELAY cycles after its record. A
+        // record that is not sent repeats the tag of the last sent one and
+        // belongs to a release that is not taken, so no part follows it.
         tag = 0;
         sent_total = 0;
         last_cycle = 0;
@@ -184,32 +207,31 @@ module event_builder_tb;
             int record_cycle;
             events[index] = event_line_t'(lines[index]);
             record_cycle = int'(events[index].record_at);
-            tag = (tag + 1) % 8;
+            if (events[index].expect_frame)
+                tag = (tag + 1) % 8;
             event_tag[index] = 3'(tag);
             place(verdict_at, record_cycle - 1, index, "verdict");
             place(record_at, record_cycle, index, "record");
-            place(count_at, record_cycle + int'(events[index].count_at), index, "count");
-            place(met_at, record_cycle + int'(events[index].met_at), index, "met");
-            place(stats_at, record_cycle + int'(events[index].stats_at), index, "stats");
-            for (int block = 0; block < 4; block++)
-                place(vertex_at, record_cycle + int'(events[index].vertex_at) + block, index,
-                      "vertex");
-            place(met2_at, record_cycle + int'(events[index].met2_at), index, "met2");
             if (events[index].expect_frame) begin
+                place(count_at, record_cycle + int'(events[index].count_at), index, "count");
+                place(met_at, record_cycle + int'(events[index].met_at), index, "met");
+                place(stats_at, record_cycle + int'(events[index].stats_at), index, "stats");
+                for (int block = 0; block < 4; block++)
+                    place(vertex_at, record_cycle + int'(events[index].vertex_at) + block,
+                          index, "vertex");
+                place(met2_at, record_cycle + int'(events[index].met2_at), index, "met2");
                 place(start_at, record_cycle + FRAME_DELAY, sent_total, "start");
                 sent_index[sent_total] = index;
                 sent_total++;
             end
-            // a stray record 38 cycles after event 2 comes due inside its frame
-            if (index == 2) begin
+            // a record 38 cycles after event 2 is not sent and names the slot of event 2
+            if (index == 2)
                 stray_cycle = record_cycle + 38;
-                tag = (tag + 1) % 8;
-            end
             last_cycle = record_cycle + FRAME_DELAY + 3 * 72;
         end
 
         // the planted fault flips one bit of the expected MET word of frame 5
-        if ($test$plusargs("fault"))
+        if (fault_name == "met")
             events[5].words[48 * 9 + 20] = !events[5].words[48 * 9 + 20];
 
         repeat (4) @(posedge clk120);
@@ -220,6 +242,7 @@ module event_builder_tb;
             int owner;
             verdict_valid = 1'b0;
             record_valid  = 1'b0;
+            record_unsent = 1'b0;
             count_valid   = 1'b0;
             met_valid     = 1'b0;
             stats_valid   = 1'b0;
@@ -235,16 +258,19 @@ module event_builder_tb;
             owner = record_at[cycle];
             if (owner >= 0) begin
                 record_valid  = 1'b1;
+                record_unsent = !events[owner].expect_frame;
                 record_tag    = event_tag[owner];
                 record_event  = events[owner].event_number;
                 record_resync = events[owner].resync;
                 record_orbit  = events[owner].orbit;
             end
             if (cycle == stray_cycle) begin
-                record_valid = 1'b1;
-                record_tag   = event_tag[2] + 3'd1;
-                record_event = 24'hDEAD;
+                record_valid  = 1'b1;
+                record_unsent = 1'b1;
+                record_tag    = event_tag[2];
+                record_event  = 24'hDEAD;
             end
+            record_send = !record_unsent || fault_name == "send";
             owner = count_at[cycle];
             if (owner >= 0) begin
                 count_valid   = 1'b1;
@@ -298,9 +324,10 @@ module event_builder_tb;
             errors++;
         end
         if (int'(frame_count) != sent_total || int'(skip_count) != 1 + event_total - sent_total
+            || skip_pulses != 1 + event_total - sent_total
             || int'(late_count) != expected_late() || late_pulses != expected_late()) begin
-            $display("MISMATCH counters: frames %0d skips %0d late %0d (%0d pulses), expected %0d %0d %0d",
-                     frame_count, skip_count, late_count, late_pulses, sent_total,
+            $display("MISMATCH counters: frames %0d skips %0d (%0d pulses) late %0d (%0d pulses), expected %0d %0d %0d",
+                     frame_count, skip_count, skip_pulses, late_count, late_pulses, sent_total,
                      1 + event_total - sent_total, expected_late());
             errors++;
         end
