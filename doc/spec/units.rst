@@ -670,8 +670,8 @@ Verification
 
 Each unit has a testbench in ``tests/tb/units`` on vectors that ``scripts/gen_unit_cases.py``
 writes into ``tests/cases/units`` from the model. ``make -C tests/tb/units all`` runs them in
-Verilator, and each bench is also run once with a planted fault and must fail. The benches are
-listed below.
+Verilator, and every bench is also run with a planted fault for each kind of check, which must
+fail. The benches are listed below.
 
 =========================  ====================================================================
 Bench                      Cases
@@ -679,23 +679,35 @@ Bench                      Cases
 ``event_timing_tb``        RESYNC at six phases and offsets up to 127, BC0 at good, repeated and
                            bad phases, EC0, an unknown code, a reset inside a command, the three
                            crossing phases, resync flag with a link left out of ``link_enable``,
-                           against a cycle reference in the generator, and a sweep that loads
-                           every ``RESYNC_OFFSET`` from 0 to 71 from every decode phase, checked
-                           every cycle against the phase, number, decision and release rules
+                           runs of RESYNCs on successive command slots with releases 2 to 71
+                           cycles apart, whose sent and taken flags count from the last sent and
+                           the last taken release, all against a cycle reference in the
+                           generator, and a sweep that loads every ``RESYNC_OFFSET`` from 0 to
+                           71 from every decode phase, checked every cycle against the phase,
+                           number, decision and release rules and on every release against the
+                           sent, taken and tag rules
 ``event_builder_tb``       builder and output link, frames bit-compared at the pins with
                            ``outframe.frame``, each 54.06 ns from its start cycle to the pin, a
-                           late vertex and a late MET word sent as zero, a stray record skipped,
-                           records 71, 70, 73 and 74 cycles apart (phase moves of 1 and 2 cycles)
-                           and frame starts 43, 44, 1 and 50 cycles apart, where the starts 43 and
-                           1 cycles after a frame are not sent, the bits ahead of every frame
-                           since the last whole word checked to be the start of an idle word
+                           late vertex and a late MET word sent as zero, records 71, 70, 73 and
+                           74 cycles apart (phase moves of 1 and 2 cycles) and 43, 44, 1 and 50
+                           cycles apart, where the records 43 and 1 cycles after a sent one and
+                           a stray record are not sent, are skipped on their own cycle and leave
+                           the frame of the sent event whose tag they repeat whole, the bits
+                           ahead of every frame since the last whole word checked to be the
+                           start of an idle word
 ``track_decoder_tb``       one side against ``decoder.decode`` with generated and random tracks,
                            overlapping cuts, bad frames, rejected links, 20 candidates a link
-                           closing at phase 71, reads at the store's cycles, sums
+                           closing at phase 71, reads at the store's cycles, sums, and verdicts
+                           that are not taken 2 to 31 cycles after a taken one, which leave the
+                           release flags and sums held and set ``release_unclosed`` only when
+                           accepted
 ``candidate_store_tb``     both sides and the store against ``store.number`` and ``store.rows``
                            with exact cycles, 20 candidates on link 0 or 3 against 8 a link,
-                           back to back, 80 candidates, rejections, a skipped record, a lone
-                           candidate behind 19 prompts, the row rule and the least read slack
+                           back to back, 80 candidates, rejections, a lone candidate behind 19
+                           prompts, records not taken 2 to 74 cycles after a taken one, which
+                           are skipped on their own cycle and take no engine slot, the engine
+                           slot on ``count_slot``, ``pair_event`` and the table half, the row
+                           rule and the least read slack
 ``met_accumulator_tb``     both sides, the store and the accumulator against ``met.accumulate``,
                            MET words on their cycle and all 64 bins of every event, saturated
                            ``met`` and ``sumpt``, a rejected link, no prompt, runs into one bin
