@@ -7,6 +7,7 @@ BUILD  := $(ROOT)/build/units/tb
 VFLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 -I$(ROOT)/rtl -I$(ROOT)/rtl/io
 
 SIM_LIB  := $(ROOT)/tests/tb/sim_lib/ecp5_io_models.sv
+CASES    := $(ROOT)/tests/cases/units
 
 ET_CASES := et_basic et_resync et_orbit et_burst
 ET_FAULTS := send take tag
@@ -29,6 +30,7 @@ $(BUILD)/event_timing/event_timing_tb: event_timing_tb.sv $(ROOT)/rtl/event_timi
 event-timing: $(BUILD)/event_timing/event_timing_tb
 	cd $(ROOT) && for c in $(ET_CASES); do $< +case=$$c || exit 1; done
 	cd $(ROOT) && ! $< +case=et_basic +fault
+	cd $(ROOT) && test -s $(CASES)/et_burst_naive_expect.hex
 	cd $(ROOT) && ! $< +case=et_burst +expect=et_burst_naive
 	cd $(ROOT) && $< +sweep
 	cd $(ROOT) && ! $< +sweep +fault
@@ -70,6 +72,7 @@ candidate-store: $(BUILD)/candidate_store/candidate_store_tb
 	cd $(ROOT) && for c in $(CS_CASES); do $< +case=$$c || exit 1; done
 	cd $(ROOT) && ! $< +case=cs_distribution +fault
 	cd $(ROOT) && ! $< +case=cs_untaken +fault=take
+	cd $(ROOT) && test -s $(CASES)/cs_untaken_tagslot_expect.hex
 	cd $(ROOT) && ! $< +case=cs_untaken +expect=cs_untaken_tagslot
 
 # ---- MET accumulator ----------------------------------------------------------
