@@ -334,3 +334,41 @@ resync_wrap_m1           pass  137 passed, 0 failed
 resync_wrap_m2           pass  136 passed, 0 failed
 resync_wrap_large        pass  131 passed, 0 failed
 ```
+
+## Close releases after a RESYNC at aae4c1e
+
+The RESYNC cases above used light traffic with no vertices, so they could not show what a close
+release did to the events released before it. The close-release cases drive model generator
+events with one to four decays and compare every word of the three frames before the RESYNC.
+On the RTL of 12ab55e they failed on exactly those frames.
+
+```
+resync_close_phase0_70   frame 9 (event 3) word 4 got 010000000000 expected 014c28000000
+resync_close_phase2_71   frame 9 words 4, 5 and 7 lose nsum and tracks (010000d5667f)
+resync_close_phase20_71  frame 11 word 1 got 000000000000 expected 00cdb2e80d10
+```
+
+Two causes were found in the RTL. Every verdict restarted the decoders' 32-cycle sum timer and
+replaced their release flags, so a release within 32 cycles took the sums of the earlier event
+away (its MET word zero), and one within 42 cycles changed the prompt flags the accumulator
+copied for it. The engines' vote record slot and the candidate table half came from the release
+count, which also counted the event 0 that the store skipped, so the events after it wrote the
+vote records of the three events before it while their detail passes still read them. The same
+slot reuse explains the vertex words seen wrong earlier with releases one or two cycles apart.
+The mend decides on the release whether it is sent and whether it is taken, each counted from the
+last release that met the rule. Only taken releases change decoder, store, accumulator and
+engine-setting state, the store counts its own engine slot, and the builder gives slots to sent
+releases only. The event timing burst case then found that a release could be taken without
+being sent, 70 cycles after the last taken one and 24 after a sent one, which would have put its
+parts into the slot of that sent event, so a taken release must now also be sent (04083c5).
+
+| Set | RTL of 12ab55e | RTL of 04083c5 (aae4c1e) |
+|---|---|---|
+| `make tb-top-short` | 18 pass, 5 fail (the close-release cases) | 23 pass |
+| `make tb-top-long` | 112 pass, 63 fail | 175 pass, 7 min 19 s |
+| sweep of event 0 from 2 to 72 cycles, phases 0 and 2 | fails from 2 to 31 cycles, passes from 32 | passes at every spacing |
+
+On the old RTL the sweep at 30 and 31 cycles also read FRAMES_LOST as 2 where 1 was expected.
+Each spacing runs one traffic seed, and from 4 to 68 cycles no link frame reaches a window after
+the RESYNC, so those cases carry no tracks after it. The sweep was run once with this commit and
+is not in CI; the five close-release cases are.
