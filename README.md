@@ -69,14 +69,14 @@ row says otherwise they hold at the commit that last changed this file.
 |---|---|
 | Specification, interface, review table | written; review rows DR-01 to DR-11, R2-1 to R2-5 and R3-1 to R3-13 |
 | Pin and bank plan | frozen; I/O skeleton packed, placed and routed on four seeds with every clock met (`runs/skeleton`) |
-| Bit-exact model | every unit; 644 model and script tests pass, 4 listed misses run as strict expected failures |
+| Bit-exact model | every unit; 648 model and script tests pass, 4 listed misses run as strict expected failures |
 | Vertex efficiency | 97.65 % within two bins at 80 tracks an event, quality ranked ahead of count (`runs/efficiency`) |
 | Register protocol model check | both Murphi models pass at e0909f2, with the registered lookup compares; seven planted protocol faults caught (`runs/model`) |
 | RTL | every unit of the event path and the management unit, at full size |
 | Unit benches | every unit against the model, each shown to fail on a planted fault; MDIO and flash decoded at the pins; the management bench resets phy_rx_clk in mid-frame and answers the next request |
 | Planted-fault table | eight active rows caught (one in the constraints), five shown equivalent or not building and replaced (`tests/mutants/table.tsv`) |
-| Top-level bench, short cases (CI) | 18 of 18 match the model bit for bit at the pins, among them ENGINE_SETTINGS written while events run and RESYNC moves of plus and minus one and two cycles and large moves, decoded on phases 68 and 71 |
-| Top-level bench, full-length cases | 30 of 30 pass at b8f51d1, the 19 earlier ones also at 8fdfdca, f19f500, 6cd7c38, b722ac5 and 5d7f8d8 (`runs/tb_top`) |
+| Top-level bench, short cases (CI) | 23 of 23 match the model bit for bit at the pins, among them ENGINE_SETTINGS written while events run, RESYNC moves of plus and minus one and two cycles and large moves decoded on phases 68 and 71, and RESYNCs that release event 0 2 to 22 cycles after vertex-carrying events |
+| Top-level bench, full-length cases | 175 of 175 pass at aae4c1e, among them the sweep of event 0 from 2 to 72 cycles after the release before it; the 30 earlier ones also at b8f51d1, the first 19 also at 8fdfdca, f19f500, 6cd7c38, b722ac5 and 5d7f8d8 (`runs/tb_top`) |
 | Latency | 2,956.6 ns on time, at most 2,973.2 ns, fixed per event (`doc/spec/top.rst`); 2,942.9 to 2,968.0 ns measured at the pins at f19f500, b722ac5 and 5d7f8d8, every frame ending 3,487.8 ns after its event's nominal start |
 | Out-of-context timing | every unit meets its clock plus a third on every seed run, vote admission since 6714e33 and the management unit since 3c1579b; margins thin on admission clk120 and the grid's clk80 (`runs/ooc/README.md`) |
 | Full-size implementation | synthesized and packed at e879ac3: 68,188 logic cells (81.5 %), 53,975 flip-flops (64.5 %), 206 of 208 EBR, 146 of 156 multipliers; every multiplier and block RAM on a fixed site (`flow/floorplan.py`, 77e741a); placed on the static and HeAP placers, no routing completed: router2 stalls near 51,000 overused wires with the floorplan, down from about 89,000 without it (`runs/full`, runs 5 to 9) |
@@ -125,9 +125,9 @@ row says otherwise they hold at the commit that last changed this file.
    at |sin dphi| 0.1 for two 2 GeV tracks of opposite charge, against the 2 mm of its design
    target. Four spec-derived tests stay in as strict expected failures.
 7. **A RESYNC that moves the event phase** keeps the frames of the events released before it
-   whole and at their fixed latency, and the close-release cases compare them word for word
-   with the model for event 0 released 2 to 72 cycles after the release before it (Event
-   Builder, Phase Moves). Event 0 loses its data when its release follows the last taken release
+   whole and at their fixed latency (Event Builder, Phase Moves). The top-level close-release
+   cases compare them word for word with the model for event 0 released 2 to 22 cycles after
+   the release before it, and the full-length sweep for every spacing from 2 to 72 cycles. Event 0 loses its data when its release follows the last taken release
    by less than 70 cycles, a move forward of more than two cycles: its frame carries only its
    header and link fields, and below 44 cycles it is not sent. Either is counted in FRAMES_LOST.
    At 70 cycles a grid bank may wait one clk80 cycle for its copy and set `hold_error`, which
@@ -197,4 +197,6 @@ row says otherwise they hold at the commit that last changed this file.
     of the acceptance window, but on the board RTL such a link has its verdict on phase 67, and
     a shift of a fraction of a cycle moves it by one cycle. The cases resync_wrap_p2 and
     resync_wrap_m2 therefore sit on the window edge; the close-release cases place their links
-    from phase 67.
+    from phase 67. The planted-fault stage counts any failure of a check command as a catch
+    and does not first run that command on the clean design; the unit and board stages of CI
+    run the same benches clean, but not always with the same command line.
