@@ -230,7 +230,10 @@ its severity, the fix taken in the specification and the test or run that covers
      - Builder unit case with records 70, 71, 73 and 74 cycles apart and frame starts 1, 43, 44
        and 50 cycles apart, with the bits ahead of every frame checked for a cut idle word.
        Event timing sweep of every ``RESYNC_OFFSET`` from every decode phase against the rules of
-       Event Timing. Store and MET unit cases with records 70, 71 and 72 cycles apart.
+       Event Timing, and a burst of RESYNCs whose sent and taken flags count from the last sent
+       and last taken release. Store and MET unit cases with records 70, 71 and 72 cycles apart,
+       store records not taken 2 to 74 cycles after a taken one, decoder verdicts not taken 2 to
+       31 cycles after a taken one, builder records not sent.
        Management bench reads FRAMES_LOST. Top-level cases resync_move and resync_wrap: moves of
        plus and minus one and two cycles decoded on phases 68 and 71, and large moves with frame
        starts 43 cycles apart, FRAMES_LOST read over RGMII. Top-level cases resync_close and

@@ -526,14 +526,14 @@ for its copy and set ``hold_error``, with its bins and the result unchanged, so 
 decoder read ports give way instead, and the z0 bins of the event before a spacing below 72 are
 left incomplete (MET Accumulator, z0 Bins), which no frame uses. Admission drains its credit
 over the cycles up to the next ``event_start``, which ``grid.admit`` reproduces with the period
-set to the spacing. The state kept over more than one spacing is safe as well: the engines write
-a vote record slot from ``R + 56`` and the detail pass reads it up to ``R + 288``, and the fourth
-accepted event after, the next in that slot, writes it from 4 x 70 + 56 = 336 cycles on; a
-candidate table half is read up to row 61 and written again by the second accepted event after,
-from ``R + 161``.
+set to the spacing. State kept over more than one spacing is not reached either. The engines
+write a vote record slot from ``R + 56`` and the detail pass reads it up to ``R + 288``, while the
+fourth accepted event after, the next in that slot, writes it from ``R + 336`` at the earliest
+(4 x 70 + 56). A candidate table half is read up to row 61 and written again by the second
+accepted event after, from ``R + 161``.
 
-When the release of event 0 follows the last taken release by 44 to 69 cycles, it is sent and
-not taken. Its frame is sent on time with only its header and link fields, every other part is
+When the release of event 0 follows the last sent release by 44 cycles or more and the last
+taken one by less than 70, it is sent and not taken. Its frame is sent on time with only its header and link fields, every other part is
 sent as zero, and the frame is counted in ``late_count``.
 
 Each release not sent (``skip``) and each frame sent with a part missing (``late``, the pulse that
